@@ -1,0 +1,495 @@
+Hohoe-RIM interface
+===================
+
+Hohoe-RIM is the remote-interference delay estimator of one sector carrier.
+It takes the uplink sample-pair stream and the per-PRB interference power
+stream, accumulates correlation bins and power sums over a run of slots,
+and sends one report per run on the report stream. This document specifies
+what is seen at the ports and registers. The units behind them are in the
+design specification.
+
+Ports
+-----
+
+All ports are on the core clock ``clk`` except the AXI4-Lite slave, which is
+on ``axil_clk``. Every data and valid input and every output is registered at
+the pin, with the exceptions named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 562.5 MHz, rising edges aligned with every second
+       rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - synchronous reset, active low
+   * - ``s_smp_tdata``
+     - in
+     - 256
+     - clk
+     - sample-pair beat, eight antenna lanes
+   * - ``s_smp_tuser``
+     - in
+     - 2
+     - clk
+     - bit 0 first beat of a window, bit 1 long-prefix window (valid with bit 0)
+   * - ``s_smp_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a window
+   * - ``s_smp_tvalid``
+     - in
+     - 1
+     - clk
+     -
+   * - ``s_smp_tready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``s_prb_tdata``
+     - in
+     - 64
+     - clk
+     - PRB 2b in bits 31:0, PRB 2b+1 in bits 63:32 (beat b)
+   * - ``s_prb_tuser``
+     - in
+     - 4
+     - clk
+     - uplink symbol index, 0 to 13
+   * - ``s_prb_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a symbol
+   * - ``s_prb_tvalid``
+     - in
+     - 1
+     - clk
+     -
+   * - ``s_prb_tready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``m_rpt_tdata``
+     - out
+     - 128
+     - clk
+     - report
+   * - ``m_rpt_tlast``
+     - out
+     - 1
+     - clk
+     - always 1 while ``m_rpt_tvalid`` is 1 (one-beat packets)
+   * - ``m_rpt_tvalid``
+     - out
+     - 1
+     - clk
+     -
+   * - ``m_rpt_tready``
+     - in
+     - 1
+     - clk
+     - not registered: one gate level to the ``m_rpt_tvalid`` register
+   * - ``irq``
+     - out
+     - 1
+     - clk
+     - level interrupt, active high
+   * - ``s_axil_awaddr``
+     - in
+     - 16
+     - axil_clk
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - axil_clk
+     -
+   * - ``s_axil_wdata``, ``s_axil_wstrb``
+     - in
+     - 32, 4
+     - axil_clk
+     -
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - axil_clk
+     -
+   * - ``s_axil_bresp``, ``s_axil_bvalid``
+     - out
+     - 2, 1
+     - axil_clk
+     -
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - axil_clk
+     - not registered: one gate level to the ``s_axil_bvalid`` register
+   * - ``s_axil_araddr``
+     - in
+     - 16
+     - axil_clk
+     - byte address, bits 1:0 ignored
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - axil_clk
+     -
+   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``
+     - out
+     - 32, 2, 1
+     - axil_clk
+     -
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - axil_clk
+     - not registered: one gate level to the ``s_axil_rvalid`` register
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable; reaches every scan-enable and clock-gate test
+       enable through buffers only
+   * - ``scan_in``
+     - in
+     - 16
+     - clk
+     - scan chain inputs, unused in the RTL
+   * - ``scan_out``
+     - out
+     - 16
+     - clk
+     - scan chain outputs, tied low in the RTL and driven by the chains
+       after stitching
+
+AXI4-Lite has no AxPROT ports. The block ignores protection.
+
+Because every ready output is registered, a source must expect ready to be
+low in any cycle. The block never accepts a transfer that it cannot hold.
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles. This covers the
+pin register, the reset register of the core clock domain, two ``axil_clk``
+edges for the AXI4-Lite domain, and the clock-gate latches. There is one
+reset input and it resets both clock domains. Control registers reset and
+datapath registers and memories do not.
+
+While reset is asserted and for 4 ``clk`` cycles after ``rst_n`` rises,
+every ready output and every valid output is low and ``irq`` is low. After
+that the AXI4-Lite slave accepts transfers and the block is stopped, with
+every register at its reset value. A transfer offered in the first cycle
+after reset ends is accepted once the slave's ready rises.
+
+The two streams realign after reset as after a start (see Runs).
+
+Sample-pair stream
+------------------
+
+One beat carries eight antennas. Lane ``a`` (0 to 7) is
+``s_smp_tdata[32a+31:32a]`` = {Q(n+1024), I(n+1024), Q(n), I(n)}, each an
+8-bit two's-complement value. The eight beats of sample ``n`` carry
+antennas 0-7, 8-15, up to 56-63, in that order.
+
+A window is four uplink symbols of 1,096 samples each (4,384 samples,
+35,072 beats). A long-prefix window has 16 extra samples at its start
+(4,400 samples, 35,200 beats). ``s_smp_tuser[0]`` is 1 on the first beat of
+a window and 0 elsewhere, ``s_smp_tuser[1]`` is 1 on that beat for a
+long-prefix window, and ``s_smp_tlast`` is 1 on the last beat only.
+
+The block accepts one beat per cycle with ``LANES`` = 8, and one beat every
+``8/LANES`` cycles otherwise. Within a run ``s_smp_tready`` stays high
+until the last beat of the run's last window has been accepted, so a source
+that never stalls sends a window in 35,072 consecutive cycles.
+
+PRB power stream
+----------------
+
+A beat carries the 32-bit unsigned interference power of PRB 2b in bits
+31:0 and of PRB 2b+1 in bits 63:32, where b is the beat's index within the
+symbol. A symbol is 137 beats, and the upper word of beat 136 is ignored.
+``s_prb_tuser`` holds the uplink symbol index (0 to 13) on every beat of
+the symbol and ``s_prb_tlast`` is 1 on beat 136 only. Symbols 0 to 7 are
+counted and symbols 8 to 13 are accepted and dropped.
+
+``s_prb_tready`` is high in at most one cycle of every two, so the stream
+carries at most one beat every two cycles.
+
+Report stream
+-------------
+
+One report is one beat, with ``m_rpt_tlast`` = 1. ``m_rpt_tvalid`` stays
+high and ``m_rpt_tdata`` stays unchanged until the beat is taken. The block
+starts no new run while a report waits, so no report is lost or
+overwritten.
+
+.. list-table:: Report fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 10:0
+     - ``samples``
+     - sample part of the delay, (k_peak - 71) mod 1,096
+   * - 14:11
+     - ``symbols``
+     - whole-symbol part of the delay, 0 to 7
+   * - 28:15
+     - ``delay``
+     - symbols x 1,096 + samples
+   * - 29
+     - ``detected``
+     - metric and power above their thresholds
+   * - 30
+     - ``saturated``
+     - an accumulator of the run saturated
+   * - 31
+     - ``protocol_error``
+     - a framing error was seen since the previous report
+   * - 48:32
+     - ``distance``
+     - delay x c / 30.72 MHz in metres
+   * - 63:49
+     - ``fit``
+     - fitted delay in symbols, unsigned Q4.11
+   * - 87:64
+     - ``peak_energy``
+     - energy field of the peak bin
+   * - 95:88
+     - ``run``
+     - report number since reset, modulo 256 (the first report is 1)
+   * - 127:96
+     - ``peak_metric``
+     - metric field of the peak bin, narrowed by 8 bits and saturated to
+       32 bits
+
+The formulas are in the design specification, section Evaluation.
+
+Interrupt
+---------
+
+``irq`` is high while any bit of STATUS[2:0] is set and enabled in
+IRQ_ENABLE. It is registered on ``clk`` and follows a change of either
+register within 3 ``clk`` cycles.
+
+Runs
+----
+
+A run is ``acc_slots`` sample windows and 8 x ``acc_slots`` counted PRB
+symbols. Writing CTRL.RUN = 1 while stopped starts the block. A run opens
+as soon as the block is started and no report is waiting on the report
+stream. At the opening, ACC_SLOTS, METRIC_THRESHOLD and POWER_THRESHOLD are
+latched for the whole run, and both streams begin to align:
+
+* The sample stream accepts and discards beats until a beat with
+  ``s_smp_tuser[0]`` = 1, which is the first beat of the run's first window.
+* The PRB stream accepts and discards beats until it has taken a beat with
+  ``s_prb_tlast`` = 1 (or, if the last beat that it took before the
+  opening had ``s_prb_tlast`` = 1, it is aligned already). It then discards
+  whole symbols until one whose first beat has ``s_prb_tuser`` = 0, which
+  is the run's first counted symbol. After reset the stream counts as not
+  aligned.
+
+Each stream's ready falls after the last beat of its share of the run. When
+both shares are in and the accumulation pipelines are empty, the block
+evaluates the bins and PRB sums, loads the report into the report stream,
+sets STATUS.REPORT_DONE and increments RUN_COUNT. When the report has been
+taken, the next run opens. The order in which the two streams complete
+their shares is free, and the report does not depend on it.
+
+The first window of a run writes its bins and the first counted symbol of
+a run writes its ramp words, instead of adding to them. No clear pass is
+needed.
+
+Framing errors
+--------------
+
+A sample beat is out of frame when ``s_smp_tlast`` is 1 on a beat that is
+not the last of its window by count, when it is 0 on the last beat by
+count, or when ``s_smp_tuser[0]`` is 1 on a beat that is not the first. A
+PRB symbol is out of frame when ``s_prb_tlast`` is 1 on a beat other than
+beat 136, or 0 on beat 136. Framing is checked only while a stream takes
+its share of a run.
+
+A framing error sets STATUS.SMP_FRAME_ERR or STATUS.PRB_FRAME_ERR and
+restarts the run: everything accumulated in the run is dropped and both
+streams align again as at an opening. The configuration latched at the
+opening stays. A sample beat that is out of frame because it carries
+``s_smp_tuser[0]`` = 1 is taken as the first beat of the restarted run. The
+next report has ``protocol_error`` = 1.
+
+Stop
+----
+
+Writing CTRL.RUN = 0 while running stops the block at once. Both readies
+fall, the run in progress is dropped and an evaluation in progress is
+abandoned. A report already on the report stream stays there until taken.
+The beats that the sources hold are taken after the next start, under the
+alignment rules above.
+
+Register map
+------------
+
+Addresses are byte addresses. Every register is 32 bits. Bits that the
+table does not name read 0 and ignore writes. A write to a read-only
+register or to an unmapped address is ignored and answered OKAY. A read of
+an unmapped address returns 0 with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5249_4D0L
+     - bits 3:0 hold ``LANES``
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 RUN: write 1 to start, 0 to stop; reads 1 while running
+   * - 0x0008
+     - ACC_SLOTS
+     - RW
+     - 0
+     - bits 7:0, ``acc_slots`` - 1 (1 to 256 slots)
+   * - 0x000C
+     - METRIC_THRESHOLD
+     - RW
+     - 0
+     - bits 15:0, unsigned Q8.8
+   * - 0x0010
+     - POWER_THRESHOLD
+     - RW
+     - 0
+     - bits 31:0
+   * - 0x0014
+     - STATUS
+     - W1C, RO
+     - 0
+     - bit 0 REPORT_DONE, bit 1 SMP_FRAME_ERR, bit 2 PRB_FRAME_ERR (W1C);
+       bit 8 RUNNING, bit 9 REPORT_PENDING (RO)
+   * - 0x0018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bits 2:0, one for each STATUS bit 2:0
+   * - 0x001C
+     - RUN_COUNT
+     - RO
+     - 0
+     - bits 15:0, reports since reset, wrapping
+   * - 0x0020
+     - WINDOW_CYCLES
+     - RO
+     - 0
+     - bits 16:0, ``clk`` cycles from the acceptance of the first beat of
+       the last completed window to the write of its last bin
+   * - 0x0030 to 0x003C
+     - REPORT0 to REPORT3
+     - RO
+     - 0
+     - the last report, bits 32i+31:32i in REPORTi
+   * - 0x4000 + 8k
+     - BIN k, low word
+     - RO
+     -
+     - k = 0 to 1,095: M_acc[31:0]
+   * - 0x4004 + 8k
+     - BIN k, high word
+     - RO
+     -
+     - {E_acc[23:0], M_acc[39:32]}
+   * - 0x8000 + 8p
+     - RAMP p, low word
+     - RO
+     -
+     - p = 0 to 272: S0
+   * - 0x8004 + 8p
+     - RAMP p, high word
+     - RO
+     -
+     - S1
+
+ID reads 0x5249_4D08 with ``LANES`` = 8. Byte strobes apply to ACC_SLOTS,
+METRIC_THRESHOLD, POWER_THRESHOLD and IRQ_ENABLE. A write to CTRL or
+STATUS acts only if ``s_axil_wstrb[0]`` or ``s_axil_wstrb[1]`` covers the
+bits written (CTRL.RUN needs strobe 0, STATUS bits 2:0 need strobe 0).
+
+Writes to ACC_SLOTS and the thresholds take effect at the next opening of a
+run. Writing CTRL.RUN = 1 while running, or 0 while stopped, does nothing.
+The write response to CTRL and STATUS is sent only after the command has
+taken effect in the core clock domain, so a read issued after the response
+sees its result.
+
+Memory words (BIN and RAMP) are read while the block is stopped. A read of
+a memory word while the block is running returns 0 with SLVERR. While
+stopped, a read waits until the accumulation pipelines are empty, then
+returns the word with OKAY. Bins 1,096 to 1,099 (0x6240 to 0x625F) and
+PRB 273 do not exist and are unmapped.
+
+REPORT0 to REPORT3 can be read at any time. A read of REPORT0 returns word
+0 of the last report and copies words 1 to 3 into a holding register, and
+reads of REPORT1 to REPORT3 return the holding register. Reading REPORT0 to
+REPORT3 in order therefore gives four words of one report even when a new
+report arrives between the reads.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write and a read are offered in the same cycle
+     - Both are served. Their order is free: a read of a register that the
+       write changes returns the old or the new value.
+   * - A write of 1 to a STATUS bit in the cycle in which its event sets it
+     - The bit stays set. No event is lost.
+   * - CTRL.RUN = 0 in the cycle in which a report is loaded
+     - The report is sent. The block is stopped.
+   * - Configuration write while running
+     - Takes effect at the next opening.
+   * - Memory read while running
+     - SLVERR, data 0.
+   * - Report sink stalls
+     - The report stays on the stream. Both readies stay low after the run's
+       shares until it is taken.
+   * - The PRB stream runs ahead of or behind the sample stream
+     - Each stream stops at the end of its share and waits for the next
+       opening. The report is the same.
+   * - ``s_smp_tlast`` early or late
+     - Framing error, the run restarts (see Framing errors).
+   * - Reset in a run
+     - The run is dropped. After reset the block is stopped and the streams
+       align at the next start.
+   * - AW before W, or W before AW
+     - The slave waits for both, then writes and responds once.

@@ -1,0 +1,278 @@
+Hohoe-RIM design specification
+==============================
+
+Hohoe-RIM estimates the delay of remote gNB downlink interference that
+atmospheric ducting carries into the first uplink symbols of a TDD carrier.
+It correlates each uplink sample with the sample one FFT length (1,024
+samples) later, sums the products over the 72-sample cyclic prefix, and
+accumulates the squared sum in 1,096 sample-offset bins. The bin with the
+strongest normalized correlation gives the sample part of the delay. A fit
+of the interference power against the uplink symbol index gives the whole
+symbols. The block is one hardened ASAP7 macro, ``rim``, with a core clock
+``clk`` of 1.125 GHz and an AXI4-Lite clock ``axil_clk`` of half that
+rate. The ports, the register map and the run rules are in the Hohoe-RIM
+interface document. This document specifies the units behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_reset``
+     - ``rim_reset``
+     - reset pin register and the reset of each clock domain
+   * - ``u_seq``
+     - ``rim_seq``
+     - stream handshakes, framing, window and symbol counts, run state
+   * - ``u_corr``
+     - ``rim_corr``
+     - conjugate products, energies, lane trees, antenna accumulate
+   * - ``u_rsum``
+     - ``rim_rsum``
+     - 72-sample running sums, history in one two-port macro
+   * - ``u_bins``
+     - ``rim_bins``
+     - 1,096 bins in five single-port macros
+   * - ``u_ramp``
+     - ``rim_ramp``
+     - per-PRB power sums in two single-port macros
+   * - ``u_peak``
+     - ``rim_peak``
+     - peak search, power fit, delay and distance, report register
+   * - ``u_ctrl``
+     - ``rim_ctrl``
+     - core-clock side of the registers: commands, status, memory reads
+   * - ``u_axil``
+     - ``rim_axil``
+     - AXI4-Lite slave and configuration registers on ``axil_clk``
+
+``rim_pkg`` holds ``LANES`` and the widths and latencies below. The wrappers
+``rim_sram_sp256x64`` (fakeram_256x64), ``rim_sram_tp128x64``
+(fakeregfile_128x64) and ``rim_cg`` (ICGx1_ASAP7_75t_R) are the only
+modules that instantiate kit cells or macros.
+
+Arithmetic rules
+----------------
+
+Every narrowing by n bits rounds half to even. With q = floor(x / 2^n) and
+r = x - q 2^n, the result is q + 1 when r > 2^(n-1), or when r = 2^(n-1)
+and q is odd, and q otherwise. This holds for signed x with floor toward
+minus infinity. We write rhe(x, n).
+
+Every accumulator saturates at its field's largest value. No value in the
+block is negative after the correlation bank's records, so no accumulator
+saturates low.
+
+Correlation bank
+----------------
+
+For lane a with x = I(n) + jQ(n) and y = I(n+1024) + jQ(n+1024):
+
+* c_re = I(n) I(n+1024) + Q(n) Q(n+1024), 17-bit signed
+* c_im = Q(n) I(n+1024) - I(n) Q(n+1024), 17-bit signed
+* e = I(n)^2 + Q(n)^2 + I(n+1024)^2 + Q(n+1024)^2, 17-bit unsigned
+
+The lane trees add the eight lanes of a beat (20 bits each). The antenna
+accumulate adds the eight beats of a sample in a one-cycle loop, restarted
+by the first beat of each sample: A_re, A_im (23-bit signed) and A_e
+(23-bit unsigned). The sample's record is 64 bits:
+
+* ``rec[21:0]`` = rhe(A_re, 1), 22-bit signed
+* ``rec[43:22]`` = rhe(A_im, 1), 22-bit signed
+* ``rec[63:44]`` = rhe(A_e, 3), 20-bit unsigned
+
+With 8-bit inputs |A_re|, |A_im| <= 2^21 and A_e <= 2^22, so none of these
+narrowings can overflow and none saturates.
+
+The input register at the pins captures ``s_smp_tdata`` in every cycle. The
+products, the lane trees and the accumulate take separate pipeline stages.
+With ``LANES`` = 4 a beat is processed as lanes 0-3 and then lanes 4-7 in
+two cycles, and ``rim_seq`` raises ``s_smp_tready`` in at most one cycle
+of two.
+
+Running sum
+-----------
+
+Records are numbered i = 0, 1, ... from the first record of each window.
+For each record:
+
+* P_re(i) = sum of rec_re(m) over m = i-71 .. i (29-bit signed), P_im alike
+* E(i) = sum of rec_e(m) over m = i-71 .. i (27-bit unsigned)
+
+where a record with m < 0 counts as zero whatever the history holds. The
+update is P(i) = P(i-1) + rec(i) - rec(i-72), with rec(i-72) read from the
+history macro at address (i-72) mod 128 in the cycle in which rec(i) is
+written at address i mod 128. The unit emits M(i) = P_re(i)^2 + P_im(i)^2
+(58-bit unsigned) and E(i) once per record.
+
+Bin accumulator
+---------------
+
+In a normal window record i goes to bin offset j = i. In a long-prefix
+window records 0 to 15 update the running sum only, and record i goes to
+j = i - 16. Symbol s = j div 1,096 (0 to 3) and bin k = j mod 1,096. Bin k
+lives in bank k mod 5 at address k div 5.
+
+The bin word is {E_acc[23:0], M_acc[39:0]}. For each binned record:
+
+* m = rhe(M, 24) and e = rhe(E, 12)
+* in the first window of a run and s = 0: M_acc = m, E_acc = e
+* otherwise: M_acc = min(M_acc + m, 2^40 - 1), E_acc = min(E_acc + e, 2^24 - 1)
+
+A sum that reaches the limit sets the run's saturated flag. Each update
+takes a read, a data cycle, an add and a write, at most 4 cycles, and
+successive records are 8 cycles apart and go to different banks.
+
+Ramp accumulator
+----------------
+
+For a counted symbol with index s (0 to 7) and PRB p with power P:
+
+* p' = rhe(P, 8)
+* in the first counted symbol of a run: S0[p] = p', S1[p] = s p'
+* otherwise: S0[p] = min(S0[p] + p', 2^32 - 1), S1[p] = min(S1[p] + s p', 2^32 - 1)
+
+Even PRBs live in the even macro and odd PRBs in the odd macro, at address
+p div 2. The word is {S1[31:0], S0[31:0]}. A free-running phase bit gives
+read cycles and write cycles in turn. ``s_prb_tready`` can be high only in
+the cycle before a read cycle, so a beat's read falls in a read cycle and
+its write in a later write cycle, and no macro is asked to read and write
+in one cycle whatever the gaps in the stream. The odd macro is not written
+for beat 136.
+
+Evaluation
+----------
+
+Evaluation starts when both shares of a run are in and the accumulation
+pipelines are empty.
+
+Peak search. Bins k = 0 to 1,095 are read in order, one every two cycles.
+Bin 0 is the first best. Bin k replaces the best when
+M_acc(k) E_acc(best) > M_acc(best) E_acc(k), with 64-bit products, so the
+metric is M_acc / E_acc and a tie keeps the lower index. The comparator has
+two multipliers. The products are registered before the comparison, which
+is why a bin takes two cycles. Words at address 219 of banks 1 to 4 (bins
+1,096 to 1,099) are never read.
+
+The sample part of the delay is samples = (k_peak - 71) mod 1,096, because
+the running sum at bin k covers offsets k-71 to k.
+
+Power fit. PRB words p = 0 to 272 are read (137 even and 136 odd) and
+summed: T0 = sum S0[p] and T1 = sum S1[p], 41 bits each. For an
+interference power that covers the first L = w + f symbols (w whole, f
+fractional), S0 and S1 give
+
+  F = (2 T1 + T0) / T0 = w + h(w, f),  h(w, f) = f (w + 1) / (w + f)
+
+so F lies in [w, w + 1). The unit computes F in unsigned Q4.11 with one
+sequential divider, F = floor((2 T1 + T0) 2^11 / T0), and F = 0 when
+T0 = 0. Because T1 <= 7 T0, F < 15 x 2^11.
+
+Whole symbols. The bins give f = samples / 1,096 exactly, so the whole
+symbols are chosen as the w that is consistent with both. For w = 0 to 7
+the divider forms C(w) = w 2^11 + h_w, with
+h_w = floor(samples (w + 1) 2^11 / (w 1,096 + samples)) and h_w = 0 when
+both terms of the denominator are 0. The whole symbols are the w with the
+least |F - C(w)|, the lower w on a tie. A fit that is a little low or high
+near a symbol boundary therefore cannot move the delay by a symbol.
+
+Delay and distance. delay = w 1,096 + samples (14 bits) and
+distance = rhe(delay x 639,558, 16) metres (17 bits), where
+639,558 = round(2^16 c / 30.72 MHz) with c = 299,792,458 m/s.
+
+Detection. detected = 1 when T0 > 0, T0 >= POWER_THRESHOLD, and
+M_acc(peak) 2^8 >= METRIC_THRESHOLD E_acc(peak).
+
+Report. ``peak_metric`` = min(rhe(M_acc(peak), 8), 2^32 - 1) and
+``peak_energy`` = E_acc(peak). ``saturated`` is 1 when any bin or ramp sum
+of the run reached its limit. ``protocol_error`` is 1 when a framing error
+was seen since the previous report, and is cleared when the report is
+loaded.
+
+The evaluation takes about 2,600 cycles, which is short against the
+slot interval between runs.
+
+Run state
+---------
+
+``rim_seq`` holds the run state: STOPPED, OPEN_WAIT (started, a report
+still on the stream), ACCUMULATE, EVALUATE and REPORT_WAIT. Each stream has
+its own receive state within ACCUMULATE:
+
+* sample stream: WAIT_FIRST, ACTIVE, DONE
+* PRB stream: WAIT_BOUNDARY, WAIT_ZERO, ACTIVE, DONE
+
+The readies are registered, so each is computed a cycle ahead from the
+beats still due: ready rises only while at least one more beat than can
+already be in flight belongs to the share. The block never accepts a beat
+of the next run.
+
+Clocks and reset
+----------------
+
+``clk`` and ``axil_clk`` are two ports from the SoC's clock controller,
+synchronous and edge-aligned at the pins. Every path between them is an
+ordinary timed path: the command and memory-read requests cross as toggles
+that are held until acknowledged, and configuration and status cross as
+static registers. There are no synchronizers.
+
+``rst_n`` is registered at the pin on ``clk``. That register drives the
+core-clock reset register, which drives the AXI4-Lite reset register on
+``axil_clk``. No flop has an asynchronous reset, because no ASAP7 scan
+flop has one. Control registers reset. Datapath registers do not.
+
+Clock gates (``rim_cg``) sit in front of every register bank with an
+enable. ``scan_en`` drives each gate's test enable. A gate in front of a
+register that resets is enabled by its enable OR the domain's reset, so
+the reset reaches it.
+
+Unit interfaces
+---------------
+
+Signals between units are named as below. A "tag" travels with each
+sample record through the correlation bank, the running sum and the bin
+accumulator, unchanged (``rim_pkg::smp_tag_t``).
+
+.. list-table:: Sample tag
+   :header-rows: 1
+
+   * - Field
+     - Description
+   * - ``window_first``
+     - the record is record 0 of its window (running sum restarts)
+   * - ``window_last``
+     - the record is the last record of its window
+   * - ``bin_en``
+     - the record updates a bin (0 for the first 16 records of a
+       long-prefix window)
+   * - ``bin_first``
+     - write instead of add (first window of the run, symbol 0)
+   * - ``bank``
+     - k mod 5
+   * - ``row``
+     - k div 5
+
+``rim_seq`` to ``rim_corr``, aligned with the sample input register:
+``smp_take`` (the beat in the input register is processed), ``smp_beat0``
+(it is the first beat of its sample), ``smp_beat7`` (it is the last beat
+of its sample) and ``smp_tag`` (valid with ``smp_beat7``).
+
+``rim_corr`` to ``rim_rsum``: ``rec_valid``, ``rec_data[63:0]``,
+``rec_tag``. ``rim_rsum`` to ``rim_bins``: ``sum_valid``, ``sum_m[57:0]``,
+``sum_e[26:0]``, ``sum_tag``. Each of the three reports ``busy`` while any
+record is inside it.
+
+``rim_seq`` to ``rim_ramp``, aligned with the PRB input register:
+``prb_take``, ``prb_beat[7:0]`` (0 to 136), ``prb_symbol[2:0]``,
+``prb_first`` (first counted symbol of the run), and ``prb_phase`` (1 in
+read cycles). ``rim_ramp`` reports ``busy``.
+
+``rim_bins`` and ``rim_ramp`` each have a read port used by ``rim_peak``
+during evaluation and by ``rim_ctrl`` while stopped: ``rd_req`` and
+``rd_index`` (bin k or PRB p), answered by ``rd_valid`` and
+``rd_data[63:0]`` exactly ``BIN_READ_LATENCY`` or ``RAMP_READ_LATENCY``
+cycles later. A read is requested only while the unit is not busy.
