@@ -19,8 +19,8 @@ package rim_pkg;
   // BINS
   localparam int BANKS = 5;
   localparam int BANK_ROWS = 256;
-  localparam int BIN_M_SHIFT = 24;
-  localparam int BIN_E_SHIFT = 12;
+  localparam int BIN_M_SHIFT = 18;
+  localparam int BIN_E_SHIFT = 7;
 
   // PRB
   localparam int PRBS = 273;

@@ -1,0 +1,82 @@
+{
+  "top": "rim",
+  "files": [
+    "rtl/rim_pkg.sv",
+    "rtl/rim_cg.sv",
+    "rtl/rim_reset.sv",
+    "rtl/rim_seq.sv",
+    "rtl/rim_corr.sv",
+    "rtl/rim_rsum.sv",
+    "rtl/rim_sram_tp128x64.sv",
+    "rtl/rim_bins.sv",
+    "rtl/rim_sram_sp256x64.sv",
+    "rtl/rim_ramp.sv",
+    "rtl/rim_peak.sv",
+    "rtl/rim_ctrl.sv",
+    "rtl/rim_axil.sv",
+    "rtl/rim.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rim_tb",
+    "files": [
+      "tb/rim_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=prb_ahead",
+      "+test=prb_behind",
+      "+test=rpt_stall",
+      "+test=axil",
+      "+test=prb_gaps",
+      "+test=long_prefix",
+      "+test=framing",
+      "+test=reset",
+      "+test=stop"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rim_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rim_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "window_cycles_at_8_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
