@@ -184,6 +184,10 @@ the pin, with the exceptions named in the table.
 
 AXI4-Lite has no AxPROT ports. The block ignores protection.
 
+The two clock pins must be edge-aligned within 20 ps at the macro's
+boundary. This is an integration limit: the constraints add it to the setup
+and hold uncertainty of every path between the two clocks.
+
 Because every ready output is registered, a source must expect ready to be
 low in any cycle. The block never accepts a transfer that it cannot hold.
 
@@ -331,7 +335,12 @@ not the last of its window by count, when it is 0 on the last beat by
 count, or when ``s_smp_tuser[0]`` is 1 on a beat that is not the first. A
 PRB symbol is out of frame when ``s_prb_tlast`` is 1 on a beat other than
 beat 136, or 0 on beat 136. Framing is checked only while a stream takes
-its share of a run.
+its share of a run, on dropped symbols 8 to 13 within the share too. A
+sample beat that carries both ``s_smp_tuser[0]`` and ``s_smp_tlast`` is
+out of frame wherever it falls, and is dropped. A beat at the first
+position of a later window of the run with ``s_smp_tuser[0]`` = 0 is taken
+as the first beat of a normal-prefix window. A PRB symbol index of 14 or 15
+is dropped like 8 to 13.
 
 A framing error sets STATUS.SMP_FRAME_ERR or STATUS.PRB_FRAME_ERR and
 restarts the run: everything accumulated in the run is dropped and both
@@ -384,7 +393,7 @@ an unmapped address returns 0 with OKAY.
      - METRIC_THRESHOLD
      - RW
      - 0
-     - bits 15:0, unsigned Q8.8
+     - bits 31:0, unsigned Q24.8
    * - 0x0010
      - POWER_THRESHOLD
      - RW
@@ -452,7 +461,9 @@ sees its result.
 Memory words (BIN and RAMP) are read while the block is stopped. A read of
 a memory word while the block is running returns 0 with SLVERR. While
 stopped, a read waits until the accumulation pipelines are empty, then
-returns the word with OKAY. Bins 1,096 to 1,099 (0x6240 to 0x625F) and
+returns the word with OKAY. A read that is still waiting when the block is
+started returns 0 with SLVERR. A write to STATUS with ``s_axil_wstrb[0]``
+set is a command even when it clears no bit. Bins 1,096 to 1,099 (0x6240 to 0x625F) and
 PRB 273 do not exist and are unmapped.
 
 REPORT0 to REPORT3 can be read at any time. A read of REPORT0 returns word

@@ -119,11 +119,14 @@ lives in bank k mod 5 at address k div 5.
 
 The bin word is {E_acc[23:0], M_acc[39:0]}. For each binned record:
 
-* m = rhe(M, 24) and e = rhe(E, 12)
+* m = rhe(M, 18) and e = rhe(E, 7)
 * in the first window of a run and s = 0: M_acc = m, E_acc = e
 * otherwise: M_acc = min(M_acc + m, 2^40 - 1), E_acc = min(E_acc + e, 2^24 - 1)
 
-A sum that reaches the limit sets the run's saturated flag. Each update
+A written field that equals its limit sets the run's saturated flag. The shifts are
+chosen so that a full-scale input saturates both fields within a few slots,
+while an input of 30 rms per antenna stays below both limits over 256
+slots. Each update
 takes a read, a data cycle, an add and a write, at most 4 cycles, and
 successive records are 8 cycles apart and go to different banks.
 
@@ -141,14 +144,18 @@ p div 2. The word is {S1[31:0], S0[31:0]}. A free-running phase bit gives
 read cycles and write cycles in turn. ``s_prb_tready`` can be high only in
 the cycle before a read cycle, so a beat's read falls in a read cycle and
 its write in a later write cycle, and no macro is asked to read and write
-in one cycle whatever the gaps in the stream. The odd macro is not written
-for beat 136.
+in one cycle whatever the gaps in the stream. The odd macro is read but not
+written for beat 136, and the ignored upper word of that beat cannot set
+the saturated flag.
 
 Evaluation
 ----------
 
 Evaluation starts when both shares of a run are in and the accumulation
-pipelines are empty.
+pipelines have been empty for three cycles. It takes 2,420 cycles from the
+start to the report load, whatever the data: the bin search reads bin k in
+cycle 1 + 2k, the PRB sums and the fit division overlap it, and the
+whole-symbol choice (eight divisions) and the distance follow.
 
 Peak search. Bins k = 0 to 1,095 are read in order, one every two cycles.
 Bin 0 is the first best. Bin k replaces the best when
@@ -169,8 +176,11 @@ fractional), S0 and S1 give
   F = (2 T1 + T0) / T0 = w + h(w, f),  h(w, f) = f (w + 1) / (w + f)
 
 so F lies in [w, w + 1). The unit computes F in unsigned Q4.11 with one
-sequential divider, F = floor((2 T1 + T0) 2^11 / T0), and F = 0 when
-T0 = 0. Because T1 <= 7 T0, F < 15 x 2^11.
+sequential divider, F = min(floor((2 T1 + T0) 2^11 / T0), 2^15 - 1), and
+F = 0 when T0 = 0. Because T1 <= 7 T0, F < 15 x 2^11 and the limit is never
+reached. The fit assumes that the PRB powers are interference above the
+receiver's noise estimate: a constant floor over all eight symbols moves F
+toward 4.
 
 Whole symbols. The bins give f = samples / 1,096 exactly, so the whole
 symbols are chosen as the w that is consistent with both. For w = 0 to 7
@@ -185,7 +195,10 @@ distance = rhe(delay x 639,558, 16) metres (17 bits), where
 639,558 = round(2^16 c / 30.72 MHz) with c = 299,792,458 m/s.
 
 Detection. detected = 1 when T0 > 0, T0 >= POWER_THRESHOLD, and
-M_acc(peak) 2^8 >= METRIC_THRESHOLD E_acc(peak).
+M_acc(peak) 2^8 >= METRIC_THRESHOLD E_acc(peak). The metric M_acc / E_acc
+grows with the interference power (about 1,100 for the cases of the
+verification plan), so METRIC_THRESHOLD is a 32-bit Q24.8 value. The
+product is formed by the comparator's first multiplier after the search.
 
 Report. ``peak_metric`` = min(rhe(M_acc(peak), 8), 2^32 - 1) and
 ``peak_energy`` = E_acc(peak). ``saturated`` is 1 when any bin or ramp sum
@@ -193,8 +206,11 @@ of the run reached its limit. ``protocol_error`` is 1 when a framing error
 was seen since the previous report, and is cleared when the report is
 loaded.
 
-The evaluation takes about 2,600 cycles, which is short against the
-slot interval between runs.
+The report register resets to 0, so REPORT0 to REPORT3 read 0 before the
+first report. ``m_rpt_tlast`` equals ``m_rpt_tvalid``. A stop in the cycle
+of the report load cancels the load; a stop after it leaves the report on
+the stream. A saturation seen in the cycle of an opening or a restart
+belongs to the run before it.
 
 Run state
 ---------

@@ -1,0 +1,163 @@
+Hohoe-RIM design review
+=======================
+
+The plan was read against the requirements for failures in ordinary
+operation, at limits, errors and mode changes, and against the budgets.
+Each finding below has a failing case, the fix that the specification now
+carries, and the bench run or flow run that shows the fix. The state column
+gives the result of that run at the commit named in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - R1
+     - ``acc_slots`` = 2 with both sources never stalling: the PRB stream
+       delivers the next run's symbol 0 long before the run is evaluated,
+       and its first-symbol write replaces every ramp word. The mirror case
+       overwrites the bins.
+     - high
+     - A run is ``acc_slots`` windows and 8 x ``acc_slots`` counted
+       symbols. Each stream's ready falls after its share and rises at the
+       next opening, which waits for the evaluation and for the report to
+       be taken. Configuration is latched at the opening.
+     - bench ``test=prb_ahead``, ``test=prb_behind``, ``test=rpt_stall``
+     - see README
+   * - R2
+     - Report sink holds ``m_rpt_tready`` high: a pin-registered ready
+       reaches the valid register a cycle late and the report is taken
+       twice. The same for AXI4-Lite B and R.
+     - high
+     - ``m_rpt_tready``, ``s_axil_bready`` and ``s_axil_rready`` reach the
+       valid registers through one gate level.
+     - bench protocol assertions in every run, ``test=axil``,
+       ``test=rpt_stall``
+     - see README
+   * - R3
+     - A pin register on ``scan_en`` sits on a chain and shifts chain data
+       into every clock-gate test enable.
+     - high
+     - ``scan_en`` reaches every scan enable and test enable through
+       buffers only. ``scan_in`` and ``scan_out`` are chain ends.
+     - scan flush test on the stitched netlist
+     - not run yet
+   * - R4
+     - Gate-level run from all ones: control registers behind a
+       write-enabled clock gate keep their values through reset.
+     - high
+     - A gate in front of a resetting register is enabled by its enable
+       OR the reset. Reset is held at least 16 ``clk`` cycles.
+     - gate-level bench runs from random and all-ones starts;
+       ``test=reset``
+     - gate-level runs not run yet
+   * - R5
+     - After an all-ones fill, bins 1,096 to 1,099 and PRB word 273 win
+       the search or corrupt the sums.
+     - medium
+     - The search reads bins 0 to 1,095 only. The fit reads 137 even and
+       136 odd words.
+     - gate-level runs from all-ones starts
+     - not run yet
+   * - R6
+     - A delay of 5,000 samples gives peak bin 687 and a reported 5,071.
+       A delay of 5,460 gives bin 51 and 4,435.
+     - high
+     - samples = (k_peak - 71) mod 1,096 in the RTL and the model.
+     - ``test=delays`` and the model's own tests
+     - see README
+   * - R7
+     - PRB beats accepted at cycles 0 and 3: the second beat's read meets
+       the first beat's write on both ramp macros.
+     - high
+     - Fixed-parity schedule. Reads in read cycles, writes in write
+       cycles, beats accepted only for a read cycle.
+     - ``test=prb_gaps`` with random gaps of 0 to 3 cycles, and an
+       assertion in the ramp accumulator
+     - see README
+   * - R8
+     - A five-wide normalized search needs about ten 40 x 24-bit
+       multipliers and some 30,000 cells.
+     - medium
+     - One comparator of two multipliers. The products are registered
+       before the compare, so the search takes one bin every two cycles
+       (2,192 cycles), which is short against a slot.
+     - cell count by unit at the first synthesis
+     - see runs
+   * - R9
+     - A long-prefix window is 35,200 beats, so its cycle count cannot show
+       35,072 beats in about 35,100 cycles.
+     - low
+     - The figure is taken on a normal-prefix window, from the WINDOW_CYCLES
+       register. A long-prefix window is 128 beats longer.
+     - ``test=workload`` prints ``FIGURE window_cycles``
+     - see README
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+     - State
+   * - S1
+     - A true delay of 3 symbols and 5 samples with a fit of 2.98 symbols
+       truncates to 2,197 samples. Rounding fails at 3 symbols and 600
+       samples instead.
+     - high
+     - The whole symbols are the w whose expected fit C(w) lies nearest
+       the measured fit F, with the sample part taken from the bins
+       (specification, Evaluation).
+     - ``test=delays`` (3,293 and 3,888 samples) and the model's own
+       tests with perturbed fits
+     - see README
+   * - S2
+     - After a stop, a reset or a framing error the streams are never
+       realigned, and every later bin is offset.
+     - high
+     - Each opening and restart aligns the sample stream on
+       ``tuser[0]`` and the PRB stream on a ``tlast`` followed by
+       symbol 0.
+     - ``test=stop``, ``test=reset``, ``test=framing``
+     - see README
+   * - S3
+     - ``axil_clk`` arrives 30 ps after ``clk`` at the pins. Paths between
+       the clocks closed at zero slack with 8 ps of hold uncertainty fail
+       by 22 ps.
+     - medium
+     - The skew between the two clock pins is an integration limit of
+       20 ps, added to the setup and hold uncertainty of every path
+       between the clocks in both modes.
+     - the timing runs of both modes
+     - see README
+   * - S4
+     - With ``acc_slots`` = 1, the next run opens before the current
+       report is loaded, and the report can be overwritten while waiting.
+     - high
+     - The next run opens, and the configuration is latched, only after
+       the current report has been taken.
+     - ``test=rpt_stall``
+     - see README
+   * - S5
+     - Software reads two report words of one run and two of the next.
+     - medium
+     - A read of REPORT0 copies words 1 to 3 into a holding register
+       that the reads of REPORT1 to REPORT3 return.
+     - ``test=axil``
+     - see README
