@@ -1,0 +1,62 @@
+# DESIGN
+export DESIGN_NAME = rim
+export DESIGN_NICKNAME = rim
+export PLATFORM = asap7
+
+export RIM_BUILD = $(WORK_HOME)
+export SDC_FILE = constraints/rim_func.sdc
+export RIM_SDC = $(SDC_FILE)
+export RIM_PLAN = $(RIM_BUILD)/floorplan/plan.tcl
+
+# scan_en stays free in the flow's constraints, so that shift paths get hold repair too.
+export RIM_SCAN_EN_FREE = 1
+
+# LIBRARIES
+# LVT first, SLVT where needed. RVT is loaded for the clock gate cell and the boundary driver; the
+# flow's DONT_USE_CELLS bars it until the Vt recovery after routing.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDER_MAP_FILE =
+
+# MEMORIES
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+
+# CELLS
+# The floorplan's sizing and the repair after placement bar no cells of their own.
+export PRE_FLOORPLAN_TCL = flow/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/dont_use.tcl
+
+# FLOORPLAN
+# Outline, keep-out, macro sites and pin sites come from flow/floorplan.py.
+-include $(RIM_BUILD)/floorplan/plan.mk
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Port budgets follow the tree, so the constraints are read again once it is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -1,0 +1,35 @@
+# LIBRARIES
+# One corner a session, as sign-off times it.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tag [dict get {slow SS fast FF} $::env(RIM_CORNER)]
+
+foreach vt {LVT SLVT RVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  foreach group {AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_$tag] $group].lib.gz
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_db $::env(RIM_ODB)
+if {[info exists ::env(RIM_CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(RIM_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set reports $::env(RIM_REPORTS)
+file mkdir $reports
+set corner $::env(RIM_CORNER)
+set summary [open $reports/summary_$corner.txt w]
+puts $summary "corner $corner"
+puts $summary "setup_wns [worst_slack -max]"
+puts $summary "setup_tns [total_negative_slack -max]"
+puts $summary "hold_wns [worst_slack -min]"
+puts $summary "hold_tns [total_negative_slack -min]"
+close $summary
+
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/hold_$corner.rpt
