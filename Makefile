@@ -39,3 +39,5 @@ bench-signoff:
 	signoff run signoff/rim.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 include tools/flow.mk
+include tools/eqcheck.mk
+include tools/poppy.mk

@@ -252,17 +252,17 @@ module rim_bins
 
   // BANK SCHEDULE CHECKS
   a_record_spacing : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(record_take) || (!(stage_data || stage_add || stage_write))
   );
 
   a_read_while_idle : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(rd_req) || (!busy)
   );
 
   a_one_bank_request : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(record_take && port_issue) && !(stage_write && port_issue)
   );
 

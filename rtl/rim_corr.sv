@@ -95,7 +95,7 @@ module rim_corr
     assign upper_pending = upper_q;
 
     // rim_seq takes a beat at most every other cycle
-    take_spacing: assert property (@(posedge clk) disable iff (rst) !(smp_take && upper_q));
+    take_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(smp_take && upper_q));
 
   end
 

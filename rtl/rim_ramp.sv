@@ -274,32 +274,32 @@ module rim_ramp
 
   // FIXED-PARITY SCHEDULE CHECKS
   a_take_in_read_cycle : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(prb_take) || (prb_phase)
   );
 
   a_write_in_write_cycle : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(stage_write) || (!prb_phase)
   );
 
   a_even_read_or_write : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(even_read && stage_write)
   );
 
   a_odd_read_or_write : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(odd_read && stage_write && write_odd)
   );
 
   a_read_while_idle : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(rd_req) || (!busy)
   );
 
   a_one_read_source : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(prb_take && port_issue)
   );
 

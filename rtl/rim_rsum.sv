@@ -54,7 +54,7 @@ module rim_rsum
   // The record tag and the energy sum are held in one register each until
   // the output stage, so a record must leave the pipeline before the next
   // one enters. Records come at least 8 cycles apart.
-  record_spacing: assert property (@(posedge clk) disable iff (rst)
+  record_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(rec_valid && (input_valid || delta_valid || total_valid || magnitude_valid || product_valid)));
 
   // HISTORY POSITION
