@@ -5,7 +5,7 @@ THREADS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 BENCH_FILES := tb/rim_tb.sv
-BENCH_RUNS := workload delays prb_ahead prb_behind rpt_stall axil prb_gaps long_prefix framing reset stop
+BENCH_RUNS := workload delays prb_ahead prb_behind rpt_stall axil prb_gaps long_prefix framing reset stop saturation
 
 .PHONY: test bench bench-signoff cases model-test eqcheck
 

@@ -49,13 +49,14 @@
       "+test=delays",
       "+test=prb_ahead",
       "+test=prb_behind",
-      "+test=rpt_stall",
-      "+test=axil",
-      "+test=prb_gaps",
+      "+test=rpt_stall +seed=1",
+      "+test=axil +seed=1",
+      "+test=prb_gaps +seed=1",
       "+test=long_prefix",
       "+test=framing",
-      "+test=reset",
-      "+test=stop"
+      "+test=reset +seed=1",
+      "+test=stop",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

@@ -124,9 +124,9 @@ The bin word is {E_acc[23:0], M_acc[39:0]}. For each binned record:
 * otherwise: M_acc = min(M_acc + m, 2^40 - 1), E_acc = min(E_acc + e, 2^24 - 1)
 
 A written field that equals its limit sets the run's saturated flag. The shifts are
-chosen so that a full-scale input saturates both fields within a few slots,
-while an input of 30 rms per antenna stays below both limits over 256
-slots. Each update
+chosen so that a full-scale input saturates both fields within about 15
+slots, while an input of 30 rms per antenna stays below both limits over
+256 slots. Each update
 takes a read, a data cycle, an add and a write, at most 4 cycles, and
 successive records are 8 cycles apart and go to different banks.
 

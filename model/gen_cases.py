@@ -22,6 +22,16 @@ P0_WEAK = 1 << 14
 
 DELAYS = (0, 1024, 1025, 1050, 1095, 3293, 3888, 5460)
 DELAY_SEED = 100
+# An odd sample part gives odd fraction numerators, and 6000 to 8700 reach 5 to 7 whole symbols.
+MORE_DELAYS = (5, 6000, 7000, 8700)
+MORE_DELAY_SEED = 110
+MORE_SLOT_SEED = 330
+
+# FULL SCALE
+# Nearly every sample clips at the rails. The bin fields saturate after about
+# 14 windows and the ramp S0 fields after 32 slots (256 symbols of 2^24).
+FULL_SCALE_RMS = 4000.0
+SATURATION_SLOTS = 32
 
 # TIMING PROFILES FOR THE ORDER CHECK
 PROFILES = (
@@ -237,6 +247,9 @@ def slot_name(delay):
 def build_streams(cases):
     for i, delay in enumerate(DELAYS):
         cases.add_window("d%d" % delay, *window_beats(delay, False, DELAY_SEED + i))
+    for i, delay in enumerate(MORE_DELAYS):
+        cases.add_window("d%d" % delay, *window_beats(delay, False, MORE_DELAY_SEED + i))
+    cases.add_window("full_scale", *window_beats(3888, False, 207, FULL_SCALE_RMS))
     cases.add_window("d3888w", *window_beats(3888, False, 201, WEAK_INTERFERER_RMS))
     cases.add_window("lp3888", *window_beats(3888, True, 202))
     cases.add_window("lp5460", *window_beats(5460, True, 203))
@@ -261,6 +274,8 @@ def build_streams(cases):
     for delay in DELAYS:
         cases.add_slot(slot_name(delay), make_slot(delay / model.SYMBOL_LEN, P0_NOMINAL, seed))
         seed += 1
+    for i, delay in enumerate(MORE_DELAYS):
+        cases.add_slot(slot_name(delay), make_slot(delay / model.SYMBOL_LEN, P0_NOMINAL, MORE_SLOT_SEED + i))
     cases.add_slot("d3888b", make_slot(3888 / model.SYMBOL_LEN, P0_NOMINAL, 320))
     cases.add_slot("d3888_weak", make_slot(3888 / model.SYMBOL_LEN, P0_WEAK, 321))
     cases.add_slot("d1096", make_slot(1.0, P0_NOMINAL, 322))
@@ -302,13 +317,20 @@ def scenarios(cases):
     out.append(scenario.finish(readback=True))
 
     # DELAYS
-    scenario = Scenario(cases, "delays", 0, metric_pass, 1, "one slot per planted delay: " + ", ".join(str(d) for d in DELAYS))
+    scenario = Scenario(cases, "delays", 0, metric_pass, 1, "one slot per planted delay: " + ", ".join(str(d) for d in DELAYS + MORE_DELAYS))
     scenario.note(lead_note)
     scenario.prb("lead")
-    for delay in DELAYS:
+    for delay in DELAYS + MORE_DELAYS:
         scenario.note("planted delay %d samples" % delay)
         scenario.win("d%d" % delay)
         scenario.prb(slot_name(delay))
+    scenario.note("a window cut without tlast: the first beat of the next window restarts the run, and the bench")
+    scenario.note("offers it in the cycle of the first beat of a PRB slot; the two slots are equal, so the report")
+    scenario.note("is the same whichever of them the restarted run takes")
+    scenario.win("no_tlast")
+    scenario.win("d3888")
+    scenario.prb("d3888")
+    scenario.prb("d3888")
     out.append(scenario.finish())
 
     # PRB AHEAD
@@ -441,11 +463,12 @@ def scenarios(cases):
     out.append(scenario.finish(readback=True))
 
     # SATURATION
-    scenario = Scenario(cases, "saturation", 9, metric_pass, 1, "one run of ten slots at full-scale PRB power: S1 saturates")
+    scenario = Scenario(cases, "saturation", SATURATION_SLOTS - 1, metric_pass, 1,
+                        "one run of %d full-scale slots: every bin and ramp field saturates" % SATURATION_SLOTS)
     scenario.note(lead_note)
     scenario.prb("lead")
-    for i in range(10):
-        scenario.win("d3888" if i % 2 == 0 else "d3888w")
+    for i in range(SATURATION_SLOTS):
+        scenario.win("full_scale")
         scenario.prb("full_scale")
     out.append(scenario.finish(readback=True))
     return out

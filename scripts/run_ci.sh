@@ -23,11 +23,13 @@ step() {
 }
 
 step model python3 model/test_model.py
-step bench make bench-signoff
+step bench signoff run signoff/rim.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
+step unknowns make xcheck
 step place make place
 step floorplan make check-floorplan
 step early make early
 step equivalence make eqcheck
+step scan make scan-flush
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

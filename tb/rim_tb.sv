@@ -35,6 +35,16 @@ module rim_tb;
   localparam longint LONG_WINDOW_BEATS = 35200;
   localparam longint SLOT_BEATS = 1918;
   localparam longint THROUGHPUT_GOAL = 35136;
+  localparam longint EVAL_CYCLES = 2420;         // evaluation start to report load
+  // From the bench's count of the last beat of a share to the evaluation
+  // start: the accumulation pipelines drain, then stay empty for three cycles.
+  // With 4 lanes the upper half of the last beat enters the lanes a cycle later.
+  localparam longint SMP_DRAIN_CYCLES = 20 + BEAT_CYCLES;
+  localparam longint PRB_DRAIN_CYCLES = 9;
+  localparam longint STRETCH_CYCLES = 50000;     // two sample stalls stretch a window past the WINDOW_CYCLES range
+  localparam logic [31:0] WINDOW_CYCLES_LIMIT = 32'h0001_FFFF;
+  localparam int WINDOW_LINE_BYTES = 66;         // 65 hex digits and a newline
+  localparam int MEET_WAIT_CYCLES = 1000;        // a held stray sample beat waits at most this long for its PRB beat
   localparam int MAX_ERRORS = 20;
   localparam longint FOREVER = 64'h0100_0000_0000_0000;
 
@@ -408,6 +418,7 @@ module rim_tb;
   longint irq_unsure_until;
   logic [3:0] irq_history;                       // irq of the last four cycles
   longint load_tick;
+  longint eval_expected_tick;                    // report load due a fixed time after the last share beat
   int loads_total;
   int loads_since_reset;
   logic [127:0] last_loaded_report;
@@ -433,6 +444,11 @@ module rim_tb;
   longint smp_taken;
   longint smp_pause_at;
   longint smp_last_xfer_tick;
+  longint stretch_at;                            // sample count at which the source stalls twice
+  bit meet_mode;                                 // a stray first beat is offered with the first beat of a PRB slot
+  bit window_cut;                                // the window file in reading ends early without tlast
+  bit smp_stray;                                 // the fetched beat is the stray first beat after a cut window
+  int stray_wait;
   bit window_open;
   bit window_long;
   bit window_steady;
@@ -442,6 +458,24 @@ module rim_tb;
   bit last_window_long;
   bit last_window_steady;
   longint last_window_span;
+
+  // A window file shorter than a window whose last line has no tlast
+  function automatic bit cut_without_last(int fd);
+    int status;
+    int size;
+    int count;
+    logic [259:0] beat;
+    status = $fseek(fd, 0, 2);
+    size = $ftell(fd);
+    if (size >= int'(WINDOW_BEATS) * WINDOW_LINE_BYTES || size < WINDOW_LINE_BYTES) begin
+      status = $fseek(fd, 0, 0);
+      return 1'b0;
+    end
+    status = $fseek(fd, size - WINDOW_LINE_BYTES, 0);
+    count = $fscanf(fd, "%h", beat);
+    status = $fseek(fd, 0, 0);
+    return count == 1 && !beat[258];
+  endfunction
 
   function automatic bit smp_fetch();
     string path;
@@ -456,6 +490,12 @@ module rim_tb;
           return 1'b0;
         end
         smp_file_index++;
+        if (meet_mode) begin
+          smp_stray = window_cut;
+          window_cut = cut_without_last(smp_fd);
+          if (window_cut)
+            prb_meet_armed = 1'b1;
+        end
       end
       if ($fscanf(smp_fd, "%h", smp_beat) == 1)
         return 1'b1;
@@ -518,9 +558,35 @@ module rim_tb;
           smp_gap = 0;
           if (smp_gaps && next_random(random_smp) % 4 == 0)
             smp_gap = 1 + next_random(random_smp) % 3;
+          if (smp_taken == stretch_at || smp_taken == stretch_at + 1)
+            smp_gap = int'(STRETCH_CYCLES);
         end
       end
-      if (smp_have && smp_taken != smp_pause_at && smp_gap == 0 && smp_gate_open()) begin
+      if (smp_have && smp_stray) begin
+        // the stray beat and the held PRB beat are offered together when both readies are high
+        if (prb_meet_waiting && s_smp_tready === 1'b1 && s_prb_tready === 1'b1) begin
+          s_smp_tdata = smp_beat[255:0];
+          s_smp_tuser = smp_beat[257:256];
+          s_smp_tlast = smp_beat[258];
+          s_smp_tvalid = 1'b1;
+          s_prb_tdata = prb_beat[63:0];
+          s_prb_tuser = prb_beat[67:64];
+          s_prb_tlast = prb_beat[68];
+          s_prb_tvalid = 1'b1;
+          prb_xfer = 1'b1;
+          prb_meet_waiting = 1'b0;
+          prb_meet_armed = 1'b0;
+          smp_stray = 1'b0;
+          meets++;
+          $display("[%0t] stray sample beat offered with the first beat of a PRB slot", $time);
+        end else if (stray_wait++ == MEET_WAIT_CYCLES) begin
+          // both readies never high together: the two beats go separately, with the same report
+          $display("[%0t] stray sample beat offered alone: the readies were never high together", $time);
+          prb_meet_waiting = 1'b0;
+          prb_meet_armed = 1'b0;
+          smp_stray = 1'b0;
+        end
+      end else if (smp_have && smp_taken != smp_pause_at && smp_gap == 0 && smp_gate_open()) begin
         s_smp_tdata = smp_beat[255:0];
         s_smp_tuser = smp_beat[257:256];
         s_smp_tlast = smp_beat[258];
@@ -549,6 +615,10 @@ module rim_tb;
   longint prb_taken;
   longint prb_pause_at;
   longint prb_last_xfer_tick;
+  bit prb_after_last;                            // the last PRB beat taken had tlast
+  bit prb_meet_armed;                            // the next first beat of a symbol 0 waits for a stray sample beat
+  bit prb_meet_waiting;
+  int meets;
 
   function automatic bit prb_fetch();
     string path;
@@ -579,6 +649,7 @@ module rim_tb;
   always @(negedge clk) begin
     if (prb_xfer) begin
       prb_taken++;
+      prb_after_last = prb_beat[68];
       prb_last_xfer_tick = tick;
       last_progress_tick = tick;
       prb_have = 1'b0;
@@ -596,7 +667,9 @@ module rim_tb;
         if (prb_have) begin
         end
       end
-      if (prb_have && prb_taken != prb_pause_at && prb_gap == 0 && prb_gate_open()) begin
+      if (prb_have && prb_meet_armed && prb_after_last && prb_beat[67:64] == 4'd0) begin
+        prb_meet_waiting = 1'b1;
+      end else if (prb_have && prb_taken != prb_pause_at && prb_gap == 0 && prb_gate_open()) begin
         s_prb_tdata = prb_beat[63:0];
         s_prb_tuser = prb_beat[67:64];
         s_prb_tlast = prb_beat[68];
@@ -785,6 +858,46 @@ module rim_tb;
     ok = 1'b1;
   endtask
 
+  // Two reads, the second offered from the cycle after the first is accepted, so it waits
+  // while the first one's response is outstanding
+  task automatic read_back_to_back(input logic [15:0] first_addr, input logic [31:0] first_value,
+                                   input logic [15:0] second_addr, input logic [31:0] second_value);
+    int accepted;
+    int answered;
+    bit ar_x;
+    bit r_x;
+    logic [31:0] data[2];
+    logic [1:0] resp[2];
+    while (axil_read_busy)
+      axil_step();
+    axil_read_busy = 1'b1;
+    axil_step();
+    accepted = 0;
+    answered = 0;
+    while (answered < 2) begin
+      s_axil_arvalid = accepted < 2;
+      if (accepted < 2)
+        s_axil_araddr = (accepted == 0) ? first_addr : second_addr;
+      s_axil_rready = 1'b1;
+      ar_x = s_axil_arvalid && s_axil_arready;
+      r_x = s_axil_rvalid && s_axil_rready;
+      if (r_x) begin
+        data[answered] = s_axil_rdata;
+        resp[answered] = s_axil_rresp;
+      end
+      axil_step();
+      if (ar_x)
+        accepted++;
+      if (r_x)
+        answered++;
+    end
+    s_axil_arvalid = 1'b0;
+    axil_read_busy = 1'b0;
+    if (data[0] !== first_value || resp[0] !== RESP_OKAY || data[1] !== second_value || resp[1] !== RESP_OKAY)
+      fail($sformatf("back-to-back reads of 0x%04h and 0x%04h gave 0x%08h (%b) and 0x%08h (%b), expected 0x%08h and 0x%08h",
+                     first_addr, second_addr, data[0], resp[0], data[1], resp[1], first_value, second_value));
+  endtask
+
   // REGISTER ACCESS WITH SHADOW STATE
   task automatic reg_write_timed(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                  input int aw_delay, input int w_delay, input bit start_now, output bit ok);
@@ -940,6 +1053,13 @@ module rim_tb;
       last_loaded_report = m_rpt_tdata;
       rd_pending = 1'b1;
       load_tick = tick;
+      eval_expected_tick = smp_last_xfer_tick + SMP_DRAIN_CYCLES + EVAL_CYCLES;
+      if (prb_last_xfer_tick + PRB_DRAIN_CYCLES + EVAL_CYCLES > eval_expected_tick)
+        eval_expected_tick = prb_last_xfer_tick + PRB_DRAIN_CYCLES + EVAL_CYCLES;
+      if (tick != eval_expected_tick)
+        fail($sformatf("report %0d loaded %0d cycles after the last sample beat and %0d after the last PRB beat, expected %0d and %0d",
+                       loads_total, tick - smp_last_xfer_tick, tick - prb_last_xfer_tick,
+                       eval_expected_tick - smp_last_xfer_tick, eval_expected_tick - prb_last_xfer_tick));
     end
 
     // IRQ AGAINST STATUS AND IRQ_ENABLE
@@ -1360,6 +1480,8 @@ module rim_tb;
       fail($sformatf("STATUS.RUNNING set after stop (STATUS 0x%08h)", value));
   endtask
 
+  logic [63:0] first_bin_word;                   // bin 0 as the last readback expected it
+
   task automatic read_back(input int kind, input string name);
     int fd;
     int words;
@@ -1392,6 +1514,8 @@ module rim_tb;
         fail($sformatf("%s: only %0d of %0d words", path, k, words));
         break;
       end
+      if (kind == EVENT_BINS && k == 0)
+        first_bin_word = expected;
       for (int half = 0; half < 2; half++) begin
         reg_read(base + 16'(8 * k + 4 * half), value, resp, ok);
         if (resp !== RESP_OKAY)
@@ -1514,6 +1638,7 @@ module rim_tb;
     if (write_resp !== RESP_OKAY || resp !== RESP_OKAY || (value !== 32'h5A5A && value !== 32'h1111))
       fail($sformatf("write and read in one cycle: write response %b, read 0x%08h response %b", write_resp, value, resp));
     read_okay(ADDR_METRIC_THRESHOLD, 32'h0000_1111, "METRIC_THRESHOLD after a write met a read");
+    read_back_to_back(ADDR_ID, ID_VALUE, ADDR_METRIC_THRESHOLD, 32'h0000_1111);
 
     // memory words while stopped: served with OKAY, contents not defined yet
     axil_read(ADDR_BIN, 0, 1'b0, value, resp, read_ok);
@@ -1563,7 +1688,14 @@ module rim_tb;
     reg_read(ADDR_STATUS, value, resp, ok);
     if (value[9] !== 1'b0)
       fail($sformatf("STATUS.REPORT_PENDING set after the report was taken (STATUS 0x%08h)", value));
-    $display("[%0t] checks while running done", $time);
+
+    // the last address read stays a ramp word while the counted PRB symbols of the second run arrive
+    while (!(!service_busy && !irq))
+      @(negedge clk);
+    expect_read(ADDR_RAMP + 16'(8 * 136), 32'h0, RESP_SLVERR, "ramp 136 low word while running", ok);
+    if (prb_taken >= longint'(2 * SLOT_BEATS + COUNTED_SYMBOLS * 137))
+      fail("the ramp word read came after the PRB share of the second run");
+    $display("[%0t] checks while running done (%0d PRB beats taken)", $time, prb_taken);
   endtask
 
   // REGISTER RUN: interrupt checks on the last report, left pending
@@ -1607,6 +1739,58 @@ module rim_tb;
     if (!snapshot_checked)
       fail("REPORT snapshot not checked: the register run needs two reports");
     $display("[%0t] interrupt checks done", $time);
+  endtask
+
+  // REPORT STALL RUN: a stop and a start while the first report waits on the stream
+  task automatic restart_while_report_waits();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit ok;
+    while (!(loads_total >= 1))
+      @(negedge clk);
+    wait_cycles(16);
+    stop_block();
+    start_run(1'b0);
+    reg_read(ADDR_STATUS, value, resp, ok);
+    if (ok && value[9:8] !== 2'b11)
+      fail($sformatf("STATUS 0x%08h after a start while a report waits: expected RUNNING and REPORT_PENDING", value));
+    if (rpt_taken != 0)
+      fail("the first report was taken before the start, so the start did not meet a waiting report");
+    $display("[%0t] stop and start while a report waits done", $time);
+  endtask
+
+  // STOP RUN: a bin read offered 0 to 3 AXI4-Lite cycles after the start command. The read
+  // either waits and is refused when the block starts, or is served before the start.
+  task automatic read_meets_start(input int offset);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit write_ok;
+    bit read_ok;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    fork
+      begin
+        reg_write_timed(ADDR_CTRL, 32'h1, 4'hF, 0, 0, 1'b0, write_ok);
+        write_done = 1'b1;
+      end
+      begin
+        repeat (offset)
+          axil_step();
+        axil_read(ADDR_BIN, 0, 1'b0, value, resp, read_ok);
+        read_done = 1'b1;
+      end
+    join_none
+    while (!(write_done && read_done))
+      @(negedge clk);
+    if (resp === RESP_SLVERR && value === 32'h0)
+      $display("[%0t] bin read %0d cycles after a start: SLVERR", $time, offset);
+    else if (resp === RESP_OKAY && value === first_bin_word[31:0])
+      $display("[%0t] bin read %0d cycles after a start: served before the start", $time, offset);
+    else
+      fail($sformatf("bin read that met a start: 0x%08h response %b, expected SLVERR with 0 or OKAY with 0x%08h",
+                     value, resp, first_bin_word[31:0]));
+    read_okay(ADDR_CTRL, 32'h1, "CTRL after a start that met a bin read");
+    stop_block();
   endtask
 
   // MAIN SEQUENCE
@@ -1657,6 +1841,16 @@ module rim_tb;
     loads_since_reset = 0;
     last_loaded_report = '0;
     load_tick = 0;
+    eval_expected_tick = 0;
+    stretch_at = -1;
+    window_cut = 1'b0;
+    smp_stray = 1'b0;
+    stray_wait = 0;
+    prb_after_last = 1'b0;
+    prb_meet_armed = 1'b0;
+    prb_meet_waiting = 1'b0;
+    meets = 0;
+    first_bin_word = '0;
     rpt_taken = 0;
     rpt_checked = 0;
     rpt_xfer = 1'b0;
@@ -1758,6 +1952,7 @@ module rim_tb;
     axil_apart = 1'b0;
     frame_possible = 1'b0;
     irq_enable_value = 3'b001;
+    meet_mode = test_name == "delays";
     case (test_name)
       "workload", "delays", "long_prefix", "stop", "saturation": begin
       end
@@ -1796,6 +1991,8 @@ module rim_tb;
     $display("[%0t] test %s, seed %0d, clock period %0.4f ns, LANES %0d", $time, test_name, seed, period_ns, LANES);
 
     read_scenario();
+    if (test_name == "saturation")
+      stretch_at = longint'(smp_files.size() - 1) * WINDOW_BEATS + WINDOW_BEATS / 2;
     estimate = longint'(smp_files.size()) * LONG_WINDOW_BEATS * BEAT_CYCLES * (smp_gaps ? 2 : 1) +
                longint'(prb_files.size()) * SLOT_BEATS * (prb_gaps ? 4 : 2) +
                longint'(rpt_total) * (3000 + (sink_mode == SINK_STALL ? 3 * STALL_CYCLES : 0)) +
@@ -1832,6 +2029,11 @@ module rim_tb;
               running_checks();
             join_none
           end
+          if (test_name == "rpt_stall" && i == 0) begin
+            fork
+              restart_while_report_waits();
+            join_none
+          end
         end
         EVENT_RESET: begin
           wait_for_counts(event_a[i], event_b[i], "reset");
@@ -1862,6 +2064,11 @@ module rim_tb;
     wait_for_reports(rpt_total);
     if (test_name == "axil")
       interrupt_checks();
+    if (test_name == "saturation")
+      read_okay(ADDR_WINDOW_CYCLES, WINDOW_CYCLES_LIMIT, "WINDOW_CYCLES after a window longer than its range");
+    if (test_name == "stop")
+      for (int offset = 0; offset < 4; offset++)
+        read_meets_start(offset);
     wait_cycles(QUIET_CYCLES);
     if (rpt_checked != rpt_total)
       fail($sformatf("%0d of %0d reports seen", rpt_checked, rpt_total));
