@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1
 
-.PHONY: synth floorplan place early check-floorplan timing picture FORCE
+.PHONY: synth floorplan place early check-floorplan check-layout timing picture cts grt route final picture-route clock-report leakage vt-mix vt signoff FORCE
 
 # CONTENT STAMPS
 # $(FLOW_STAMPS)/NAME.sha changes only when the listed files change.
@@ -31,7 +31,13 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/rim_func.sdc tools/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/rim.v constraints/rim_func.sdc flow/config.mk \
   flow/floorplan.py flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/dont_use.tcl))
-$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/config.mk flow/dont_use.tcl))
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/config.mk flow/dont_use.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def constraints/rim_func.sdc flow/config.mk \
+  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl))
+$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def flow/config.mk tools/pre_route.tcl flow/clock_nets.tcl))
+$(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.def flow/config.mk))
+$(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def constraints/rim_func.sdc flow/vt_recovery.tcl))
+$(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_4_vt.def flow/config.mk flow/final_report.tcl))
 $(eval $(call content_stamp,early,$(FLOW_RESULTS)/3_place.def constraints/rim_func.sdc constraints/rim_shift.sdc \
   signoff/rim.toml signoff/rim.limits.toml))
 
@@ -91,3 +97,100 @@ timing: $(FLOW_RESULTS)/3_place.def
 picture: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen RIM_DEF=$(FLOW_RESULTS)/3_place.def RIM_PNG=$(FLOW_BUILD)/rim_place.png \
 	  openroad -exit flow/save_image.tcl
+
+# CLOCK TREE
+# Both trees, the memories on the register tree, balance of the two clocks, then setup and hold
+# repair against the constraints read again with the tree built.
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_STAMPS)/cts.sha
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	RIM_ODB=$(FLOW_RESULTS)/4_cts.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
+	$(MAKE) -f tools/flow.mk --no-print-directory clock-report RIM_STAGE=4_cts
+
+# GLOBAL ROUTE
+# Judged before detailed routing: the overflow and the repair's slack stand in the stage log.
+grt: $(FLOW_RESULTS)/5_1_grt.def
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	RIM_ODB=$(FLOW_RESULTS)/5_1_grt.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
+	sed -n '/GRT-0096/,/^Total /p' $(FLOW_BUILD)/logs/asap7/rim/base/5_1_grt.log | tail -1
+
+# DETAILED ROUTE
+# Detailed routing and the antenna check, then filler cells.
+route: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	RIM_ODB=$(FLOW_RESULTS)/5_route.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
+
+# VT RECOVERY
+# Logic cells with slack move to RVT on the routed database, footprint for footprint, so no wire
+# changes. The result takes the place of 5_route.odb, which the final stage reads; the router's
+# own database stays as 5_3_fillcell.odb and its DEF as 5_route.def.
+vt: $(FLOW_RESULTS)/5_4_vt.def
+
+$(FLOW_RESULTS)/5_4_vt.def: $(FLOW_STAMPS)/vt.sha
+	RIM_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb RIM_SDC=constraints/rim_func.sdc RIM_SCAN_EN_FREE=1 \
+	  RIM_OUT=$(FLOW_RESULTS)/5_4_vt.odb $(LAYPNR) -threads $(THREADS) -exit flow/vt_recovery.tcl \
+	  > $(FLOW_BUILD)/logs/asap7/rim/base/5_4_vt.log || { tail -20 $(FLOW_BUILD)/logs/asap7/rim/base/5_4_vt.log; exit 1; }
+	grep "vt recovery" $(FLOW_BUILD)/logs/asap7/rim/base/5_4_vt.log
+	cp $(FLOW_RESULTS)/5_4_vt.odb $(FLOW_RESULTS)/5_route.odb
+	RIM_ODB=$(FLOW_RESULTS)/5_4_vt.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
+
+# FINAL DATABASE AND GDS
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
+	rm -f $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_1_merged.gds
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	test -s $@
+
+# CLOCK REPORT
+# Latency of every register at each corner, then skew and the port registers' distance from the mean.
+RIM_STAGE ?= 4_cts
+clock-report:
+	mkdir -p $(FLOW_BUILD)/clocks/$(RIM_STAGE)
+	for corner in slow fast; do \
+	  RIM_ODB=$(FLOW_RESULTS)/$(RIM_STAGE).odb RIM_SDC=constraints/rim_func.sdc RIM_CORNER=$$corner \
+	  RIM_OUT=$(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_$$corner.tsv \
+	  $(LAYPNR) -exit tools/clock_latency.tcl > $(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_$$corner.log || exit 1; \
+	done
+	python3 scripts/clock_report.py $(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_*.tsv | tee $(FLOW_BUILD)/clocks/$(RIM_STAGE)/summary.txt
+
+# ROUTED PICTURE
+# Drawn small by the save step itself, so the committed picture stays under 150 KB.
+picture-route: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen RIM_DEF=$(FLOW_RESULTS)/6_final.def RIM_PNG=runs/rim_route.png RIM_RESOLUTION=0.5 \
+	  openroad -exit flow/save_image.tcl
+	test $$(stat -c %s runs/rim_route.png) -lt 153600
+
+# LAYOUT CHECK
+# The floorplan and scan checks on the routed layout, read before the final stage drops the
+# routing blockages from its DEF.
+check-layout: $(FLOW_RESULTS)/5_route.def
+	python3 scripts/check_floorplan.py --plan $(FLOW_BUILD)/floorplan/plan.json \
+	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def --def $(FLOW_RESULTS)/5_route.def --lef $(FLOOR_LEFS)
+
+# LEAKAGE AT THE TYPICAL CORNER
+leakage: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_BUILD)/power
+	RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(FLOW_BUILD)/power/leakage_tt.rpt \
+	  $(LAYPNR) -exit flow/leakage.tcl > $(FLOW_BUILD)/power/leakage_tt.log
+	grep -E "^(Group|Sequential|Combinational|Clock|Macro|Total)" $(FLOW_BUILD)/power/leakage_tt.rpt
+
+# VT MIX
+vt-mix: $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def | tee $(FLOW_BUILD)/vt_mix.txt
+
+# SIGN-OFF
+# The layout from synthesis on, the project's own checks of it, then the sign-off command.
+signoff: $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) -f tools/flow.mk --no-print-directory check-layout
+	$(MAKE) -f tools/flow.mk --no-print-directory clock-report RIM_STAGE=6_final RIM_EXTRACT=1
+	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def --check
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	signoff run signoff/rim.toml -j $(THREADS) --out build/signoff/rim
