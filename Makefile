@@ -41,3 +41,4 @@ bench-signoff:
 include tools/flow.mk
 include tools/eqcheck.mk
 include tools/poppy.mk
+include tools/views.mk

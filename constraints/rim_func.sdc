@@ -5,6 +5,14 @@ create_clock -name axil_clk -period 1777.8 -waveform {0 888.9} [get_ports axil_c
 set_clock_uncertainty -setup 27 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 
+# CLOCK-PIN SKEW
+# The SoC may deliver the two clock pins up to 20 ps apart, so every path between the two clocks
+# carries 20 ps more uncertainty than the clocks' own, in both directions.
+set_clock_uncertainty -setup 47 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 47 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks axil_clk] -to [get_clocks clk]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

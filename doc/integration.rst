@@ -85,4 +85,17 @@ Hand-off views
 
 ``make views`` writes the GDS, LEF, Liberty (slow, typical and fast), the
 final netlist, the SPEF of each corner and the SDC of each mode under
-``build/views/``.
+``build/views/``, and ``make views-check`` reads each of them back.
+
+* The LEF blocks M1 to M7 over the die except the north-east keep-out,
+  which stays open on M1 to M4 for the monitor's wiring, and M5 to M7 over
+  the whole die. The M8 supply straps are obstructions as drawn. M9 holds
+  the supply pins only.
+* Each timing model is written with one corner loaded, from the functional
+  constraints without the driving cell (which would otherwise be counted
+  into every arc) and with ``scan_en`` free, so the scan ports keep their
+  arcs. The models already contain the constraints' derates and clock
+  uncertainty: a top that derates the macro's instance counts them twice.
+* ASAP7 has one extraction rule set, so the three SPEF files carry the same
+  wires, and the memories have a typical view only at every corner.
+* The netlist leaves out tap, fill and decap cells.

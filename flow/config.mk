@@ -26,7 +26,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# One pattern: the merge takes it as a single regular expression.
+export GDS_ALLOW_EMPTY = fake.*
 
 # CELLS
 # The floorplan's sizing and the repair after placement bar no cells of their own.
@@ -52,11 +53,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# SCAN
+# The chains are stitched by location once global placement has placed the flops. The stage with
+# free pins, whose hook would come earlier, is skipped because every pin is fixed.
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
 # CLOCK TREE
-# Port budgets follow the tree, so the constraints are read again once it is built.
+# Port budgets follow the tree, so the constraints are read again once it is built. The memories'
+# clock pins leave the clock net before the tree and join the register tree after it.
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# The clock trunk goes to M5-M7 ahead of global routing; antennas are repaired after it.
+export PRE_GLOBAL_ROUTE_TCL = tools/pre_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

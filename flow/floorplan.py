@@ -26,7 +26,6 @@ BUMP_PITCH = 40.0
 BUMP_PAD = 16.0
 M9_WIDTH = 1.6
 M9_PITCH = 10.0
-M9_OFFSET = 2.0
 M9_SPACING = 3.4
 
 
@@ -223,12 +222,22 @@ def place_pins(ports, die, core, macros):
     return pins
 
 
-def power_sources(die, core):
+def m9_offset(die, core):
+    """Offset of the first M9 strap (VSS) from the core edge. Each bump centre falls midway between a
+    VSS and a VDD strap, so a pad crosses two straps of its own net whichever net it carries."""
+    margin_x = (die[2] - (max(1, int(die[2] // BUMP_PITCH)) - 1) * BUMP_PITCH) / 2
+    offset = (margin_x + M9_PITCH / 4 - core[0]) % M9_PITCH
+    if offset < M9_WIDTH:
+        offset += M9_PITCH
+    return round(offset, 3)
+
+
+def power_sources(die, core, offset):
     """Bump pads on a checkerboard, each fed at the points where its net's M9 straps cross it."""
     width, height = die[2], die[3]
     # pdngen starts each pair with VSS, and its offset is to the centre of the first strap.
     straps = {"VDD": [], "VSS": []}
-    x = core[0] + M9_OFFSET
+    x = core[0] + offset
     while x + M9_WIDTH / 2 <= core[2]:
         straps["VSS"].append(round(x, 3))
         if x + M9_SPACING + M9_WIDTH * 1.5 <= core[2]:
@@ -246,8 +255,8 @@ def power_sources(die, core):
             centre_y = min(max(margin_y + row * BUMP_PITCH, core[1] + BUMP_PAD / 2), core[3] - BUMP_PAD / 2)
             for strap in straps[net]:
                 if abs(strap - centre_x) <= BUMP_PAD / 2:
-                    for offset in (-BUMP_PAD / 3, 0.0, BUMP_PAD / 3):
-                        sources[net].append(["M9", round(strap, 3), round(centre_y + offset, 3)])
+                    for shift in (-BUMP_PAD / 3, 0.0, BUMP_PAD / 3):
+                        sources[net].append(["M9", round(strap, 3), round(centre_y + shift, 3)])
     return straps, sources
 
 
@@ -298,7 +307,8 @@ def main():
 
     macros = place_macros(core, keepout, macro_cells, sizes)
     pins = place_pins(ports, die, core, macros)
-    straps, sources = power_sources(die, core)
+    offset = m9_offset(die, core)
+    straps, sources = power_sources(die, core, offset)
 
     plan = {
         "utilization": UTILIZATION,
@@ -316,6 +326,7 @@ def main():
         "pin_channel": PIN_CHANNEL,
         "macros": macros,
         "pins": pins,
+        "m9_offset": offset,
         "m9_straps": straps,
         "power_sources": sources,
     }
@@ -327,7 +338,7 @@ def main():
              "set plan_core {%s}" % " ".join(map(str, core)),
              "set plan_keepout {%s}" % " ".join(map(str, keepout)),
              "set plan_halo %s" % HALO,
-             "set plan_m9 {%s %s %s %s}" % (M9_WIDTH, M9_SPACING, M9_PITCH, M9_OFFSET),
+             "set plan_m9 {%s %s %s %s}" % (M9_WIDTH, M9_SPACING, M9_PITCH, offset),
              "set plan_macros {"]
     for macro in macros:
         lines.append("  {%s %s %s %s %s}" % (macro["pattern"], macro["master"], macro["x"], macro["y"], macro["orient"]))

@@ -28,6 +28,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORY GRID
-# The memories' supply pins are M4 bars across the whole macro; the core's M5 straps cross them.
+# The memories' supply pins are M4 bars across the whole macro. The core's M5 straps at 5.4 um
+# cross the narrow history macro only once or twice a net, which left its VSS 13 mV below the
+# cells beside it, so each memory gets M5 straps of its own at 2.16 um.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo 2.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

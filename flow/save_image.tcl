@@ -21,4 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.25 $::env(RIM_PNG)
+set resolution 0.25
+if {[info exists ::env(RIM_RESOLUTION)]} {
+  set resolution $::env(RIM_RESOLUTION)
+}
+save_image -resolution $resolution $::env(RIM_PNG)

@@ -15,6 +15,8 @@ PLACED_UTILIZATION_MAX = 0.68
 ASPECT_TOLERANCE = 0.02
 PIN_MIDDLE_REACH = 15.0
 CHAINS = 16
+# The router's macro placement moves a macro by less than a track pitch to put its pins on tracks.
+MACRO_SNAP = 0.1
 
 
 class Def:
@@ -141,6 +143,12 @@ def check_keepout(report, plan, placed, sizes):
         if overlaps([box[0] / placed.dbu, box[2] / placed.dbu, box[1] / placed.dbu + 1e-3, box[3] / placed.dbu + 1e-3], keepout):
             wires += 1
     report.rule("keep-out", wires == 0, "%d supply wires on M1-M4 in it" % wires)
+    signal = 0
+    for layer, points in re.findall(r"(?:ROUTED|NEW) (M[1-4]) ((?:\( (?:-?\d+|\*) (?:-?\d+|\*)(?: \d+)? \) ?)+)", placed.nets):
+        for x, y in re.findall(r"\( (-?\d+) (-?\d+)", points):
+            if keepout[0] < int(x) / placed.dbu < keepout[2] and keepout[1] < int(y) / placed.dbu < keepout[3]:
+                signal += 1
+    report.rule("keep-out", signal == 0, "%d signal wire points on M1-M4 in it" % signal)
 
 
 def check_pins(report, placed):
@@ -196,7 +204,7 @@ def check_macros(report, plan, placed, sizes):
             continue
         master, x, y, orient = by_name[found[0]]
         report.rule("macros", orient in pin_edge and pin_edge[orient] == entry["pins"]
-                    and abs(x - entry["x"]) < 1e-3 and abs(y - entry["y"]) < 1e-3,
+                    and abs(x - entry["x"]) < MACRO_SNAP and abs(y - entry["y"]) < MACRO_SNAP,
                     "%s at %.3f %.3f, %s, pins %s" % (entry["pattern"], x, y, orient, pin_edge.get(orient, "on no vertical edge")))
     row = [e for e in plan["macros"] if e["pattern"] != "u_rsum.u_hist"]
     row_top = plan["core"][3]
@@ -228,6 +236,52 @@ def check_layers(report, placed, config):
     report.rule("layers", {"M8", "M9"} <= supply, "supply mesh on M8 and M9 (supply layers %s)" % " ".join(sorted(supply)))
 
 
+PASS_THROUGH = re.compile(r"(BUF|INV|HB|CKINV)\w*_ASAP7")
+
+
+def connections(nets_text):
+    """{net: [(instance, pin)]} from a DEF NETS section; a port is ('PIN', name)."""
+    nets = {}
+    for block in re.split(r"\n\s*- ", "\n" + nets_text)[1:]:
+        name = block.split()[0].replace("\\", "")
+        head = block.split(" + ")[0].split(";")[0]
+        nets[name] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                      for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head) if not inst.lstrip("-").isdigit()]
+    return nets
+
+
+class Netlist:
+    def __init__(self, placed):
+        self.masters = {name: value[0] for name, value in placed.components.items()}
+        self.nets = connections(placed.nets)
+        self.net_of = {}
+        for net, pins in self.nets.items():
+            for pin in pins:
+                self.net_of[pin] = net
+
+    def sinks(self, net, kinds):
+        """Pins reached from a net through buffers and inverters: [(instance, pin, inversions, cells)]."""
+        found = []
+        stack = [(net, 0, 0)]
+        seen = set()
+        while stack:
+            current, inversions, cells = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.nets.get(current, []):
+                master = self.masters.get(inst, "")
+                if inst == "PIN":
+                    found.append((inst, pin, inversions, cells))
+                elif PASS_THROUGH.match(master) and pin == "A":
+                    out = self.net_of.get((inst, "Y"))
+                    if out:
+                        stack.append((out, inversions + master.startswith(("INV", "CKINV")), cells + 1))
+                elif pin in kinds:
+                    found.append((inst, pin, inversions, cells))
+        return found
+
+
 def check_scan(report, placed, netlist_def):
     registers = {n: v for n, v in placed.components.items() if re.match(r"(SDF|DFF)", v[0])}
     plain = [n for n, v in registers.items() if not v[0].startswith("SDFH")]
@@ -235,21 +289,67 @@ def check_scan(report, placed, netlist_def):
                 "%d registers, %d of them not scan flops%s" % (len(registers), len(plain), (", such as " + plain[0]) if plain else ""))
     forbidden = [n for n, v in placed.components.items() if v[0].startswith("DFFHQx4")]
     report.rule("scan", not forbidden, "no DFFHQx4")
-    enable = re.search(r"^\s*- scan_en\b(.*?);", netlist_def, re.S | re.M)
-    loads = len(re.findall(r"\( \S+ SE \)", enable.group(1))) if enable else 0
-    # The enable may reach the flops through a buffer tree, so count SE pins on every net.
-    se_pins = len(re.findall(r"\( \S+ SE \)", netlist_def))
-    report.rule("scan", se_pins >= len(registers) and (enable is not None),
-                "%d SE pins connected for %d scan flops (%d on the scan_en net itself)" % (se_pins, len(registers), loads))
-    outputs = {}
-    for index in range(CHAINS):
-        net = re.search(r"^\s*- (\S+)((?:(?!^\s*- ).)*?\( PIN scan_out\\?\[%d\\?\] \).*?);" % index, netlist_def, re.S | re.M)
-        outputs[index] = net
-    driven = [i for i, net in outputs.items() if net and re.search(r"\( \S+ QN? \)", net.group(2))]
-    if not driven:
-        print("NOTE  scan         chains are not stitched yet: no scan_out is driven by a flop")
+    netlist = Netlist(placed)
+    flops = {n for n, v in registers.items() if v[0].startswith("SDFH")}
+    gates = {n for n, v in placed.components.items() if v[0].startswith("ICG")}
+
+    # Scan enable: through buffers only, to every SE pin of a flop and a clock gate.
+    enable = netlist.net_of.get(("PIN", "scan_en"))
+    reached = [s for s in netlist.sinks(enable, {"SE", "SI", "D", "CLK", "ENA"}) if s[:2] != ("PIN", "scan_en")] if enable else []
+    se_flops = {i for i, p, *_ in reached if p == "SE" and i in flops}
+    se_gates = {i for i, p, *_ in reached if p == "SE" and i in gates}
+    other = [(i, p) for i, p, *_ in reached if p != "SE" or (i not in flops and i not in gates)]
+    depth = max((c for *_, c in reached), default=0)
+    report.rule("scan", enable is not None and se_flops == flops and se_gates == gates and not other,
+                "scan_en reaches %d of %d flop SE pins and %d of %d clock-gate test enables through buffers only "
+                "(%d buffer levels)%s" % (len(se_flops), len(flops), len(se_gates), len(gates), depth,
+                                          (", and also %s/%s" % other[0]) if other else ""))
+
+    # Chains: scan_in[i] to flops, each flop's QN to the next SI, the last QN to scan_out[i].
+    outputs_driven = [i for i in range(CHAINS)
+                      if any(p in ("QN", "Q", "Y") for _, p in netlist.nets.get(netlist.net_of.get(("PIN", "scan_out[%d]" % i)), []))]
+    if not outputs_driven:
+        report.rule("scan", False, "chains are not stitched: no scan_out is driven")
         return
-    report.rule("scan", len(driven) == CHAINS, "%d of %d scan outputs driven by a flop" % (len(driven), CHAINS))
+    lengths = {}
+    on_chain = collections.Counter()
+    for index in range(CHAINS):
+        net = netlist.net_of.get(("PIN", "scan_in[%d]" % index))
+        chain = []
+        inversions = 0
+        end = None
+        problem = None
+        while net is not None:
+            nexts = netlist.sinks(net, {"SI"})
+            steps = [s for s in nexts if s[0] != "PIN" or s[1].startswith("scan_out")]
+            if len(steps) != 1:
+                problem = "%d successors after %s" % (len(steps), chain[-1] if chain else "scan_in[%d]" % index)
+                break
+            inst, pin, inverted, _ = steps[0]
+            inversions += inverted
+            if inst == "PIN":
+                end = pin
+                break
+            if inst in chain:
+                problem = "loop at %s" % inst
+                break
+            chain.append(inst)
+            inversions += 1
+            net = netlist.net_of.get((inst, "QN"))
+        on_chain.update(chain)
+        lengths[index] = len(chain)
+        ok = problem is None and end == "scan_out[%d]" % index and inversions % 2 == 0
+        report.rule("chains", ok, "chain %d: scan_in[%d] through %d flops to %s%s" % (
+            index, index, len(chain), end or "nowhere",
+            (" (%s)" % problem) if problem else (", inverting end to end" if inversions % 2 else "")))
+    counts = sorted(lengths.values())
+    report.rule("chains", counts and counts[-1] - counts[0] <= 1,
+                "%d chains of %d to %d flops (balanced to within one)" % (len(counts), counts[0], counts[-1]))
+    missing = flops - set(on_chain)
+    repeated = [n for n, c in on_chain.items() if c > 1]
+    report.rule("chains", not missing and not repeated,
+                "%d of %d scan flops on a chain, %d on none, %d on more than one"
+                % (len(set(on_chain) & flops), len(flops), len(missing), len(repeated)))
 
 
 def check_power_sources(report, plan, config):

@@ -2,10 +2,13 @@ include = "signoff/rim.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/rim.v"
-def = "build/flow/results/asap7/rim/base/6_final.def"
-gds = "build/flow/results/asap7/rim/base/6_final.gds"
+synth = "$build/synth/rim.v"
+def = "$build/results/asap7/rim/base/6_final.def"
+gds = "$build/results/asap7/rim/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -31,6 +34,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the registers after the floorplan and the chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp"]
+reason = "every write is answered OKAY, unmapped and read-only addresses too (interface, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "byte addresses of 32-bit registers, bits 1:0 ignored (interface, ports)"
 
 # PORTS
 # The specification's budgets stand in the limits. These add the integration assumption for every
@@ -59,46 +73,81 @@ output_ns = [0.0, 1.0]
 
 # POWER
 # Feed points are the bump pads on a 40 um checkerboard, 16 um square, at the M9 straps of their net
-# that cross each pad (three points a strap). They follow the floorplan's outline and M9 pitch.
+# that cross each pad (three points a strap). They follow the floorplan's outline and M9 straps, which
+# put each pad midway between a VSS and a VDD strap.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 19.160, 30.422],
-  ["M9", 19.160, 35.755],
-  ["M9", 19.160, 41.088],
-  ["M9", 29.160, 30.422],
-  ["M9", 29.160, 35.755],
-  ["M9", 29.160, 41.088],
-  ["M9", 59.160, 70.422],
-  ["M9", 59.160, 75.755],
-  ["M9", 59.160, 81.088],
-  ["M9", 69.160, 70.422],
-  ["M9", 69.160, 75.755],
-  ["M9", 69.160, 81.088],
-  ["M9", 99.160, 30.422],
-  ["M9", 99.160, 35.755],
-  ["M9", 99.160, 41.088],
-  ["M9", 109.160, 30.422],
-  ["M9", 109.160, 35.755],
-  ["M9", 109.160, 41.088],
-  ["M9", 139.160, 70.422],
-  ["M9", 139.160, 75.755],
-  ["M9", 139.160, 81.088],
-  ["M9", 149.160, 70.422],
-  ["M9", 149.160, 75.755],
-  ["M9", 149.160, 81.088],
+  ["M9", 20.957, 30.422],
+  ["M9", 20.957, 35.755],
+  ["M9", 20.957, 41.088],
+  ["M9", 30.957, 30.422],
+  ["M9", 30.957, 35.755],
+  ["M9", 30.957, 41.088],
+  ["M9", 60.957, 70.422],
+  ["M9", 60.957, 75.755],
+  ["M9", 60.957, 81.088],
+  ["M9", 70.957, 70.422],
+  ["M9", 70.957, 75.755],
+  ["M9", 70.957, 81.088],
+  ["M9", 100.957, 30.422],
+  ["M9", 100.957, 35.755],
+  ["M9", 100.957, 41.088],
+  ["M9", 110.957, 30.422],
+  ["M9", 110.957, 35.755],
+  ["M9", 110.957, 41.088],
+  ["M9", 140.957, 70.422],
+  ["M9", 140.957, 75.755],
+  ["M9", 140.957, 81.088],
+  ["M9", 150.957, 70.422],
+  ["M9", 150.957, 75.755],
+  ["M9", 150.957, 81.088],
 ]
 sources.VSS = [
-  ["M9", 24.160, 70.422],
-  ["M9", 24.160, 75.755],
-  ["M9", 24.160, 81.088],
-  ["M9", 64.160, 30.422],
-  ["M9", 64.160, 35.755],
-  ["M9", 64.160, 41.088],
-  ["M9", 104.160, 70.422],
-  ["M9", 104.160, 75.755],
-  ["M9", 104.160, 81.088],
-  ["M9", 144.160, 30.422],
-  ["M9", 144.160, 35.755],
-  ["M9", 144.160, 41.088],
+  ["M9", 15.957, 70.422],
+  ["M9", 15.957, 75.755],
+  ["M9", 15.957, 81.088],
+  ["M9", 25.957, 70.422],
+  ["M9", 25.957, 75.755],
+  ["M9", 25.957, 81.088],
+  ["M9", 55.957, 30.422],
+  ["M9", 55.957, 35.755],
+  ["M9", 55.957, 41.088],
+  ["M9", 65.957, 30.422],
+  ["M9", 65.957, 35.755],
+  ["M9", 65.957, 41.088],
+  ["M9", 95.957, 70.422],
+  ["M9", 95.957, 75.755],
+  ["M9", 95.957, 81.088],
+  ["M9", 105.957, 70.422],
+  ["M9", 105.957, 75.755],
+  ["M9", 105.957, 81.088],
+  ["M9", 135.957, 30.422],
+  ["M9", 135.957, 35.755],
+  ["M9", 135.957, 41.088],
+  ["M9", 145.957, 30.422],
+  ["M9", 145.957, 35.755],
+  ["M9", 145.957, 41.088],
 ]
+
+# COVERAGE
+# Each exclusion is code that no input can reach.
+[[coverage.exclude]]
+module = "rim_axil"
+text = ["default: begin"]
+reason = "write_state and read_state use three of their four codes: reset loads a named code and every transition names one, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "rim_ctrl"
+text = ["default: begin"]
+reason = "memory_state uses three of its four codes: reset loads a named code and every transition names one, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "rim_seq"
+text = ["default: begin"]
+reason = "run_state uses five of its eight codes and no transition leaves them; the PRB receive case is entered only while prb_receiving holds, which is false in PRB_DONE, the one state left to its default arm"
+
+[[coverage.exclude]]
+module = "rim_peak"
+text = ["quotient_overflow | fit_sum[15]"]
+reason = "for every PRB, S1 is a saturating sum of s p' with s at most 7 and S0 the saturating sum of the same p', so S1 <= 7 S0 and T1 <= 7 T0; the quotient floor(T1 2^12 / T0) is then at most 28,672 and F at most 30,720, below 2^15, so the fit never saturates"

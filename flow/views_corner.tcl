@@ -1,0 +1,16 @@
+# LIBRARIES
+# One corner a session. With several corners loaded, a timing model takes the slow corner's
+# clock-to-output at every corner. The memories have a typical view only.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set corner $::env(RIM_CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+
+foreach vt {LVT SLVT RVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  foreach group {AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}_$tag] $group].lib.gz
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib

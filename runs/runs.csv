@@ -1,0 +1,10 @@
+run,stage,parasitics,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,record
+placement,placement,placement estimate; ideal clocks,38.4,0,1.3,0,,,55.6,placement.rst
+route-1,global route,global-route estimate,14.5,0,10.0,0,,,,route.rst
+route-1,sign-off,extracted,25.0,0,4.8,0,3,4747.6,57.5,route.rst
+route-2,placement,placement estimate; ideal clocks,36.8,0,1.4,,,,,route.rst
+route-2,clock tree,placement estimate,19.5,0,9.9,,,,,route.rst
+route-2,global route,global-route estimate,16.3,0,10.0,0,,,,route.rst
+route-2,sign-off,extracted,27.0,0,7.5,0,0,4749.4,57.5,route.rst
+route-3,sign-off after Vt recovery,extracted,27.0,0,7.7,0,0,4749.4,57.5,route.rst
+route-3,make signoff,extracted,27.0,0,7.7,0,0,4749.4,57.5,route.rst
