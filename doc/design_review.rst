@@ -31,7 +31,7 @@ First review
        next opening, which waits for the evaluation and for the report to
        be taken. Configuration is latched at the opening.
      - bench ``test=prb_ahead``, ``test=prb_behind``, ``test=rpt_stall``
-     - see README
+     - passes
    * - R2
      - Report sink holds ``m_rpt_tready`` high: a pin-registered ready
        reaches the valid register a cycle late and the report is taken
@@ -41,39 +41,40 @@ First review
        valid registers through one gate level.
      - bench protocol assertions in every run, ``test=axil``,
        ``test=rpt_stall``
-     - see README
+     - passes
    * - R3
      - A pin register on ``scan_en`` sits on a chain and shifts chain data
        into every clock-gate test enable.
      - high
      - ``scan_en`` reaches every scan enable and test enable through
        buffers only. ``scan_in`` and ``scan_out`` are chain ends.
-     - scan flush test on the stitched netlist
-     - not run yet
+     - ``make scan-flush`` on the placed and the routed netlist, and
+       ``make scan-flush-fault`` with a test enable tied low
+     - passes; the fault is caught
    * - R4
      - Gate-level run from all ones: control registers behind a
        write-enabled clock gate keep their values through reset.
      - high
      - A gate in front of a resetting register is enabled by its enable
        OR the reset. Reset is held at least 16 ``clk`` cycles.
-     - gate-level bench runs from random and all-ones starts;
-       ``test=reset``
-     - gate-level runs not run yet
+     - gate-level bench runs from random and all-ones starts (sign-off
+       gatesim); ``test=reset``; ``make xcheck``
+     - passes
    * - R5
      - After an all-ones fill, bins 1,096 to 1,099 and PRB word 273 win
        the search or corrupt the sums.
      - medium
      - The search reads bins 0 to 1,095 only. The fit reads 137 even and
        136 odd words.
-     - gate-level runs from all-ones starts
-     - not run yet
+     - gate-level runs from all-ones starts (sign-off gatesim)
+     - passes
    * - R6
      - A delay of 5,000 samples gives peak bin 687 and a reported 5,071.
        A delay of 5,460 gives bin 51 and 4,435.
      - high
      - samples = (k_peak - 71) mod 1,096 in the RTL and the model.
      - ``test=delays`` and the model's own tests
-     - see README
+     - passes
    * - R7
      - PRB beats accepted at cycles 0 and 3: the second beat's read meets
        the first beat's write on both ramp macros.
@@ -82,7 +83,7 @@ First review
        cycles, beats accepted only for a read cycle.
      - ``test=prb_gaps`` with random gaps of 0 to 3 cycles, and an
        assertion in the ramp accumulator
-     - see README
+     - passes
    * - R8
      - A five-wide normalized search needs about ten 40 x 24-bit
        multipliers and some 30,000 cells.
@@ -91,7 +92,7 @@ First review
        before the compare, so the search takes one bin every two cycles
        (2,192 cycles), which is short against a slot.
      - cell count by unit at the first synthesis
-     - see runs
+     - 7,619 cells in the evaluator
    * - R9
      - A long-prefix window is 35,200 beats, so its cycle count cannot show
        35,072 beats in about 35,100 cycles.
@@ -99,7 +100,7 @@ First review
      - The figure is taken on a normal-prefix window, from the WINDOW_CYCLES
        register. A long-prefix window is 128 beats longer.
      - ``test=workload`` prints ``FIGURE window_cycles``
-     - see README
+     - 35,087 cycles
 
 Second review
 -------------
@@ -126,7 +127,7 @@ These cases were found by reading the plan and the requirements.
        (specification, Evaluation).
      - ``test=delays`` (3,293 and 3,888 samples) and the model's own
        tests with perturbed fits
-     - see README
+     - passes
    * - S2
      - After a stop, a reset or a framing error the streams are never
        realigned, and every later bin is offset.
@@ -135,7 +136,7 @@ These cases were found by reading the plan and the requirements.
        ``tuser[0]`` and the PRB stream on a ``tlast`` followed by
        symbol 0.
      - ``test=stop``, ``test=reset``, ``test=framing``
-     - see README
+     - passes
    * - S3
      - ``axil_clk`` arrives 30 ps after ``clk`` at the pins. Paths between
        the clocks closed at zero slack with 8 ps of hold uncertainty fail
@@ -144,8 +145,8 @@ These cases were found by reading the plan and the requirements.
      - The skew between the two clock pins is an integration limit of
        20 ps, added to the setup and hold uncertainty of every path
        between the clocks in both modes.
-     - the timing runs of both modes
-     - see README
+     - the sign-off timing of both modes
+     - passes (47 ps setup and 28 ps hold uncertainty between the clocks)
    * - S4
      - With ``acc_slots`` = 1, the next run opens before the current
        report is loaded, and the report can be overwritten while waiting.
@@ -153,11 +154,11 @@ These cases were found by reading the plan and the requirements.
      - The next run opens, and the configuration is latched, only after
        the current report has been taken.
      - ``test=rpt_stall``
-     - see README
+     - passes
    * - S5
      - Software reads two report words of one run and two of the next.
      - medium
      - A read of REPORT0 copies words 1 to 3 into a holding register
        that the reads of REPORT1 to REPORT3 return.
      - ``test=axil``
-     - see README
+     - passes

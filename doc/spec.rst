@@ -292,3 +292,60 @@ during evaluation and by ``rim_ctrl`` while stopped: ``rd_req`` and
 ``rd_index`` (bin k or PRB p), answered by ``rd_valid`` and
 ``rd_data[63:0]`` exactly ``BIN_READ_LATENCY`` or ``RAMP_READ_LATENCY``
 cycles later. A read is requested only while the unit is not busy.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist with every register
+counted as a scan flop: 4,222 um2 of standard cells and 5,197 um2 of
+memories (seven 16.72 x 42.0 um single-port macros and one 8.36 x 33.6 um
+two-port macro) at 54% of the core give a core of 162.6 x 107.2 um, 2.16 um
+inside a 166.9 x 111.5 um die of aspect 3:2. The generator
+(``flow/floorplan.py``) derives every coordinate from these figures and
+from the macros' LEF sizes, so a new netlist moves the outline with it
+until the outline is frozen.
+
+The data flow runs from west to east:
+
+* The sample-pair pins take the south half of the west edge, bit 0
+  southmost, and the correlation bank is placed behind them. The PRB pins
+  take the north half of the west edge.
+* The seven single-port macros stand along the north edge in face-to-face
+  pairs: the ramp pair at the north-west above the PRB pins, then two bin
+  pairs. Each pair shares an 8 um pin channel (2 um halo and 2 um of room
+  for hold buffers on each side), because every pin of these macros is on
+  one edge and needs a few hold buffers at FF. Three pairs fit west of the
+  keep-out. The fifth bin macro stands below the keep-out.
+* The history macro sits at the centre in x, below the north row, with its
+  pins facing west toward the correlation bank's output.
+* The report stream, ``irq`` and AXI4-Lite take the south edge east of the
+  clock pins, which sit at its middle with ``rst_n`` and the scan ports.
+* The 25 x 25 um keep-out at the north-east corner has a hard placement
+  blockage, no rows and a routing blockage on M1 to M4, rails included.
+
+The grid has M1 and M2 rails, M5 and M6 straps (with M5 straps over the
+memories), an M7 mesh and M8 and M9 straps of 1.6 um at a 10 um pitch. The
+M9 straps are the block's supply pins and are placed so that every bump of
+the assumed 40 um bump map sits between a VDD and a VSS strap.
+
+Clocking
+--------
+
+Both clock trees start at their pins in the middle of the south edge. Their
+trunks run on M5 to M7 with the router's double-spacing rule. The memories'
+clock pins are taken off the tree while it is built and hung on the
+register tree after it, so that they arrive with the registers. The
+``axil_clk`` tree is balanced to the mean insertion delay of the ``clk``
+tree, so the paths between the clocks need only ordinary hold repair. The
+registers on port paths arrive within 30 ps of their clock's mean.
+
+Scan
+----
+
+Every register is a scan flop. After the first global placement the flops
+are cut into 16 strips of equal count from west to east, one for each
+chain, in the order of the scan ports on the south edge. Chains differ in
+length by at most one flop. The ASAP7 scan flop has an inverting output, so
+a chain of odd length ends in an inverter and every chain passes its input
+unchanged. Chains may cross between the clock domains. Those shift paths
+are timed, with the clock-pin skew in their hold uncertainty.
