@@ -77,3 +77,8 @@ eqcheck-fault: eqcheck-reference $(PLACED_NETLIST)
 	cp -r $(EQCHECK_BUILD)/in/stages $(EQCHECK_BUILD)/fault/in/
 	$(call eqcheck_run,$(EQCHECK_BUILD)/fault,--swap-under u_axil.)
 	test "$$(cat $(EQCHECK_BUILD)/fault/exit_code)" = 1
+
+# Names that the project's own scripts use.
+.PHONY: equivalence equivalence-fault
+equivalence: eqcheck
+equivalence-fault: eqcheck-fault
