@@ -5,9 +5,8 @@ THREADS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 BENCH_FILES := tb/rim_tb.sv
-BENCH_RUNS := workload delays prb_ahead prb_behind rpt_stall axil prb_gaps long_prefix framing reset stop saturation
 
-.PHONY: test bench bench-signoff cases model-test eqcheck
+.PHONY: test bench bench-signoff cases model-test
 
 # LANDING CHECKS
 test:
@@ -29,16 +28,19 @@ build/bench/obj/rim_tb: $(RTL_FILES) $(MODELS) $(BENCH_FILES)
 	  || { tail -30 build/bench.log; exit 1; }
 
 bench: build/bench/obj/rim_tb
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  build/bench/obj/rim_tb +test=$$run +seed=1 +period_ns=0.8889 > build/bench/$$run.log 2>&1; \
-	  result=$$(tail -1 build/bench/$$run.log); echo "$$run: $$result"; \
-	  [ "$$result" = "BENCH PASS" ] || failed=1; \
-	done; exit $$failed
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-'); \
+	  build/bench/obj/rim_tb $$plusargs +period_ns=0.8889 > build/bench/$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS$$' build/bench/$$name.log && ! grep -q 'BENCH FAIL' build/bench/$$name.log; then \
+	    echo "$$plusargs: pass"; else echo "$$plusargs: FAIL (build/bench/$$name.log)"; fi; \
+	done | tee build/bench/summary.txt
+	@! grep -q FAIL build/bench/summary.txt
 
 bench-signoff:
 	signoff run signoff/rim.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
 include tools/flow.mk
-include tools/eqcheck.mk
-include tools/poppy.mk
+include tools/equivalence.mk
+include tools/simulation.mk
 include tools/views.mk

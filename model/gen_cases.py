@@ -281,7 +281,7 @@ def build_streams(cases):
     cases.add_slot("d1096", make_slot(1.0, P0_NOMINAL, 322))
     cases.add_slot("d2192", make_slot(2.0, P0_NOMINAL, 323))
     cases.add_slot("d6576", make_slot(6.0, 1 << 22, 324))
-    cases.add_slot("lead", make_slot(8.0, 1 << 23, 325))
+    cases.add_slot("align", make_slot(8.0, 1 << 23, 325))
     cases.add_slot("full_scale", make_slot(8.0, 0, 326, full_scale=True))
     cases.add_slot("early_tlast", truncate_symbol(make_slot(2.5, P0_NOMINAL, 327), 2, 60))
     cases.add_slot("no_tlast", drop_symbol_last(make_slot(2.5, P0_NOMINAL, 328), 3))
@@ -301,7 +301,7 @@ def probe_thresholds(cases):
 def scenarios(cases):
     window = model.WINDOW_BEATS
     slot = model.SLOT_SYMBOLS * model.PRB_BEATS
-    lead_note = "the first PRB slot only aligns the stream: after reset the PRB stream counts as not aligned"
+    align_note = "the first PRB slot only aligns the stream: after reset the PRB stream counts as not aligned"
     ratios = probe_thresholds(cases)
     metric_pass = int(min(ratios) * 256 / 4)
     metric_high = 0xFF00
@@ -309,8 +309,8 @@ def scenarios(cases):
 
     # WORKLOAD
     scenario = Scenario(cases, "workload", 1, metric_pass, 1, "two runs of two slots, planted delays 3888 and 5460 samples")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for w, p in (("d3888", "d3888"), ("d3888w", "d3888b"), ("d5460", "d5460"), ("d5460", "d5460")):
         scenario.win(w)
         scenario.prb(p)
@@ -318,8 +318,8 @@ def scenarios(cases):
 
     # DELAYS
     scenario = Scenario(cases, "delays", 0, metric_pass, 1, "one slot per planted delay: " + ", ".join(str(d) for d in DELAYS + MORE_DELAYS))
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for delay in DELAYS + MORE_DELAYS:
         scenario.note("planted delay %d samples" % delay)
         scenario.win("d%d" % delay)
@@ -335,8 +335,8 @@ def scenarios(cases):
 
     # PRB AHEAD
     scenario = Scenario(cases, "prb_ahead", 0, metric_pass, 1, "three runs of one slot, the PRB stream is sent far ahead of the samples")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for w, p in (("d1050", "d1050"), ("d3293", "d3293"), ("d1095", "d1095")):
         scenario.win(w)
         scenario.prb(p)
@@ -344,8 +344,8 @@ def scenarios(cases):
 
     # PRB BEHIND
     scenario = Scenario(cases, "prb_behind", 1, metric_pass, 1, "two runs of two slots, the PRB stream is sent far behind the samples")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for w, p in (("d3293", "d3293"), ("d3293", "d3293"), ("d1025", "d1025"), ("d1050", "d1050")):
         scenario.win(w)
         scenario.prb(p)
@@ -355,8 +355,8 @@ def scenarios(cases):
     power = power_between(cases, "d3888_weak", "d1024")
     scenario = Scenario(cases, "rpt_stall", 0, metric_pass, power,
                         "three runs of one slot, the second below the power threshold, the report sink stalls")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for w, p in (("d1024", "d1024"), ("d3888", "d3888_weak"), ("d5460", "d5460")):
         scenario.win(w)
         scenario.prb(p)
@@ -364,8 +364,8 @@ def scenarios(cases):
 
     # AXI4-LITE
     scenario = Scenario(cases, "axil", 0, metric_high, 1, "two runs of one slot, the weak interferer of the second stays below the metric threshold")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for w, p in (("d1095", "d1095"), ("d3888w", "d3888")):
         scenario.win(w)
         scenario.prb(p)
@@ -373,8 +373,8 @@ def scenarios(cases):
 
     # PRB GAPS
     scenario = Scenario(cases, "prb_gaps", 0, metric_pass, 1, "three runs of one slot under random valid gaps on both streams")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for w, p in (("d1024", "d1024"), ("d3888w", "d3888b"), ("d1025", "d1025")):
         scenario.win(w)
         scenario.prb(p)
@@ -382,8 +382,8 @@ def scenarios(cases):
 
     # LONG PREFIX
     scenario = Scenario(cases, "long_prefix", 1, metric_pass, 1, "long-prefix windows mixed with normal ones in runs of two slots")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for w, p in (("lp3888", "d3888"), ("d3888", "d3888b"), ("d5460", "d5460"), ("lp5460", "d5460")):
         scenario.win(w)
         scenario.prb(p)
@@ -393,8 +393,8 @@ def scenarios(cases):
     scenario = Scenario(cases, "framing", 0, metric_pass, 1, "framing errors on both streams, each followed by a run that completes")
     scenario.note("expected order assumes both sources offer beats without long stalls: a sample error")
     scenario.note("falls after the PRB share of its run, a PRB error falls inside the first window")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     scenario.note("run 1 good")
     scenario.win("d0")
     scenario.prb("d1096")
@@ -427,8 +427,8 @@ def scenarios(cases):
 
     # RESET
     scenario = Scenario(cases, "reset", 0, metric_pass, 1, "resets in mid-run, the streams realign and run numbers restart")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     scenario.note("reset with the window share complete and the PRB stream in symbol 4")
     scenario.win("d1025")
     scenario.event("reset", window, slot + 4 * model.PRB_BEATS + 70)
@@ -445,8 +445,8 @@ def scenarios(cases):
 
     # STOP
     scenario = Scenario(cases, "stop", 0, metric_pass, 1, "stops in mid-window and mid-symbol, start again, readback")
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     scenario.win("d1024")
     scenario.prb("d1024")
     scenario.note("stop in mid-window and in beat 50 of symbol 3")
@@ -465,8 +465,8 @@ def scenarios(cases):
     # SATURATION
     scenario = Scenario(cases, "saturation", SATURATION_SLOTS - 1, metric_pass, 1,
                         "one run of %d full-scale slots: every bin and ramp field saturates" % SATURATION_SLOTS)
-    scenario.note(lead_note)
-    scenario.prb("lead")
+    scenario.note(align_note)
+    scenario.prb("align")
     for i in range(SATURATION_SLOTS):
         scenario.win("full_scale")
         scenario.prb("full_scale")

@@ -32,20 +32,20 @@ def slot(covered, p0=generator.P0_NOMINAL, seed=None, full_scale=False):
     return _slots[key]
 
 
-def streams(windows, slots, lead=True):
+def streams(windows, slots, align_slot=True):
     smp = model.SampleStream()
     prb = model.PrbStream()
     for w in windows:
         smp.append(*w)
-    if lead:
+    if align_slot:
         prb.append(*slot(8.0, seed=7))
     for s in slots:
         prb.append(*s)
     return smp, prb
 
 
-def run(windows, slots, slots_m1=0, metric=0, power=1, events=(), lead=True, timing=None):
-    smp, prb = streams(windows, slots, lead)
+def run(windows, slots, slots_m1=0, metric=0, power=1, events=(), align_slot=True, timing=None):
+    smp, prb = streams(windows, slots, align_slot)
     return model.simulate(smp, prb, slots_m1, metric, power, events, timing)
 
 
@@ -346,11 +346,11 @@ def check_alignment():
     a = slot(1.0, seed=11)
     b = slot(2.0, seed=12)
     # after reset the PRB stream is not aligned: the first slot only aligns it
-    result = run([window(1050)], [a, b], lead=False)
+    result = run([window(1050)], [a, b], align_slot=False)
     assert result.details[0]["symbols_taken"][0][0] == SLOT
     assert [s for _, s in result.details[0]["symbols_taken"]] == list(range(8))
     # a partial symbol ahead of the first slot is discarded up to its tlast
-    smp, prb = streams([window(1050)], [], lead=False)
+    smp, prb = streams([window(1050)], [], align_slot=False)
     partial = (a[0][70:137], a[1][70:137], a[2][70:137])
     prb.append(*partial)
     prb.append(*b)
@@ -539,7 +539,7 @@ def generated_set(case_dir):
     cases.add_window("d1050", *window(1050))
     cases.add_window("d3888", *window(3888))
     cases.add_window("early", *truncated(700, 3000, True))
-    cases.add_slot("lead", slot(8.0, seed=7))
+    cases.add_slot("align", slot(8.0, seed=7))
     cases.add_slot("d1050", slot(1050 / 1096))
     cases.add_slot("d3888", slot(3888 / 1096))
     return cases
@@ -549,7 +549,7 @@ def check_order_check(early_beats):
     cases = generated_set(os.path.join(BUILD_DIR, "order"))
     cases.windows["early"] = truncated(700, early_beats, True)
     scenario = generator.Scenario(cases, "order", 0, 0, 1, "order check")
-    scenario.prb("lead")
+    scenario.prb("align")
     scenario.win("early")
     scenario.prb("d1050")
     scenario.win("d1050")
@@ -577,12 +577,12 @@ def test_order_check_refuses_an_early_sample_error():
 def test_readback_check_refuses_a_trailing_slot():
     cases = generated_set(os.path.join(BUILD_DIR, "readback"))
     scenario = generator.Scenario(cases, "readback", 0, 0, 1, "readback check")
-    scenario.prb("lead")
+    scenario.prb("align")
     scenario.win("d1050")
     scenario.prb("d1050")
     scenario.finish(readback=True)
     scenario = generator.Scenario(cases, "readback", 0, 0, 1, "readback check")
-    scenario.prb("lead")
+    scenario.prb("align")
     scenario.win("d1050")
     scenario.prb("d1050")
     scenario.prb("d3888")

@@ -28,7 +28,7 @@ step unknowns make xcheck
 step place make place
 step floorplan make check-floorplan
 step early make early
-step equivalence make eqcheck
+step equivalence make equivalence
 step scan make scan-flush
 
 for name in "${failures[@]}"; do

@@ -1071,7 +1071,7 @@ module rim_tb;
         if (ie_shadow[0] && rd_pending && tick - load_tick >= IRQ_DELAY && irq !== 1'b1)
           fail($sformatf("irq low with REPORT_DONE set and enabled (IRQ_ENABLE %b)", ie_shadow));
       end
-      // irq may lead the report at the port by a cycle or two, so it is judged three cycles late
+      // irq may come before the report at the port by a cycle or two, so it is judged three cycles late
       if (release_ticks > RESET_QUIET + IRQ_DELAY + 3 && tick >= irq_unsure_until + 3 && irq_history[3] &&
           !(ie_shadow[0] && rd_pending) && !(frame_possible && ie_shadow[2:1] != 0))
         fail($sformatf("irq high with no enabled STATUS bit set (IRQ_ENABLE %b)", ie_shadow));
