@@ -472,6 +472,17 @@ reads of REPORT1 to REPORT3 return the holding register. Reading REPORT0 to
 REPORT3 in order therefore gives four words of one report even when a new
 report arrives between the reads.
 
+AXI4-Lite timing
+----------------
+
+Each ready of the slave is high for one cycle and then low until the
+transfer it took has been seen, so the slave takes at most one address
+every two ``axil_clk`` cycles on each channel. With the master's ready held
+high, a register write takes 6 cycles from AWVALID to the end of the
+response, a CTRL or STATUS write 8 to 9, a register read 5, and a memory
+read while stopped about 9. A memory read while running answers SLVERR
+about one ``clk`` cycle after the request reaches the core clock domain.
+
 Requests that meet
 ------------------
 

@@ -212,6 +212,104 @@ of the report load cancels the load; a stop after it leaves the report on
 the stream. A saturation seen in the cycle of an opening or a restart
 belongs to the run before it.
 
+Pipelines
+---------
+
+Each unit is pipelined for 888.9 ps at the slow corner. Latencies are in
+``clk`` cycles.
+
+.. list-table:: Correlation bank
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - input register at the pins, loaded in every cycle
+   * - 2
+     - the eight 8 x 8 products of each lane, registered
+   * - 3
+     - per-lane sums and the first tree level (pairs of lanes)
+   * - 4
+     - the rest of both trees
+   * - 5
+     - the one-cycle antenna accumulate (23-bit add and select)
+   * - 6
+     - the record register with the narrowing
+
+A record leaves the bank 5 cycles after its sample's last beat sits in the
+input register (6 at ``LANES`` = 4).
+
+.. list-table:: Running sum
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - r
+     - history write at i mod 128, read at (i - 72) mod 128, record registered
+   * - r + 1
+     - new record minus the old one (zero until 72 records are in)
+   * - r + 2
+     - P and E updated, restarted by ``window_first``
+   * - r + 3
+     - magnitudes of P_re and P_im
+   * - r + 4 to r + 6
+     - squares from 8-bit digit products, rows and the final sum M
+
+The sum leaves 7 cycles after the record.
+
+.. list-table:: Bin accumulator (one record in flight)
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - C0
+     - read of bank ``bank`` at ``row``; m and e narrowed and registered
+   * - C1
+     - the bank's word selected into the data register
+   * - C2
+     - both fields added and saturated, or written through for ``bin_first``
+   * - C3
+     - write-back to the same row, ``window_written``
+   * - C4
+     - ``saturated`` pulse
+
+.. list-table:: Ramp accumulator (beat in the input register in read cycle R)
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - R (read)
+     - both macros read at ``prb_beat``; p' = rhe(P, 8) registered
+   * - R + 1 (write)
+     - both words captured; s p' formed
+   * - R + 2 (read)
+     - adds with saturation, or write-through for ``prb_first``
+   * - R + 3 (write)
+     - write-back (odd macro not written for beat 136)
+   * - R + 4
+     - ``saturated`` pulse
+
+The read ports of both accumulators answer 3 cycles after the request: the
+index register, the macro read, the data register.
+
+.. list-table:: Evaluator (cycle 0 is ``eval_start``)
+   :header-rows: 1
+
+   * - Cycles
+     - Work
+   * - 1 + 2k
+     - read of bin k; its word is registered, then both 40 x 24-bit products
+       are formed in one stage and compared in the next
+   * - 1 to 279
+     - PRB words read one a cycle and summed (each 41-bit sum in two
+       registered halves)
+   * - 280 to about 387
+     - the fit division, one quotient bit every two cycles
+   * - 2,198 to 2,414
+     - samples, then the eight whole-symbol candidates at 27 cycles each
+   * - 2,415 to 2,420
+     - delay, distance in three stages, detection, report load
+
 Run state
 ---------
 

@@ -95,10 +95,16 @@ the ASAP7 platform, Python 3 and make come with the machine's image.
 
 ## Documents
 
-- `doc/spec.rst`: the design specification, with the floorplan and clocking
-- `doc/interface.rst`: ports, streams, registers and run rules
-- `doc/integration.rst`: what the SoC provides and receives
-- `doc/verification.rst`: the model, the cases and the bench runs
-- `doc/design_review.rst`: the review findings and the runs that show them
-- `runs/`: the table of layout runs, a record of each run that decided
-  something, and the sign-off figures
+- Hohoe-RIM design specification (`doc/spec.rst`): units, arithmetic,
+  pipelines, evaluation, floorplan, clocking and scan
+- Hohoe-RIM interface (`doc/interface.rst`): ports, streams, registers and
+  run rules
+- Hohoe-RIM integration notes (`doc/integration.rst`): what the SoC
+  provides and receives, and the hand-off views
+- Hohoe-RIM verification plan (`doc/verification.rst`): the model, the
+  cases and the bench runs
+- Hohoe-RIM design review (`doc/design_review.rst`): the review findings
+  and the runs that show them
+- `runs/`: the table of layout runs (`runs.csv`), a record of each run that
+  decided something, and the recorded sign-off figures (`signoff.csv`)
+- `tools/README.rst`: the tools, their versions and the step each runs
