@@ -277,3 +277,6 @@ Not checked or still open
   so the IR figures are estimates.
 - Four warnings of a missing via remain where memory straps meet the M6 straps at a
   macro edge; the grid check passes.
+- The clock report's bound on the port registers (30 ps from the mean)
+  was seen to fail once, with the bound set to 5 ps on the final layout's
+  latencies (``clock_report: FAILED``); at 30 ps it passes with 13.9 ps.
