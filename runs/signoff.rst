@@ -2,7 +2,8 @@ Sign-off of the routed layout
 =============================
 
 ``make signoff`` was run from a clean checkout of commit d280188 with six
-threads. It rebuilt the layout from synthesis to GDS (byte-identical DEFs
+threads, and again from a clean checkout of 99e1ff3, which gave the same
+figures and verdict. It rebuilt the layout from synthesis to GDS (byte-identical DEFs
 to the earlier build at every stage), ran the project's own layout checks
 (floorplan, keep-out, pins, macros, layers, scan and chains, the extracted
 clock report, the Vt mix and the scan flush on the routed netlist) and

@@ -14,7 +14,7 @@ SRAM macros.
 ## Status
 
 The macro is signed off: `make signoff` from a clean checkout of commit
-d280188 ends in SIGNOFF PASS, with every check of the sign-off
+99e1ff3 ends in SIGNOFF PASS (as it did at d280188, with the same figures), with every check of the sign-off
 command passed or not applicable, and the project's own layout checks
 (floorplan, keep-out, pins, chains, clock report, Vt mix, scan flush)
 passing. The figures below come from that run (`runs/signoff.rst`), except
