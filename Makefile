@@ -1,5 +1,3 @@
-# Hohoe-RIM build: bench, cases, synthesis and layout stages, checks.
-
 SHELL := /bin/bash
 THREADS ?= 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs each landing check in turn and prints one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
