@@ -76,3 +76,9 @@ output_ns = [0.0, 0.8]
 figure = "window_cycles_at_8_lanes"
 value = "bench_window_cycles * bench_lanes / 8"
 max = 35136
+
+# Outline fixed at RTL freeze: a 3:2 die of 166.914 x 111.51 um, whose core holds the scan netlist's
+# standard cells and the eight memories at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 18613
