@@ -168,6 +168,21 @@ picture-route: $(FLOW_RESULTS)/6_final.gds
 	  openroad -exit flow/save_image.tcl
 	test $$(stat -c %s runs/rim_route.png) -lt 153600
 
+# FLOORPLAN PICTURE
+# The final layout as it stands, with the cells coloured by unit, the memories, the keep-out and
+# the pins, and no routing. A missing database fails here rather than rebuilding the layout.
+PICTURE_BUILD ?= build/picture
+
+.PHONY: picture-floorplan
+picture-floorplan: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(PICTURE_BUILD)
+	RIM_ODB=$< RIM_TABLE=$(PICTURE_BUILD)/layout.tsv $(LAYPNR) -exit flow/floorplan_picture.tcl \
+	  > $(PICTURE_BUILD)/layout.log || { tail -20 $(PICTURE_BUILD)/layout.log; exit 1; }
+	grep "floorplan picture" $(PICTURE_BUILD)/layout.log
+	$(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) \
+	  flow/floorplan_picture.py $(PICTURE_BUILD)/layout.tsv $(PICTURE_BUILD)/rim_layout.png
+	cp $(PICTURE_BUILD)/rim_layout.png runs/rim_layout.png
+
 # LAYOUT CHECK
 # The floorplan and scan checks on the routed layout, read before the final stage drops the
 # routing blockages from its DEF.
