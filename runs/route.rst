@@ -267,6 +267,20 @@ mix and the scan flush passed, and sign-off ended::
 
   SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Layout picture
+--------------
+
+.. image:: rim_layout.png
+
+``make picture-floorplan`` drew this from the final database that ``make
+signoff`` read, with no routing: standard cells in the colour of their unit,
+the clock tree, repair buffers and two top-level ties in darker greys, fill
+and tap cells in pale grey, the eight memories outlined, named and tinted in
+their unit's colour, the keep-out hatched red, and the pins as ticks along
+the west and south edges. A cell takes its unit from its name, which
+synthesis prefixes with the unit's instance (26,171 cells), or else from the
+units of the cells on its nets (573 cells).
+
 Not checked or still open
 -------------------------
 
