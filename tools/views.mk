@@ -9,40 +9,68 @@ VIEWS_STAMPS := $(VIEWS_BUILD)/stamps
 VIEWS_WORK := $(VIEWS_BUILD)/work
 VIEWS_LOGS := $(VIEWS_BUILD)/logs
 VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift
+VIEWS_MEMORIES := fakeram_256x64 fakeregfile_128x64
 
+# The views read the final layout as it stands and never rebuild it (make final).
 VIEWS_LAYOUT := $(FLOW_RESULTS)/6_final.odb
+VIEWS_DEF := $(FLOW_RESULTS)/6_final.def
 VIEWS_PLAN := $(FLOW_BUILD)/floorplan/plan.tcl
-VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+VIEWS_TECH_LEF := $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
+VIEWS_LEFS := $(VIEWS_TECH_LEF) $(foreach vt,L R SL,$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach memory,$(VIEWS_MEMORIES),$(VIEWS_PLATFORM)/lef/$(memory).lef)
+VIEWS_RC := $(VIEWS_PLATFORM)/setRC.tcl
 VIEWS_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 VIEWS_MODEL_SDC := $(VIEWS_WORK)/rim_func_model.sdc
 VIEWS_PORTS := $(VIEWS_WORK)/ports.txt
 
 # ASAP7 has one set of extraction rules, so the slow, typical and fast SPEF carry the same wires.
-VIEWS_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEWS_RULES := $(VIEWS_PLATFORM)/rcx_patterns.rules
+
+# Run-time copies of the kit's sequential views, whose clock gates OpenSTA times in shift
+VIEWS_SEQ_DIR := $(VIEWS_WORK)/liberty
+VIEWS_SEQ_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach tag,SS TT FF,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+
+# Sign-off's own figures for the comparison of the hand-off SDC
+VIEWS_SIGNOFF := build/signoff/views-slack
+VIEWS_SIGNOFF_REPORT := $(VIEWS_SIGNOFF)/report.json
+
+# Ports that the RTL leaves unread or drives with a constant, as the sign-off configuration lists them
+VIEWS_NO_ARC = $(shell python3 -c 'import tomllib; allow = tomllib.load(open("signoff/rim.toml", "rb")).get("allow", []); \
+  print(" ".join(name for entry in allow if entry["what"] in ("unread_input", "constant_output") for name in entry["names"]))')
 
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/rim_$(corner).spef)
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/rim_$(corner).lib)
-VIEWS_SDCS := $(VIEWS_BUILD)/rim_func.sdc $(VIEWS_BUILD)/rim_shift.sdc
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/rim_$(mode).sdc)
 
-.PHONY: views views-check views-check-lef views-check-liberty views-check-spef FORCE
+.PHONY: views views-check views-check-gds views-check-lef views-check-liberty views-check-netlist views-check-spef views-check-sdc \
+        views-check-faults FORCE
 
 # CONTENT STAMPS
-# $(VIEWS_STAMPS)/NAME.sha changes only when the listed files change.
+# $(VIEWS_STAMPS)/NAME.sha changes only when the listed files change. Files of the layout flow are
+# read, not made: a missing one stops the views.
 define views_stamp
-$(VIEWS_STAMPS)/$(1).sha: $(2) FORCE
+$(VIEWS_STAMPS)/$(1).sha: $(filter-out $(FLOW_BUILD)/%,$(2)) FORCE
 	@mkdir -p $(VIEWS_STAMPS)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) > $$@.new || { rm -f $$@.new; echo "views: an input is missing; the views read the final layout (make final)"; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call views_stamp,gds,$(FLOW_RESULTS)/6_final.gds))
 $(eval $(call views_stamp,lef,$(VIEWS_LAYOUT) $(VIEWS_PLAN) flow/views_lef.tcl))
 $(eval $(call views_stamp,netlist,$(VIEWS_LAYOUT) flow/views_netlist.tcl))
-$(eval $(call views_stamp,model_sdc,constraints/rim_func.sdc))
-$(eval $(call views_stamp,sdc_func,constraints/rim_func.sdc))
-$(eval $(call views_stamp,sdc_shift,constraints/rim_shift.sdc))
 $(eval $(call views_stamp,ports,$(RTL_FILES) $(VIEWS_MODELS)))
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,spef_$(corner),$(VIEWS_LAYOUT) $(VIEWS_RULES) flow/views_spef.tcl)))
+$(eval $(call views_stamp,icg,$(VIEWS_SEQ_LIBS) scripts/views_icg_liberty.py))
+$(eval $(call views_stamp,signoff,$(VIEWS_DEF) constraints/rim_func.sdc constraints/rim_shift.sdc signoff/rim.toml signoff/rim.limits.toml))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,spef_$(corner),$(VIEWS_DEF) $(VIEWS_RULES) $(VIEWS_RC) flow/views_spef.tcl)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,edge_$(mode),constraints/rim_$(mode).sdc flow/views_sdc.tcl)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,latency_$(mode),$(VIEWS_WORK)/rim_$(mode)_edge.sdc $(VIEWS_BUILD)/rim.v \
+  $(VIEWS_SPEFS) $(VIEWS_WORK)/liberty/done flow/views_latency.tcl flow/views_corner.tcl)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,sdc_$(mode),constraints/rim_$(mode).sdc flow/views_sdc.tcl \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$(mode)_$(corner).tsv))))
+$(eval $(call views_stamp,model_sdc,constraints/rim_func.sdc flow/views_sdc.tcl \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_func_$(corner).tsv)))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,lib_$(corner),$(VIEWS_LAYOUT) $(VIEWS_BUILD)/rim_$(corner).spef \
   $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_corner.tcl)))
 
@@ -71,38 +99,75 @@ $(VIEWS_BUILD)/rim.v: $(VIEWS_STAMPS)/netlist.sha
 	mv $@.new $@
 
 # PARASITICS
+# OpenROAD's extraction from the final DEF, as sign-off extracts.
 $(VIEWS_SPEFS): $(VIEWS_BUILD)/rim_%.spef: $(VIEWS_STAMPS)/spef_%.sha
 	@mkdir -p $(VIEWS_LOGS)
-	RIM_ODB=$(VIEWS_LAYOUT) RIM_RULES=$(VIEWS_RULES) RIM_OUT=$@.new $(LAYPNR) -threads $(THREADS) -exit flow/views_spef.tcl \
-	  > $(VIEWS_LOGS)/spef_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/spef_$*.log; exit 1; }
+	RIM_LEFS="$(VIEWS_LEFS)" RIM_DEF=$(VIEWS_DEF) RIM_RC=$(VIEWS_RC) RIM_RULES=$(VIEWS_RULES) RIM_OUT=$@.new \
+	  openroad -no_init -threads $(THREADS) -exit flow/views_spef.tcl > $(VIEWS_LOGS)/spef_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/spef_$*.log; exit 1; }
+	grep "^spef:" $(VIEWS_LOGS)/spef_$*.log
 	mv $@.new $@
 
-# TIMING MODELS
-# The model counts a driving cell into every arc, so it is written from a copy of the functional
-# constraints without set_driving_cell. scan_en stays free, as in the flow, so that the scan ports
-# keep their arcs.
-$(VIEWS_MODEL_SDC): $(VIEWS_STAMPS)/model_sdc.sha
+# CLOCK-GATE VIEWS FOR OPENSTA
+$(VIEWS_WORK)/liberty/done: $(VIEWS_STAMPS)/icg.sha
+	python3 scripts/views_icg_liberty.py --out $(VIEWS_SEQ_DIR) $(VIEWS_SEQ_LIBS) > $(VIEWS_LOGS)/icg.log
+	touch $@
+
+# CONSTRAINTS
+# The project's constraints resolved into plain SDC. A first pass counts the port budgets from the
+# clock edge and serves only to time the clock trees; the registers' arrivals at the three corners
+# then give each clock its reference register.
+$(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/rim_$(mode)_edge.sdc): $(VIEWS_WORK)/rim_%_edge.sdc: $(VIEWS_STAMPS)/edge_%.sha
 	@mkdir -p $(VIEWS_WORK)
-	grep -q '^[[:space:]]*set_driving_cell' constraints/rim_func.sdc
-	! grep -q '^[[:space:]]*set_driving_cell.*\\$$' constraints/rim_func.sdc
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/rim_func.sdc > $@.new
+	env -u RIM_SCAN_EN_FREE RIM_SDC=constraints/rim_$*.sdc RIM_OUT=$@ tclsh flow/views_sdc.tcl
+
+define views_latency
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$(1)_$(corner).tsv) &: $(VIEWS_STAMPS)/latency_$(1).sha
+	@mkdir -p $(VIEWS_LOGS)
+	rm -f $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$(1)_$(corner).tsv)
+	pids=""; \
+	for corner in $(VIEWS_CORNERS); do \
+	  RIM_SEQ_DIR=$(VIEWS_SEQ_DIR) RIM_CORNER=$$$$corner RIM_NETLIST=$(VIEWS_BUILD)/rim.v RIM_SPEF=$(VIEWS_BUILD)/rim_$$$$corner.spef \
+	    RIM_SDC=$(VIEWS_WORK)/rim_$(1)_edge.sdc RIM_OUT=$(VIEWS_WORK)/latency_$(1)_$$$$corner.tsv \
+	    sta -no_init -exit flow/views_latency.tcl > $(VIEWS_LOGS)/latency_$(1)_$$$$corner.log 2>&1 & \
+	  pids="$$$$pids $$$$!"; \
+	done; \
+	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	grep -h "^latency:" $(VIEWS_LOGS)/latency_$(1)_*.log; \
+	if [ $$$$status -ne 0 ]; then tail -5 $(VIEWS_LOGS)/latency_$(1)_*.log; exit 1; fi
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_latency,$(mode))))
+
+$(VIEWS_SDCS): $(VIEWS_BUILD)/rim_%.sdc: $(VIEWS_STAMPS)/sdc_%.sha
+	env -u RIM_SCAN_EN_FREE RIM_SDC=constraints/rim_$*.sdc RIM_OUT=$@ \
+	  RIM_LATENCY="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$*_$(corner).tsv)" tclsh flow/views_sdc.tcl
+
+# TIMING MODELS
+# The model counts a driving cell into every arc, so it is written from the functional constraints
+# without set_driving_cell. scan_en stays free, as in the flow, so that the scan ports keep their
+# arcs.
+$(VIEWS_MODEL_SDC): $(VIEWS_STAMPS)/model_sdc.sha
+	RIM_SCAN_EN_FREE=1 RIM_SDC=constraints/rim_func.sdc RIM_OUT=$@.free \
+	  RIM_LATENCY="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_func_$(corner).tsv)" tclsh flow/views_sdc.tcl
+	grep -q '^set_driving_cell' $@.free
+	! grep -q 'set_case_analysis' $@.free
+	sed '/^set_driving_cell/d' $@.free > $@.new
 	! grep -n "set_driving_cell" $@.new
+	rm $@.free
 	mv $@.new $@
 
 $(VIEWS_LIBS): $(VIEWS_BUILD)/rim_%.lib: $(VIEWS_STAMPS)/lib_%.sha
 	@mkdir -p $(VIEWS_LOGS)
-	RIM_CORNER=$* RIM_ODB=$(VIEWS_LAYOUT) RIM_SDC=$(VIEWS_MODEL_SDC) RIM_SPEF=$(VIEWS_BUILD)/rim_$*.spef RIM_SCAN_EN_FREE=1 \
+	RIM_CORNER=$* RIM_ODB=$(VIEWS_LAYOUT) RIM_SDC=$(VIEWS_MODEL_SDC) RIM_SPEF=$(VIEWS_BUILD)/rim_$*.spef \
 	  RIM_OUT=$@.new $(LAYPNR) -threads $(THREADS) -exit flow/views_liberty.tcl \
 	  > $(VIEWS_LOGS)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/lib_$*.log; exit 1; }
 	grep "^timing model:" $(VIEWS_LOGS)/lib_$*.log
 	mv $@.new $@
 
-# CONSTRAINTS
-$(VIEWS_BUILD)/rim_func.sdc: $(VIEWS_STAMPS)/sdc_func.sha
-	cp constraints/rim_func.sdc $@
-
-$(VIEWS_BUILD)/rim_shift.sdc: $(VIEWS_STAMPS)/sdc_shift.sha
-	cp constraints/rim_shift.sdc $@
+# SIGN-OFF FIGURES
+$(VIEWS_SIGNOFF_REPORT): $(VIEWS_STAMPS)/signoff.sha
+	signoff run signoff/rim.toml -j $(THREADS) --only slack --out $(VIEWS_SIGNOFF)
+	test -s $@
 
 # CHECKS
 # VIEWS_CHECK_DIR names the folder of views to check, build/views unless given; the results go to
@@ -115,11 +180,18 @@ $(VIEWS_PORTS): $(VIEWS_STAMPS)/ports.sha
 	yosys -q -p "read_slang --top rim $(RTL_FILES) $(VIEWS_MODELS); tee -q -o $@.new portlist -m rim"
 	mv $@.new $@
 
-views-check: views-check-lef views-check-liberty views-check-spef
+views-check: views-check-gds views-check-lef views-check-liberty views-check-netlist views-check-spef views-check-sdc
+
+views-check-gds: views $(VIEWS_PORTS)
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	python3 scripts/views_check_gds.py --gds $(VIEWS_CHECK_DIR)/rim.gds --def $(VIEWS_DEF) --ports $(VIEWS_PORTS) \
+	  --memories $(VIEWS_MEMORIES) > $(VIEWS_CHECK_OUT)/gds.log 2>&1; \
+	  status=$$?; cat $(VIEWS_CHECK_OUT)/gds.log; exit $$status
+	grep -q "^gds check: PASS" $(VIEWS_CHECK_OUT)/gds.log
 
 views-check-lef: views $(VIEWS_PORTS)
 	@mkdir -p $(VIEWS_CHECK_OUT)
-	RIM_TECH_LEF=$(VIEWS_TECH_LEF) RIM_LEF=$(VIEWS_CHECK_DIR)/rim.lef RIM_PLAN=$(VIEWS_PLAN) RIM_PORTS=$(VIEWS_PORTS) \
+	RIM_TECH_LEF=$(VIEWS_TECH_LEF) RIM_LEF=$(VIEWS_CHECK_DIR)/rim.lef RIM_PLAN=$(VIEWS_PLAN) RIM_PORTS=$(VIEWS_PORTS) RIM_DEF=$(VIEWS_DEF) \
 	  openroad -no_init -exit flow/views_check_lef.tcl > $(VIEWS_CHECK_OUT)/lef.log 2>&1; \
 	  grep "lef check:" $(VIEWS_CHECK_OUT)/lef.log || tail -5 $(VIEWS_CHECK_OUT)/lef.log
 	grep -q "^lef check: PASS" $(VIEWS_CHECK_OUT)/lef.log
@@ -129,19 +201,66 @@ views-check-liberty: views $(VIEWS_PORTS)
 	@mkdir -p $(VIEWS_CHECK_OUT)
 	slower=""; \
 	for corner in $(VIEWS_CORNERS); do \
-	  env RIM_CORNER=$$corner RIM_LIB=$(VIEWS_CHECK_DIR)/rim_$$corner.lib RIM_PORTS=$(VIEWS_PORTS) \
-	    RIM_OUT=$(VIEWS_CHECK_OUT)/liberty_$$corner.txt $${slower:+RIM_SLOWER=$$slower} \
+	  env RIM_CORNER=$$corner RIM_LIB=$(VIEWS_CHECK_DIR)/rim_$$corner.lib RIM_PORTS=$(VIEWS_PORTS) RIM_SDC=$(VIEWS_CHECK_DIR)/rim_func.sdc \
+	    RIM_NO_ARC="$(VIEWS_NO_ARC)" RIM_OUT=$(VIEWS_CHECK_OUT)/liberty_$$corner.txt $${slower:+RIM_SLOWER=$$slower} \
 	    sta -no_init -exit flow/views_check_liberty.tcl > $(VIEWS_CHECK_OUT)/liberty_$$corner.log 2>&1; \
 	  grep "liberty check:" $(VIEWS_CHECK_OUT)/liberty_$$corner.log || tail -5 $(VIEWS_CHECK_OUT)/liberty_$$corner.log; \
 	  grep -q "^liberty check: PASS" $(VIEWS_CHECK_OUT)/liberty_$$corner.log || exit 1; \
 	  slower=$(VIEWS_CHECK_OUT)/liberty_$$corner.txt; \
 	done
 
+views-check-netlist: views $(VIEWS_PORTS)
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	python3 scripts/views_check_netlist.py --netlist $(VIEWS_CHECK_DIR)/rim.v --def $(VIEWS_DEF) --ports $(VIEWS_PORTS) \
+	  > $(VIEWS_CHECK_OUT)/netlist.log 2>&1; \
+	  status=$$?; cat $(VIEWS_CHECK_OUT)/netlist.log; exit $$status
+	grep -q "^netlist check: PASS" $(VIEWS_CHECK_OUT)/netlist.log
+
+# Each corner: the timer's annotation of the netlist, then the RC trees and the pins of every net.
 views-check-spef: views
 	@mkdir -p $(VIEWS_CHECK_OUT)
 	for corner in $(VIEWS_CORNERS); do \
 	  RIM_CORNER=$$corner RIM_NETLIST=$(VIEWS_CHECK_DIR)/rim.v RIM_SPEF=$(VIEWS_CHECK_DIR)/rim_$$corner.spef \
 	    sta -no_init -exit flow/views_check_spef.tcl > $(VIEWS_CHECK_OUT)/spef_$$corner.log 2>&1; \
+	  python3 scripts/views_check_spef.py --spef $(VIEWS_CHECK_DIR)/rim_$$corner.spef --netlist $(VIEWS_CHECK_DIR)/rim.v \
+	    >> $(VIEWS_CHECK_OUT)/spef_$$corner.log 2>&1; \
 	  grep "spef check:" $(VIEWS_CHECK_OUT)/spef_$$corner.log || tail -5 $(VIEWS_CHECK_OUT)/spef_$$corner.log; \
-	  grep -q "^spef check: PASS" $(VIEWS_CHECK_OUT)/spef_$$corner.log || exit 1; \
+	  test $$(grep -c "^spef check: PASS" $(VIEWS_CHECK_OUT)/spef_$$corner.log) -eq 2 || exit 1; \
+	  ! grep -q "^spef check: FAIL" $(VIEWS_CHECK_OUT)/spef_$$corner.log || exit 1; \
 	done
+
+# The hand-off SDC is plain SDC, and OpenSTA with the hand-off netlist, SPEF and SDC and the kit's
+# libraries gives sign-off's setup slack at the slow corner and hold slack at the fast one, in both
+# modes, within 1 ps. Shift is judged with the clock-gate views above; with the kit's own views its
+# figures are printed and not judged.
+VIEWS_SDC_RUNS := func:slow:kit func:fast:kit shift:slow:gate shift:fast:gate shift:slow:kit shift:fast:kit
+
+views-check-sdc: views $(VIEWS_SIGNOFF_REPORT) $(VIEWS_WORK)/liberty/done
+	@mkdir -p $(VIEWS_CHECK_OUT)/sdc $(VIEWS_CHECK_OUT)/sdc_kit
+	python3 scripts/views_check_sdc.py text $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK_DIR)/rim_$(mode).sdc) > $(VIEWS_CHECK_OUT)/sdc_text.log 2>&1; \
+	  status=$$?; cat $(VIEWS_CHECK_OUT)/sdc_text.log; exit $$status
+	rm -f $(VIEWS_CHECK_OUT)/sdc/sdc_* $(VIEWS_CHECK_OUT)/sdc_kit/sdc_*
+	for run in $(VIEWS_SDC_RUNS); do \
+	  IFS=: read mode corner libraries <<< "$$run"; \
+	  while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n; done; \
+	  if [ $$libraries = gate ]; then out=$(VIEWS_CHECK_OUT)/sdc; gates=RIM_SEQ_DIR=$(VIEWS_SEQ_DIR); \
+	  elif [ $$mode = func ]; then out=$(VIEWS_CHECK_OUT)/sdc; gates=""; \
+	  else out=$(VIEWS_CHECK_OUT)/sdc_kit; gates=""; fi; \
+	  env $$gates RIM_CORNER=$$corner RIM_NETLIST=$(VIEWS_CHECK_DIR)/rim.v RIM_SPEF=$(VIEWS_CHECK_DIR)/rim_$$corner.spef \
+	    RIM_SDC=$(VIEWS_CHECK_DIR)/rim_$$mode.sdc RIM_OUT=$$out/sdc_$${mode}_$$corner.txt \
+	    sta -no_init -exit flow/views_check_sdc.tcl > $$out/sdc_$${mode}_$$corner.log 2>&1 & \
+	done; wait
+	python3 scripts/views_check_sdc.py compare --report $(VIEWS_SIGNOFF_REPORT) --def $(VIEWS_DEF) \
+	  --results $(VIEWS_CHECK_OUT)/sdc --kit-results $(VIEWS_CHECK_OUT)/sdc_kit > $(VIEWS_CHECK_OUT)/sdc.log 2>&1; \
+	  status=$$?; cat $(VIEWS_CHECK_OUT)/sdc.log; exit $$status
+
+# FAULTS
+# Each fault is planted in a copy of the views under build/views-dev/faults and must make its check
+# fail with the line that names it.
+VIEWS_FAULT_DIR := build/views-dev/faults
+
+views-check-faults: views
+	python3 scripts/views_faults.py --good $(VIEWS_BUILD) --out $(VIEWS_FAULT_DIR) --make "$(MAKE) --no-print-directory THREADS=$(THREADS)"
+
+views-fault-%: views
+	python3 scripts/views_faults.py --good $(VIEWS_BUILD) --out $(VIEWS_FAULT_DIR) --make "$(MAKE) --no-print-directory THREADS=$(THREADS)" $*
