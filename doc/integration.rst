@@ -1,101 +1,276 @@
 Hohoe-RIM integration notes
 ===========================
 
-Hohoe-RIM is one hard macro, instantiated three times in the SoC (one per
-sector carrier). These notes list what the SoC must provide and what it
-receives. Ports, registers and run rules are in the Hohoe-RIM interface
-document.
+Hohoe-RIM is one hard macro that estimates the delay of remote interference
+for one sector carrier. The SoC holds three instances, one per sector
+carrier, each with its own clocks, reset, streams, AXI4-Lite slave and
+interrupt. These notes list what the SoC must provide and what it receives.
+Ports, registers and run rules are in the Hohoe-RIM interface document.
 
-Clocks and reset
-----------------
+Clocks
+------
 
-* ``clk`` is 1.125 GHz and ``axil_clk`` is 562.5 MHz, both from the SoC's
-  clock controller. Every rising edge of ``axil_clk`` coincides with a
-  rising edge of ``clk`` at the macro's pins, within 20 ps. The macro's
-  constraints time every path between the two clocks with that skew added
-  to the uncertainty, so the SoC must hold the two pins to it.
-* In scan shift both clock ports run at 200 MHz, edge-aligned.
-* ``rst_n`` is synchronous to ``clk``, active low, and must stay low for at
-  least 16 ``clk`` cycles with both clocks running.
+.. list-table::
+   :header-rows: 1
 
-Boundary timing
----------------
+   * - Port
+     - Mode func
+     - Mode shift
+     - Source and alignment
+   * - ``clk``
+     - 1.125 GHz (888.9 ps)
+     - 200 MHz (5 ns)
+     - SoC clock controller
+   * - ``axil_clk``
+     - 562.5 MHz (1,777.8 ps)
+     - 200 MHz (5 ns)
+     - divided from ``clk``; every rising edge of ``axil_clk`` coincides
+       with a rising edge of ``clk``
 
-Port budgets count from the mean clock arrival at the macro's registers.
+The two clock pins of an instance may arrive up to 20 ps apart. The
+constraints add that skew to the uncertainty of every path between the
+two clocks, in both modes (47 ps for setup and 28 ps for hold, against 27
+and 8 ps within one clock), so the SoC must hold the two pins to it. In
+shift mode both pins carry the same 200 MHz test clock, edge-aligned.
+
+The macro's own trees, extracted on the final layout at SS, put the
+registers of ``clk`` 181 to 211 ps (mean 190.5 ps) behind the pin and those
+of ``axil_clk`` 182 to 186 ps behind theirs. The port budgets below count
+from the mean arrival at each clock's registers, so an SoC that balances
+to the Liberty models' clock pins needs no further allowance.
+
+Reset
+-----
+
+``rst_n`` is active low, synchronous to ``clk``, and must stay low for at
+least 16 ``clk`` cycles with both clocks running. It resets both clock
+domains. For 4 ``clk`` cycles after it rises every ready and valid output
+and ``irq`` stay low. The interface document (Reset) gives the full rule.
+
+Ports
+-----
+
+Input and output delays count from the mean clock arrival at the macro's
+registers. The constraints assume that every input is driven by a
+``BUFx2_ASAP7_75t_R`` and that every output drives 4 fF, in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (ps)
-     - Output delay (ps)
+     - Input delay, func (ps)
+     - Output delay, func (ps)
+     - Shift (ps)
    * - ``s_smp_*``
      - clk
      - 450
      - 450
+     - 1,000
    * - ``s_prb_*``
      - clk
      - 350
      - 350
+     - 1,000
    * - ``m_rpt_*``, ``irq``
      - clk
      - 400
      - 400
+     - 1,000
    * - ``s_axil_*``
      - axil_clk
      - 800
      - 800
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 1,000
+   * - ``rst_n``, ``scan_en``, ``scan_in``
      - clk
      - 400
+     - 
+     - 1,000
+   * - ``scan_out``
+     - clk
+     - 
      - 400
+     - 1,000
 
-The macro assumes that every input is driven by a BUFx2_ASAP7_75t_R and
-every output drives 4 fF. ``m_rpt_tready``, ``s_axil_bready`` and
+Every hold budget is 0 ps. ``m_rpt_tready``, ``s_axil_bready`` and
 ``s_axil_rready`` reach the macro's valid registers through logic, so the
-SoC must register them at its side or give them the budget above.
-
-Physical
---------
-
-* The outline is a 3:2 rectangle, longer east-west. The die and core sizes
-  are in the README's table of results.
-* A 25 x 25 um area at the north-east corner holds no cells and no M1 to M4
-  routing, for the SoC's process and thermal monitor.
-* Both input streams are on the west edge. The report stream, ``irq``,
-  AXI4-Lite, the clocks, ``rst_n`` and the scan ports are on the south edge.
-* Signals use M1 to M7. The supply grid uses M8 and M9, and the macro's
-  supply pins are its M9 straps. The SoC must not route over the macro on
-  M1 to M7.
-* Static IR drop within the macro is budgeted against the macro's share of
-  the requirement's 3% per rail. The drop in the SoC's grid down to the
-  macro's M9 pins adds to it.
+SoC must register them at its side or meet the budget above.
 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of 16 chains, from ``scan_in[i]``
-to ``scan_out[i]``. ``scan_en`` reaches every scan enable and every clock
-gate's test enable through buffers only. ``scan_en`` must be low in
-functional operation.
+Every flip-flop is a scan flip-flop on one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``, of 284 or 285 flip-flops each. Each
+chain passes its input unchanged: the scan flip-flops invert, and a chain
+of odd length ends in an inverter. ``scan_en`` reaches every scan enable
+and every clock gate's test enable through buffers only, so raising it
+opens all 62 clock gates. The test controller holds ``scan_en`` high for
+the whole shift, with both clocks at 200 MHz, and low in functional
+operation. The chain order of the final layout is written to
+``build/flow/scan_chains.tsv``.
+
+Physical
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 166.914 x 111.51 um (18,613 um2), a 3:2 rectangle, longer east-west
+   * - Core
+     - 162.594 x 107.19 um, 2.16 um from each die edge
+   * - Sample and PRB streams
+     - west edge, M4
+   * - Report stream, ``irq``, AXI4-Lite, clocks, ``rst_n``, scan
+     - south edge, M5
+   * - Signal routing
+     - M1 to M7, blocked to the SoC over the whole die, except the keep-out
+   * - Supply grid
+     - M8 and M9; the supply pins are the M9 straps (1.6 um, 10 um pitch,
+       VSS and VDD alternating north-south)
+   * - Keep-out
+     - 25 x 25 um at the north-east corner (141.914 to 166.914 um east,
+       86.51 to 111.51 um north): no cells and no M1 to M4 routing, for the
+       SoC's process and thermal monitor
+   * - Memories
+     - seven ``fakeram_256x64`` (bins and ramp) and one
+       ``fakeregfile_128x64`` (history), all black boxes in the GDS
+
+Power
+-----
+
+The macro has one supply, VDD and VSS at 0.7 V. Its IR-drop figure assumes
+the bump map below, which the SoC's package has not fixed: 16 um square
+pads on a 40 um checkerboard, each pad fed where its net's M9 straps cross
+it, and the memories at the specification's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad centres (um from the die's south-west corner)
+   * - VDD
+     - (25.957, 35.755), (105.957, 35.755), (65.957, 75.755), (145.957, 75.755)
+   * - VSS
+     - (60.957, 35.755), (140.957, 35.755), (20.957, 75.755), (100.957, 75.755)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Power (mW each)
+   * - ``fakeram_256x64``
+     - 7
+     - 2.0
+   * - ``fakeregfile_128x64``
+     - 1
+     - 3.0
+
+With these, the worst static drop within the macro is 2.58% on VDD and
+2.38% on VSS against the 3% per rail. Both figures are estimates until the
+SoC's bump map and the memories' own power views replace the assumptions,
+and the drop in the SoC's grid down to the M9 pins adds to them.
+
+Leakage and Vt mix
+------------------
+
+The standard cells are a mix of LVT, SLVT and RVT. After routing, cells
+with slack were moved to RVT, and SLVT cells to LVT, without new routing.
+Figures are from the sign-off's TT power (its workload run on extracted
+wires) and from ``make vt-mix`` on the final layout, before and after that
+recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before recovery
+     - Final layout
+   * - Leakage at TT, standard cells
+     - 107.3 uW
+     - 91.8 uW
+   * - Leakage at TT, memories (their views' figure)
+     - 1.031 mW
+     - 1.031 mW
+   * - Leakage at TT, total
+     - 1.138 mW
+     - 1.123 mW
+   * - Cells in RVT / LVT / SLVT
+     - 0.2% / 78.4% / 21.4%
+     - 31.0% / 49.7% / 19.3%
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty (slow, typical and fast), the
-final netlist, the SPEF of each corner and the SDC of each mode under
-``build/views/``, and ``make views-check`` reads each of them back.
+``make views`` writes the views from the signed-off final database into
+``build/views/``, and ``make views-check`` reads each back and checks it.
+Each check was seen to fail on a bad copy (``make views-check-faults``);
+the views' run record lists them.
 
-* The LEF blocks M1 to M7 over the die except the north-east keep-out,
-  which stays open on M1 to M4 for the monitor's wiring, and M5 to M7 over
-  the whole die. The M8 supply straps are obstructions as drawn. M9 holds
-  the supply pins only.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners or modes
+   * - GDS, standard cells merged
+     - ``rim.gds``
+     - 
+   * - LEF abstract
+     - ``rim.lef``
+     - 
+   * - Liberty timing model
+     - ``rim_slow.lib``, ``rim_typical.lib``, ``rim_fast.lib``
+     - SS, TT, FF
+   * - Netlist of the routed design
+     - ``rim.v``
+     - 
+   * - Parasitics
+     - ``rim_slow.spef``, ``rim_typical.spef``, ``rim_fast.spef``
+     - SS, TT, FF
+   * - Constraints
+     - ``rim_func.sdc``, ``rim_shift.sdc``
+     - func, shift
+
+* The GDS holds the memories as empty cells of their names. The memory
+  vendor's GDS of ``fakeram_256x64`` and ``fakeregfile_128x64`` fills them
+  at integration.
+* The LEF blocks M1 to M7 over the die except the keep-out, which stays
+  open on M1 to M4, and M5 to M7 over the whole die. The M8 straps are
+  obstructions as drawn, and M9 holds the supply pins only.
 * Each timing model is written with one corner loaded, from the functional
   constraints without the driving cell (which would otherwise be counted
   into every arc) and with ``scan_en`` free, so the scan ports keep their
   arcs. The models already contain the constraints' derates and clock
-  uncertainty: a top that derates the macro's instance counts them twice.
-* ASAP7 has one extraction rule set, so the three SPEF files carry the same
-  wires, and the memories have a typical view only at every corner.
+  uncertainty, so a top that derates the macro's instance counts them
+  twice.
+* The memories have a typical view only, which the constraints use at
+  every corner with twice the standard cells' derate. Every memory path in
+  the timing models is therefore an estimate.
+* ASAP7 has one set of extraction rules, so the three SPEF files carry the
+  same wires.
+* The SDC files are plain SDC, written by ``make views`` from the
+  project's constraints. Each clock's port budgets count from the clock
+  pin of one named register (``-reference_pin``), the one nearest the mean
+  clock arrival at all three corners, so a port path's slack can differ
+  from sign-off's by up to 0.22 ps.
+* The SPEF files come from OpenROAD's extraction of the final DEF, the one
+  that sign-off times. OpenSTA reading only the hand-off netlist, SPEF and
+  SDC with the kit's libraries gives sign-off's worst setup slack at SS and
+  hold slack at FF in both modes, within 0.06 ps.
+* In shift, OpenSTA stops the rising clock at every clock gate of the
+  kit's own views while ``scan_en`` is held at 1, and leaves the gated
+  registers untimed. ``make views`` therefore times shift with run-time
+  copies of the kit's sequential views without the condition on the
+  gates' falling arc. An SoC that times the macro in shift with OpenSTA
+  needs the same change.
+* The timing models' hold arcs are written with no driver at the ports.
+  The SoC's own driver then adds to the hold margin.
+* ``scan_in[15:13]`` and ``scan_out[15:12]`` have their model arcs against
+  ``axil_clk``, because those chains run through the AXI4-Lite registers.
+  Their SDC budget counts from ``clk``, which is edge-aligned with it.
 * The netlist leaves out tap, fill and decap cells.

@@ -18,13 +18,17 @@ foreach line [split $text "\n"] {
   }
   set name [string trim $line]
   if {$name eq ""} continue
+  # A top-level input drives its net as a port.
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    lappend faults "$section driver $name is no pin of the netlist"
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    lappend faults "$section driver $name is no pin or port of the netlist"
     continue
   }
-  # An output left open has no net at all.
-  set net [get_nets -quiet -of_objects $pin]
+  # An output left open has no net at all, and a port's net has the port's name.
+  set net [expr {[get_pins -quiet $name] eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
   if {$net eq "NULL"} {
     set net ""
   }
@@ -32,7 +36,11 @@ foreach line [split $text "\n"] {
   set loads {}
   if {$net ne ""} {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    lappend loads {*}[get_ports -quiet -of_objects $net]
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_full_name $port] ne $name} {
+        lappend loads $port
+      }
+    }
   }
   if {$section eq "unannotated" && ![llength $loads]} {
     lappend unloaded $name

@@ -2,10 +2,9 @@ source [file dirname [info script]]/views_corner.tcl
 read_db $::env(RIM_ODB)
 
 # CONSTRAINTS AND WIRES
-# The constraints come without their driving cell, which the model would add to every arc.
-set ::clock_tree_built 1
+# The hand-off's functional constraints without their driving cell, which the model would add to
+# every arc, and with scan_en free.
 read_sdc $::env(RIM_SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(RIM_SPEF)
 report_parasitic_annotation
 

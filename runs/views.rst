@@ -1,0 +1,285 @@
+Hand-off views and their checks
+===============================
+
+The hand-off views are written by ``make views`` from the signed-off final
+layout (``6_final.odb``, its DEF and GDS), which they read and never
+rebuild. ``make views-check`` reads every view back. These are the runs that
+decided how the views are made, with the figures of the last run of
+``make views views-check`` and ``make views-check-faults`` on that layout
+(sign-off figures from ``signoff run signoff/rim.toml --only slack --out
+build/signoff/views-slack``, which ``views-check-sdc`` runs itself when the
+layout or the constraints change).
+
+Constraints that stand alone
+----------------------------
+
+The project's constraints source the sign-off command's script and take
+each clock's port budgets from ``at_mean_arrival``, so no timer outside
+this machine could read the SDC that was handed off. ``make views`` now
+resolves them into plain SDC. ``flow/views_sdc.tcl`` runs the constraints
+in a Tcl interpreter in which each SDC command writes itself out with its
+arguments resolved, keeps their comments, and leaves out ``source`` and the
+variables.
+
+Port budgets count from the mean clock arrival at the registers. We measure
+that arrival as sign-off does: the rising-edge flip-flops of each clock,
+without the memories and clock gates, each at the middle of its early and
+late arrival (``flow/views_latency.tcl``, one OpenSTA session a corner, on
+the hand-off netlist and SPEF). The means equal sign-off's figures, and at
+each corner the nearest register is the one that sign-off picks.
+
+Sign-off picks its reference register at each corner alone, but an SDC
+handed off has to serve every corner. The SDC therefore names the register
+whose arrival is nearest the mean at all three corners, as
+``-reference_pin``:
+
+.. list-table:: Reference registers (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Register
+     - Mean SS / TT / FF
+     - Largest distance
+   * - ``clk``
+     - ``u_rsum.square_q[0][28]$_DFF_P_``
+     - 190.5 / 138.9 / 110.0
+     - 0.184
+   * - ``axil_clk``
+     - ``u_axil.g_power[0].value[2]$_SDFF_PP0_``
+     - 182.7 / 132.5 / 103.6
+     - 0.220
+
+A port path's slack can thus differ from sign-off's by up to 0.22 ps.
+
+``make views-check-sdc`` times the hand-off netlist, SPEF and SDC with the
+kit's libraries and the memories' Liberty in OpenSTA, one corner a session,
+and compares the result with sign-off's report:
+
+.. list-table:: Worst slack, hand-off views against sign-off (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Views
+     - Sign-off
+     - Gap
+   * - func
+     - setup at SS
+     - 27.038
+     - 27.038
+     - 0.000
+   * - func
+     - hold at FF
+     - 7.660
+     - 7.660
+     - 0.000
+   * - shift
+     - setup at SS
+     - 3,599.931
+     - 3,599.871
+     - 0.060
+   * - shift
+     - hold at FF
+     - 7.660
+     - 7.660
+     - 0.000
+
+The shift setup path starts at ``m_rpt_tready``, so it carries the
+reference register's distance from the mean. The target fails when a gap
+exceeds 1 ps, when a figure is missing, when sign-off's report timed
+another DEF than the views', or when ``check_setup`` reports anything. It
+also turns on the timer's recovery, removal and gated-clock checks, as
+sign-off does, because those are switches of the timer and not SDC.
+
+Shift needs other clock-gate views in OpenSTA
+---------------------------------------------
+
+With the kit's own sequential views, OpenSTA stops the rising clock at
+every clock gate in shift. The kit's gates give the falling GCLK arc the
+condition ``(ENA) + (!ENA * SE)`` and the rising arc none. With
+``scan_en`` held at 1 that condition is true, and OpenSTA then turns off
+the arc without a condition, which is the rising one. In shift this leaves
+the gated registers unclocked:
+
+.. list-table:: Shift with the kit's clock-gate views (ps, not judged)
+   :header-rows: 1
+
+   * - Check
+     - Kit's views
+     - Gate views
+   * - setup at SS
+     - 4,173.806
+     - 3,599.931
+   * - hold at FF
+     - 10.851
+     - 7.660
+   * - ``check_setup``
+     - 6,985 unconstrained endpoints
+     - clean
+
+``scripts/views_icg_liberty.py`` writes run-time copies of the kit's
+sequential views without that one condition (10 clock gates a file, under
+``build/views/work/liberty``). Shift is judged with them, and func with the
+kit's views as they are. An SoC team that times the macro in shift with
+OpenSTA needs the same change. Sign-off times the gated registers in shift too.
+
+Parasitics from OpenROAD's extraction
+-------------------------------------
+
+The first comparison missed by 6.5 ps. The SPEF came from the layout tool's
+own extraction, while sign-off extracts with OpenROAD from the final DEF.
+The layout tool's extraction gives 11% more wire capacitance. The views now
+extract as sign-off does, with OpenROAD from ``6_final.def`` and the
+platform's via resistances (the technology LEF has none), and the SPEF
+equals sign-off's apart from its date line. The "before" slacks come from a
+trial OpenSTA session on the former SPEF with the project's constraints.
+
+.. list-table:: SPEF before and after (func)
+   :header-rows: 1
+
+   * - Figure
+     - Layout tool's extraction
+     - OpenROAD's extraction
+     - Sign-off
+   * - Wire capacitance
+     - 28.039 pF
+     - 25.249 pF
+     - 25.249 pF
+   * - Setup at SS
+     - 20.532 ps
+     - 27.038 ps
+     - 27.038 ps
+   * - Hold at FF
+     - 8.541 ps
+     - 7.660 ps
+     - 7.660 ps
+
+The timing models were then rewritten on the new SPEF, from the functional
+hand-off SDC without its driving cell and with ``scan_en`` free. The model
+sessions report setup +26.9, +187.2 and +242.2 ps and hold +5.9, +1.1 and
+-1.1 ps at SS, TT and FF. These are not sign-off figures. An OpenSTA
+session with the model's constraints finds the FF hold of -1.05 ps on the
+input ``s_smp_tdata[175]`` to
+``u_corr.beat_q[175]``, timed with no driver at the port. With the
+specified BUFx2 driver, sign-off's FF hold is +7.7 ps. The model keeps it
+as a hold arc that the top meets with its own driver.
+
+Checks and the faults they catch
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What is checked
+   * - ``views-check-gds``
+     - One top cell ``rim`` on the die's outline; every cell of the final
+       DEF placed as often as there, with its own shapes; the memories
+       present and empty; one label a port and supply pin
+   * - ``views-check-lef``
+     - Size and class; every RTL port a pin of its direction, with the
+       layout's shapes, on the floorplan's layer and edge within 0.1 um;
+       VDD and VSS on M9 as drawn; M1-M4 obstructions cover the die less
+       the 25 x 25 um keep-out and nothing lies in it; M5-M7 cover the die;
+       M8 obstructions are the layout's 22 straps; nothing on M9 but the
+       supply pins
+   * - ``views-check-liberty``
+     - At each corner: every RTL port a pin of its direction; ``clk`` and
+       ``axil_clk`` the only clock pins; setup and hold against one clock
+       at every read input, and the latest and earliest clock-to-output at
+       every output driven by logic; none at the ports that the sign-off
+       configuration lists as unread or constant; each faster corner's
+       clock-to-output below the slower one's
+   * - ``views-check-netlist``
+     - Ports equal the RTL's; every instance of the final DEF but tap,
+       fill and decap cells, with its cell; the Vt counts equal; every net
+       joins the same pins as in the layout
+   * - ``views-check-spef``
+     - At each corner: OpenSTA annotates every driver that has a load;
+       every net's resistors join all its pins; the nets join the
+       netlist's pins
+   * - ``views-check-sdc``
+     - Plain SDC only, and the comparison above
+
+The Liberty check's ports without arcs are ``s_axil_awaddr[1:0]``,
+``s_axil_araddr[1:0]`` and ``s_axil_bresp``. It also reports that
+``scan_in[15:13]`` and ``scan_out[15:12]`` have their arcs against
+``axil_clk``, although their budget counts from ``clk``, because those
+chains run through the AXI4-Lite registers.
+
+The netlist has 32,672 instances, of which 32,664 are standard cells:
+16,236 LVT (49.7%), 6,302 SLVT (19.3%) and 10,126 RVT (31.0%), equal to the
+final layout. The latest clock-to-output in the models is 162.6, 111.1 and
+81.2 ps at SS, TT and FF.
+
+``make views-check-faults`` plants each fault in a copy of the views under
+``build/views-dev/faults/`` (``make views-fault-NAME`` for one) and
+requires its check to fail with the line below. All 10 were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Failing line
+   * - ``lef-moved-pin``
+     - ``s_smp_tdata[0]`` moved 1 um north
+     - ``lef check: pin s_smp_tdata[0] at {M4 {0.0 4.264 0.084 4.288}}, the
+       layout has {M4 {0.0 3.264 0.084 3.288}}``
+   * - ``lef-keepout``
+     - a 2 x 2 um M3 obstruction in the keep-out
+     - ``lef check: obstruction on M3 at 150.0 100.0 152.0 102.0 lies in the
+       keep-out``
+   * - ``liberty-missing-arc``
+     - the setup arc of ``s_smp_tdata[5]`` out of the slow model
+     - ``liberty check: port s_smp_tdata[5] has no setup hold arcs against
+       one clock (found: clk {hold 1})``
+   * - ``spef-cut-net``
+     - one resistor of net ``scan_out[8]`` out of the slow SPEF
+     - ``spef check: 1 nets whose resistors leave a pin apart: scan_out[8]``
+       (OpenSTA's annotation also reports two drivers partly unannotated)
+   * - ``netlist-cut-net``
+     - one scan input moved to a net of its own
+     - ``netlist check: 1 nets of the layout are not joined so in the
+       netlist (u_axil._0026_), and 1 nets of the netlist not in the
+       layout``
+   * - ``netlist-vt``
+     - one BUFx2 from RVT to LVT
+     - ``netlist check: RVT: 10125 in the netlist, 10126 in the layout``
+   * - ``sdc-sources-script``
+     - the project's functional constraints as the hand-off SDC
+     - ``sdc check: .../rim_func.sdc:39: source is no plain SDC command``
+   * - ``sdc-setup-gap``
+     - setup uncertainty 29 ps instead of 27
+     - ``sdc check: func setup at slow: 25.038 ps against sign-off's 27.038
+       ps, -2.000 ps apart``
+   * - ``sdc-missing-figure``
+     - sign-off's report without its shift hold figure
+     - ``sdc check: sign-off report has no hold_slack_shift_FF_ns``
+   * - ``gds-missing-cell``
+     - the cell ``BUFx2_ASAP7_75t_R`` out of the GDS
+     - ``gds check: no cell BUFx2_ASAP7_75t_R, which the layout places 2334
+       times``
+
+Run times with ``THREADS=4``: ``make views`` from an empty
+``build/views`` and ``make views-check`` took 5 min 47 s together, 2 min
+20 s of it the sign-off slack run. ``make views-check`` alone takes 1 min
+30 s, and ``make views-check-faults`` 2 min 7 s.
+
+Estimates and what was not checked
+----------------------------------
+
+- The memories have a typical view only. Every memory path in the slow,
+  typical and fast models, and in the slack figures above, uses it with
+  twice the cells' derate, so those figures are estimates.
+- The static IR drop (2.58% on VDD, 2.38% on VSS) rests on the assumed bump
+  map of the sign-off configuration and is an estimate. No view carries it.
+- The GDS check counts cells, their shapes and the labels. It does not run
+  DRC or LVS on the view, which is the signed-off GDS copied as it is.
+- The LEF has no antenna figures, because the kit has no antenna rules.
+- The Liberty check finds the arcs and the corners' order. It does not
+  compare the models' values with flat timing of a top.
+- The three SPEF files carry the same wires, as ASAP7 has one set of
+  extraction rules.
+- The shift comparison uses the run-time clock-gate views described above,
+  not the kit's views as they are.
