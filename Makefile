@@ -4,7 +4,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 BENCH_FILES := tb/rim_tb.sv
 
-.PHONY: test bench bench-signoff cases model-test
+.PHONY: test bench bench-ones bench-ones-fault bench-signoff cases model-test
 
 # LANDING CHECKS
 test:
@@ -18,22 +18,77 @@ cases:
 	python3 model/gen_cases.py
 
 # BENCH
-# A quick run of every bench run on the RTL. The sign-off command's own bench
-# check is bench-signoff.
-build/bench/obj/rim_tb: $(RTL_FILES) $(MODELS) $(BENCH_FILES)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module rim_tb -Irtl \
-	  $(RTL_FILES) $(MODELS) $(BENCH_FILES) -o rim_tb --Mdir build/bench/obj > build/bench.log 2>&1 \
-	  || { tail -30 build/bench.log; exit 1; }
+# Quick runs of every bench run on the RTL: bench from zeros, bench-ones from all ones and from
+# random starts (BENCH_SEEDS). The sign-off command's own bench check is bench-signoff.
+BENCH_BUILD ?= build/bench
+BENCH_SEEDS ?= 1 2 3
+BENCH_PERIOD_NS := 0.8889
+VERILATOR_BENCH = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module rim_tb \
+  -Irtl $(RTL_FILES) $(MODELS) $(BENCH_FILES) -o rim_tb
 
-bench: build/bench/obj/rim_tb
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
-	while read -r plusargs; do \
-	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-'); \
-	  build/bench/obj/rim_tb $$plusargs +period_ns=0.8889 > build/bench/$$name.log 2>&1; \
-	  if grep -q '^BENCH PASS$$' build/bench/$$name.log && ! grep -q 'BENCH FAIL' build/bench/$$name.log; then \
-	    echo "$$plusargs: pass"; else echo "$$plusargs: FAIL (build/bench/$$name.log)"; fi; \
-	done | tee build/bench/summary.txt
-	@! grep -q FAIL build/bench/summary.txt
+$(BENCH_BUILD)/obj/rim_tb: $(RTL_FILES) $(MODELS) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	$(VERILATOR_BENCH) --Mdir $(BENCH_BUILD)/obj > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+
+$(BENCH_BUILD)/ones/rim_tb: $(RTL_FILES) $(MODELS) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	$(VERILATOR_BENCH) --x-initial unique --Mdir $(BENCH_BUILD)/ones > $(BENCH_BUILD)/build_ones.log 2>&1 \
+	  || { tail -30 $(BENCH_BUILD)/build_ones.log; exit 1; }
+
+# Every plusargs line of design.json from every start in $(3), THREADS runs at a time. A run
+# passes when the bench exits with 0 and its last line before the simulator's summary is
+# BENCH PASS.
+define bench_runs
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(2)/plusargs.txt
+	@rm -f $(2)/summary.txt
+	@while read -r plusargs; do \
+	  for start in $(3); do \
+	    while [ "$$(jobs -rp | wc -l)" -ge $(THREADS) ]; do wait -n; done; \
+	    case $$start in \
+	      ones) options="+verilator+rand+reset+1";; \
+	      seed*) options="+verilator+rand+reset+2 +verilator+seed+$${start#seed}";; \
+	      *) options="";; \
+	    esac; \
+	    name=$$(echo "$$plusargs $$start" | tr -d '+' | tr ' =' '_-'); \
+	    { \
+	      $(1) $$plusargs $$options +period_ns=$(BENCH_PERIOD_NS) > $(2)/$$name.log 2>&1; \
+	      code=$$?; \
+	      last=$$(grep -v '^- ' $(2)/$$name.log | tail -1); \
+	      if [ $$code = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then \
+	        echo "$$plusargs$${options:+ $$options}: pass" >> $(2)/summary.txt; \
+	      else \
+	        echo "$$plusargs$${options:+ $$options}: FAIL ($(2)/$$name.log)" >> $(2)/summary.txt; \
+	      fi; \
+	    } & \
+	  done; \
+	done < $(2)/plusargs.txt; \
+	wait
+	@sort $(2)/summary.txt
+	@! grep -q FAIL $(2)/summary.txt
+endef
+
+bench: $(BENCH_BUILD)/obj/rim_tb
+	$(call bench_runs,$<,$(BENCH_BUILD),zeros)
+
+bench-ones: $(BENCH_BUILD)/ones/rim_tb
+	mkdir -p $(BENCH_BUILD)/ones_runs
+	$(call bench_runs,$<,$(BENCH_BUILD)/ones_runs,ones $(addprefix seed,$(BENCH_SEEDS)))
+
+# A copy of the RTL in which the AXI4-Lite read address ready loses its reset. From all ones the
+# ready stays high through the first reset, so bench-ones must fail.
+BENCH_FAULT := $(BENCH_BUILD)/fault
+
+bench-ones-fault:
+	rm -rf $(BENCH_FAULT)
+	mkdir -p $(BENCH_FAULT)/rtl
+	cp $(RTL_FILES) $(BENCH_FAULT)/rtl/
+	sed -i "0,/s_axil_arready <= 1'b0;/{/s_axil_arready <= 1'b0;/d}" $(BENCH_FAULT)/rtl/rim_axil.sv
+	! cmp -s rtl/rim_axil.sv $(BENCH_FAULT)/rtl/rim_axil.sv
+	! $(MAKE) --no-print-directory bench-ones BENCH_BUILD=$(BENCH_FAULT) BENCH_SEEDS= \
+	  RTL_FILES="$(addprefix $(BENCH_FAULT)/,$(RTL_FILES))"
+	grep -q "ready or valid output high" $(BENCH_FAULT)/ones_runs/*.log
 
 bench-signoff:
 	signoff run signoff/rim.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench

@@ -33,6 +33,19 @@ MORE_SLOT_SEED = 330
 FULL_SCALE_RMS = 4000.0
 SATURATION_SLOTS = 32
 
+# STOPS IN AN EVALUATION
+# Window and slot, cycles from the evaluation start to the stop, AXI4-Lite cycles from the stop
+# to the bin read, and a readback of the abandoned run.
+EVALUATION_STOPS = (
+    (1050, 300, 2, True),
+    (3888, 300, 2, False),
+)
+
+# RESET SWEEP
+# Sample and PRB beats that the sweep may take. The PRB span stays inside the slot after the
+# sweep's position.
+SWEEP_SPAN = (4000, 1500)
+
 # TIMING PROFILES FOR THE ORDER CHECK
 PROFILES = (
     model.Timing(1, 2, 0, 0, 2700),
@@ -191,6 +204,9 @@ class Scenario:
         self.used_windows = set()
         self.used_slots = set()
         self.lengths = {}
+        self.sweeps = []
+        self.abandoned = []
+        self.evalstop_lines = []
 
     def note(self, text):
         self.lines.append("# " + text)
@@ -213,6 +229,30 @@ class Scenario:
         self.events.append((kind, at_smp, at_prb))
         self.lines.append("%s %d %d" % (kind, at_smp, at_prb))
 
+    def sweep(self, at_smp, at_prb, smp_span, prb_span):
+        if len(self.smp_stream) > at_smp or len(self.prb_stream) > at_prb:
+            raise model.ScenarioError("sweep line placed after a stream line that it interrupts")
+        self.sweeps.append((len(self.events), smp_span, prb_span))
+        self.events.append(("reset", at_smp, at_prb))
+        self.lines.append("sweep %d %d %d %d" % (at_smp, at_prb, smp_span, prb_span))
+
+    # The stop lands in the evaluation of the run whose shares end with the window and the counted
+    # symbols of the slot appended last.
+    def evalstop(self, cycles, offset, readback=False):
+        at_smp = len(self.smp_stream)
+        at_prb = len(self.prb_stream) - (model.SLOT_SYMBOLS - model.COUNTED_SYMBOLS) * model.PRB_BEATS
+        self.events.append(("evalstop", at_smp, at_prb))
+        self.evalstop_lines.append(len(self.lines))
+        self.lines.append("evalstop %d %d %d %d" % (at_smp, at_prb, cycles, offset))
+        number = len(self.abandoned) + 1
+        names = {}
+        if readback:
+            names = {"bins": "%s.eval%d.bins.hex" % (self.name, number), "ramp": "%s.eval%d.ramp.hex" % (self.name, number)}
+            self.lines.append("bins " + names["bins"])
+            self.lines.append("ramp " + names["ramp"])
+        self.abandoned.append(names)
+        self.lines.append("cfg %02x %04x %08x" % self.cfg)
+
     def finish(self, readback=False):
         slots_m1, metric, power = self.cfg
         results = []
@@ -222,8 +262,17 @@ class Scenario:
         if readback and (reference.bins_dirty or reference.ramp_dirty):
             raise model.ScenarioError("%s: memories written after the last report" % self.name)
         for other in results[1:]:
-            if other.reports != reference.reports or other.bins != reference.bins or other.ramp != reference.ramp:
+            if (other.reports != reference.reports or other.bins != reference.bins or other.ramp != reference.ramp or
+                    other.abandoned != reference.abandoned):
                 raise model.ScenarioError("%s: reports depend on the stream timing" % self.name)
+        failures = model.sweep_failures(self.smp_stream, self.prb_stream, self.cfg, self.events, self.sweeps, reference)
+        if failures:
+            raise model.ScenarioError("%s: %s" % (self.name, failures[0]))
+        for line, names, (bins, ramp) in zip(self.evalstop_lines, self.abandoned, reference.abandoned):
+            self.lines[line] += " " + model.format_memory(bins[:1], 40)[0]
+            if names:
+                write_lines(os.path.join(self.cases.case_dir, names["bins"]), model.format_memory(bins, 40))
+                write_lines(os.path.join(self.cases.case_dir, names["ramp"]), model.format_memory(ramp, 32))
         for report in reference.reports:
             self.lines.append("rpt %032x" % report)
         if readback:
@@ -436,7 +485,9 @@ def scenarios(cases):
     scenario.win("d1050")
     scenario.prb("d1050")
     scenario.note("reset at a PRB slot boundary while symbols 8-13 are discarded: the following slot is discarded too")
-    scenario.event("reset", 2 * window + 12345, 3 * slot)
+    scenario.note("then the reset in every cycle of AXI4-Lite transfers between the clocks, where a start that the reset")
+    scenario.note("cuts late takes a few beats: the reports stay the same over the span of the sweep")
+    scenario.sweep(2 * window + 12345, 3 * slot, *SWEEP_SPAN)
     scenario.win("d3888")
     scenario.prb("d1096")
     scenario.win("d5460")
@@ -460,6 +511,15 @@ def scenarios(cases):
     scenario.win("d3293")
     scenario.prb("d5460")
     scenario.win("d5460")
+    scenario.note("stops in the bin search of two evaluations, each with a bin read offered two AXI4-Lite cycles")
+    scenario.note("after the stop: no report, and the memories keep the abandoned run")
+    for delay, cycles, offset, readback in EVALUATION_STOPS:
+        scenario.win("d%d" % delay)
+        scenario.prb(slot_name(delay))
+        scenario.evalstop(cycles, offset, readback)
+    scenario.note("a run that completes after the abandoned evaluations")
+    scenario.win("d1025")
+    scenario.prb("d1025")
     out.append(scenario.finish(readback=True))
 
     # SATURATION

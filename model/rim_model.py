@@ -603,6 +603,7 @@ class Result:
         self.ramp = None
         self.bins_dirty = False
         self.ramp_dirty = False
+        self.abandoned = []
         self.log = []
 
 
@@ -644,7 +645,26 @@ def simulate(smp, prb, slots_m1, metric_threshold, power_threshold, events=(), t
             if at_smp <= smp_share.end and at_prb <= prb_share.end:
                 if smp_share.kind == "error" or prb_share.kind == "error":
                     raise ScenarioError("%s %d %d meets a framing error" % (kind, at_smp, at_prb))
-                if smp_share.kind == "done" and prb_share.kind == "done" and at_smp == smp_share.end and at_prb == prb_share.end:
+                shares_end = (smp_share.kind == "done" and prb_share.kind == "done" and
+                              at_smp == smp_share.end and at_prb == prb_share.end)
+                if kind == "evalstop":
+                    # A stop in the evaluation: no report, and the memories keep the run's sums.
+                    if not shares_end:
+                        raise ScenarioError("evalstop %d %d is not the end of a run's shares" % (at_smp, at_prb))
+                    terms = run_terms(smp, smp_share.items, use_numpy)
+                    acc_m, acc_e, _ = accumulate_bins(terms)
+                    symbol_list = [(symbol, symbol_powers(prb, start)) for start, symbol in prb_share.items]
+                    s0, s1, _ = accumulate_ramp(symbol_list)
+                    result.abandoned.append((list(zip(acc_e, acc_m)), list(zip(s1, s0))))
+                    result.bins, result.ramp = result.abandoned[-1]
+                    smp_pos = smp_share.end
+                    prb_pos = prb_share.end
+                    aligned = bool(prb.last(prb_pos - 1))
+                    pending += 1
+                    t = max(smp_share.done_time(), prb_share.done_time()) + timing.eval_cycles
+                    result.log.append((kind, at_smp, at_prb))
+                    continue
+                if shares_end:
                     raise ScenarioError("%s %d %d meets the end of a run" % (kind, at_smp, at_prb))
                 if at_prb > prb_pos:
                     aligned = bool(prb.last(at_prb - 1))
@@ -723,33 +743,54 @@ class Scenario:
         self.windows = []
         self.slots = []
         self.events = []
+        self.sweeps = []
         self.reports = []
         self.bins_file = None
         self.ramp_file = None
+        self.abandoned_files = []
 
 
 def parse_scenario(path):
     scenario = Scenario()
+    abandoned = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
             key = words[0]
+            if key not in ("bins", "ramp"):
+                abandoned = None
+            if (key == "sweep" and len(words) != 5) or (key == "evalstop" and len(words) != 6):
+                raise ScenarioError("%s:%d: %s line of %d words" % (path, number, key, len(words)))
             if key == "cfg":
-                scenario.cfg = tuple(int(w, 16) for w in words[1:4])
+                cfg = tuple(int(w, 16) for w in words[1:4])
+                if scenario.cfg is not None and cfg != scenario.cfg:
+                    raise ScenarioError("%s:%d: a later cfg line changes the configuration" % (path, number))
+                scenario.cfg = cfg
             elif key == "win":
                 scenario.windows.append(words[1])
             elif key == "prb":
                 scenario.slots.append(words[1])
             elif key in ("reset", "stop"):
                 scenario.events.append((key, int(words[1]), int(words[2])))
+            elif key == "sweep":
+                # resets anywhere from SMP PRB to SPAN beats further give the same reports
+                scenario.sweeps.append((len(scenario.events), int(words[3]), int(words[4])))
+                scenario.events.append(("reset", int(words[1]), int(words[2])))
+            elif key == "evalstop":
+                abandoned = {"bin0": words[5]}
+                scenario.abandoned_files.append(abandoned)
+                scenario.events.append((key, int(words[1]), int(words[2])))
             elif key == "rpt":
                 scenario.reports.append(int(words[1], 16))
-            elif key == "bins":
-                scenario.bins_file = words[1]
-            elif key == "ramp":
-                scenario.ramp_file = words[1]
+            elif key in ("bins", "ramp"):
+                if abandoned is not None:
+                    abandoned[key] = words[1]
+                elif key == "bins":
+                    scenario.bins_file = words[1]
+                else:
+                    scenario.ramp_file = words[1]
             else:
                 raise ScenarioError("%s:%d: unknown line %r" % (path, number, line))
     return scenario
@@ -778,6 +819,24 @@ def run_scenario(path, timing=None, use_numpy=True):
     return scenario, simulate(smp, prb, slots_m1, metric, power, scenario.events, timing, use_numpy)
 
 
+# A sweep is a reset followed by more resets, between which a start takes beats that the
+# realigning streams drop. The last reset may fall anywhere in the span.
+def swept_events(events, index, smp_shift, prb_shift):
+    kind, at_smp, at_prb = events[index]
+    return events[:index + 1] + [(kind, at_smp + smp_shift, at_prb + prb_shift)] + events[index + 1:]
+
+
+def sweep_failures(smp, prb, cfg, events, sweeps, result, use_numpy=True):
+    failures = []
+    for index, smp_span, prb_span in sweeps:
+        for smp_shift, prb_shift in ((smp_span, prb_span), (smp_span // 2, prb_span // 2), (smp_span, 0), (0, prb_span)):
+            swept = simulate(smp, prb, *cfg, swept_events(events, index, smp_shift, prb_shift), None, use_numpy)
+            if swept.reports != result.reports or swept.bins != result.bins or swept.ramp != result.ramp:
+                failures.append("a second reset %d sample and %d PRB beats after event %d changes the results" %
+                                (smp_shift, prb_shift, index))
+    return failures
+
+
 def format_memory(pairs, low_bits):
     return ["%016x" % ((high << low_bits) | low) for high, low in pairs]
 
@@ -797,6 +856,18 @@ def check_scenario(path):
     if scenario.ramp_file:
         if read_lines(os.path.join(case_dir, scenario.ramp_file)) != format_memory(result.ramp, 32):
             failures.append("ramp words differ")
+    if len(scenario.abandoned_files) != len(result.abandoned):
+        failures.append("%d evalstop lines, %d abandoned evaluations" % (len(scenario.abandoned_files), len(result.abandoned)))
+    for files, (bins, ramp) in zip(scenario.abandoned_files, result.abandoned):
+        if files["bin0"] != format_memory(bins[:1], 40)[0]:
+            failures.append("bin 0 of an abandoned evaluation differs (%s)" % files["bin0"])
+        if "bins" in files and read_lines(os.path.join(case_dir, files["bins"])) != format_memory(bins, 40):
+            failures.append("bins of an abandoned evaluation differ (%s)" % files["bins"])
+        if "ramp" in files and read_lines(os.path.join(case_dir, files["ramp"])) != format_memory(ramp, 32):
+            failures.append("ramp words of an abandoned evaluation differ (%s)" % files["ramp"])
+    if scenario.sweeps:
+        smp, prb = load_streams(case_dir, scenario)
+        failures += sweep_failures(smp, prb, scenario.cfg, scenario.events, scenario.sweeps, result)
     return failures
 
 

@@ -431,6 +431,68 @@ def test_unreachable_event_is_refused():
     raise AssertionError("an event beyond the streams was accepted")
 
 
+# STOP IN AN EVALUATION
+
+def check_evalstop():
+    windows = [window(1050), window(3888), window(5460)]
+    slots = [slot(1050 / 1096), slot(3888 / 1096), slot(5460 / 1096)]
+    # the run's shares end after its window and the counted symbols of its slot
+    at = (model.WINDOW_BEATS, SLOT + SLOT - (model.SLOT_SYMBOLS - model.COUNTED_SYMBOLS) * model.PRB_BEATS)
+    result = run(windows, slots, events=[("evalstop", *at)])
+    assert [f["delay"] for f in result.details] == [3888, 5460]
+    assert [f["run"] for f in result.details] == [1, 2]
+    assert result.details[0]["windows"][0][0] == model.WINDOW_BEATS
+    assert result.details[0]["symbols_taken"][0][0] == 2 * SLOT
+    alone = run(windows[:1], slots[:1])
+    assert len(result.abandoned) == 1
+    assert result.abandoned[0] == (alone.bins, alone.ramp)
+
+
+def test_evalstop():
+    check_evalstop()
+
+
+def test_evalstop_fails_when_the_abandoned_run_reports():
+    original = model.simulate
+
+    def reporting(smp, prb, slots_m1, metric, power, events=(), timing=None, use_numpy=True):
+        events = [e for e in events if e[0] != "evalstop"]
+        return original(smp, prb, slots_m1, metric, power, events, timing, use_numpy)
+    expect_failure(check_evalstop, simulate=reporting)
+
+
+def test_evalstop_inside_a_share_is_refused():
+    try:
+        run([window(1050), window(3888)], [slot(1050 / 1096), slot(3888 / 1096)], events=[("evalstop", 5000, SLOT + 100)])
+    except model.ScenarioError as error:
+        assert "end of a run" in str(error)
+        return
+    raise AssertionError("an evalstop inside a share was accepted")
+
+
+# RESET SWEEP
+
+def sweep_setup():
+    windows = [window(1050), window(3888), window(5460)]
+    slots = [slot(1050 / 1096), slot(3888 / 1096), slot(5460 / 1096)]
+    smp, prb = streams(windows, slots)
+    # a reset in mid-window and at the slot boundary after the first run's discarded symbols
+    events = [("reset", model.WINDOW_BEATS + 12345, 2 * SLOT)]
+    return smp, prb, events, model.simulate(smp, prb, 0, 0, 1, events)
+
+
+def test_sweep_span_inside_the_slot():
+    smp, prb, events, result = sweep_setup()
+    assert [f["delay"] for f in result.details] == [1050, 5460]
+    assert model.sweep_failures(smp, prb, (0, 0, 1), events, [(0, 4000, SLOT - 1)], result) == []
+
+
+def test_sweep_span_across_the_next_slot_fails():
+    smp, prb, events, result = sweep_setup()
+    failures = model.sweep_failures(smp, prb, (0, 0, 1), events, [(0, 4000, SLOT)], result)
+    assert failures and "second reset" in failures[0], failures
+
+
 # FRAMING
 
 def truncated(delay, beats, last):
@@ -591,6 +653,34 @@ def test_readback_check_refuses_a_trailing_slot():
     except model.ScenarioError:
         return
     raise AssertionError("a readback after a later PRB share was accepted")
+
+
+def changed_copy(name, old, new):
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    out = os.path.join(BUILD_DIR, "changed")
+    os.makedirs(out, exist_ok=True)
+    for kind in ("win", "prb"):
+        link = os.path.join(out, kind)
+        if not os.path.islink(link):
+            os.symlink(os.path.abspath(os.path.join(committed, kind)), link)
+    for path in glob.glob(os.path.join(committed, name + ".*")):
+        with open(path) as source, open(os.path.join(out, os.path.basename(path)), "w") as copy:
+            text = source.read()
+            if path.endswith(".txt"):
+                assert old in text, (path, old)
+                text = text.replace(old, new, 1)
+            copy.write(text)
+    return os.path.join(out, name + ".txt")
+
+
+def test_case_check_refuses_a_wrong_abandoned_bin():
+    path = changed_copy("stop", " 00a4b00001be3921", " 00a4b00001be3920")
+    assert any("bin 0 of an abandoned evaluation" in f for f in model.check_scenario(path))
+
+
+def test_case_check_refuses_a_sweep_across_a_slot():
+    path = changed_copy("reset", "sweep 82489 5754 4000 1500", "sweep 82489 5754 4000 1918")
+    assert any("second reset" in f for f in model.check_scenario(path))
 
 
 def test_case_files_are_reproduced_by_the_generator():

@@ -57,6 +57,8 @@ module rim_tb;
   localparam int EVENT_STOP = 2;
   localparam int EVENT_BINS = 3;
   localparam int EVENT_RAMP = 4;
+  localparam int EVENT_EVALSTOP = 5;
+  localparam int EVENT_SWEEP = 6;
 
   // REPORT SINK MODES
   localparam int SINK_READY = 0;
@@ -246,6 +248,17 @@ module rim_tb;
     end
   end
 
+  // RTL ASSERTIONS
+  // The assertions are off until the first reset has reached both clock domains. They are
+  // disabled while the domain's reset register is not 0, but a random start can leave that
+  // register at 0 before the reset pin is seen.
+  initial begin
+    $assertoff;
+    repeat (RESET_SETTLE)
+      @(negedge clk);
+    $asserton;
+  end
+
   // AXI4-Lite drive points are the falling edges of clk before a rising edge of axil_clk
   task automatic axil_step();
     do
@@ -262,6 +275,8 @@ module rim_tb;
   longint event_a[$];
   longint event_b[$];
   longint event_c[$];
+  longint event_d[$];
+  logic [63:0] event_word[$];
   string event_name[$];
   int event_reports_before[$];
   int rpt_total;
@@ -327,6 +342,9 @@ module rim_tb;
     logic [127:0] value;
     longint a;
     longint b;
+    longint c;
+    longint d;
+    logic [63:0] word;
     logic [31:0] ha;
     logic [31:0] hb;
     logic [31:0] hc;
@@ -356,6 +374,8 @@ module rim_tb;
         event_a.push_back(longint'(ha));
         event_b.push_back(longint'(hb));
         event_c.push_back(longint'(hc));
+        event_d.push_back(0);
+        event_word.push_back('0);
         event_name.push_back("");
         event_reports_before.push_back(rpt_expected.size());
       end else if (keyword == "win" || keyword == "prb" || keyword == "bins" || keyword == "ramp") begin
@@ -372,6 +392,8 @@ module rim_tb;
           event_a.push_back(0);
           event_b.push_back(0);
           event_c.push_back(0);
+          event_d.push_back(0);
+          event_word.push_back('0);
           event_name.push_back(name);
           event_reports_before.push_back(rpt_expected.size());
         end
@@ -388,6 +410,25 @@ module rim_tb;
         event_a.push_back(a);
         event_b.push_back(b);
         event_c.push_back(0);
+        event_d.push_back(0);
+        event_word.push_back('0);
+        event_name.push_back("");
+        event_reports_before.push_back(rpt_expected.size());
+      end else if (keyword == "evalstop" || keyword == "sweep") begin
+        word = '0;
+        if (keyword == "evalstop")
+          count = $sscanf(text, "%s %d %d %d %d %h", keyword, a, b, c, d, word);
+        else
+          count = $sscanf(text, "%s %d %d %d %d", keyword, a, b, c, d) + 1;
+        if (count != 6)
+          fail($sformatf("%s:%0d: %s needs four counts%s", scenario_path, line_number, keyword,
+                         keyword == "evalstop" ? " and a bin word" : ""));
+        event_kind.push_back(keyword == "evalstop" ? EVENT_EVALSTOP : EVENT_SWEEP);
+        event_a.push_back(a);
+        event_b.push_back(b);
+        event_c.push_back(c);
+        event_d.push_back(d);
+        event_word.push_back(word);
         event_name.push_back("");
         event_reports_before.push_back(rpt_expected.size());
       end else begin
@@ -408,6 +449,8 @@ module rim_tb;
   longint last_progress_tick;
   bit in_reset;
   bit reset_seen;
+  longint reset_tick;
+  longint quiet_latency;                         // most reset cycles seen with a ready or valid output high
   longint reset_low_ticks;
   longint release_ticks;
   bit sources_on;
@@ -986,6 +1029,13 @@ module rim_tb;
   logic p_prb_ready;
   logic [68:0] p_prb_data;
   longint smp_ready_tick;
+  longint prb_ready_tick;
+
+  function automatic bit outputs_quiet();
+    return s_smp_tready === 1'b0 && s_prb_tready === 1'b0 && m_rpt_tvalid === 1'b0 && irq === 1'b0 &&
+           s_axil_awready === 1'b0 && s_axil_wready === 1'b0 && s_axil_bvalid === 1'b0 &&
+           s_axil_arready === 1'b0 && s_axil_rvalid === 1'b0;
+  endfunction
 
   function automatic void check_quiet(string when);
     if (s_smp_tready !== 1'b0 || s_prb_tready !== 1'b0 || m_rpt_tvalid !== 1'b0 || irq !== 1'b0 ||
@@ -1003,6 +1053,8 @@ module rim_tb;
     if (!rst_n) begin
       reset_low_ticks++;
       release_ticks = 0;
+      if (!outputs_quiet() && reset_low_ticks > quiet_latency)
+        quiet_latency = reset_low_ticks;
       if (reset_low_ticks > RESET_SETTLE)
         check_quiet($sformatf("reset cycle %0d", reset_low_ticks));
     end else if (reset_seen) begin
@@ -1035,6 +1087,8 @@ module rim_tb;
       fail("m_rpt_tlast low while m_rpt_tvalid is high");
     if (s_prb_tready === 1'b1 && p_prb_ready === 1'b1)
       fail("s_prb_tready high in two consecutive cycles");
+    if (s_prb_tready === 1'b1)
+      prb_ready_tick = tick;
     if (s_smp_tready === 1'b1) begin
       if (BEAT_CYCLES > 1 && tick - smp_ready_tick < longint'(BEAT_CYCLES))
         fail($sformatf("s_smp_tready high twice within %0d cycles", BEAT_CYCLES));
@@ -1366,6 +1420,27 @@ module rim_tb;
       fail($sformatf("CTRL after start: 0x%08h response %b, expected 1", value, resp));
   endtask
 
+  // The master drops every AXI4-Lite request when reset is asserted, and the shadow state
+  // takes the reset values.
+  function automatic void enter_reset();
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_seen = 1'b1;
+    reset_tick = tick;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    ctrl_state = CTRL_STOPPED;
+    ctrl_stopped_tick = tick;
+    ie_shadow = 3'b000;
+    rd_pending = 1'b0;
+    irq_unsure_until = 0;
+    loads_since_reset = 0;
+    last_loaded_report = '0;
+    snapshot_armed = 1'b0;
+    frame_bits_seen = 2'b00;
+  endfunction
+
   // Reset for exactly RESET_CYCLES cycles; the first accesses are offered in the first cycle after it
   task automatic apply_reset(input bit mid_run, input longint length);
     bit write_ok;
@@ -1394,23 +1469,9 @@ module rim_tb;
       repeat (next_random(random_control) % 8)
         @(negedge clk);
     end
-    rst_n = 1'b0;
-    in_reset = 1'b1;
-    reset_seen = 1'b1;
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_arvalid = 1'b0;
+    enter_reset();
     s_axil_bready = 1'b0;
     s_axil_rready = 1'b0;
-    ctrl_state = CTRL_STOPPED;
-    ctrl_stopped_tick = tick;
-    ie_shadow = 3'b000;
-    rd_pending = 1'b0;
-    irq_unsure_until = 0;
-    loads_since_reset = 0;
-    last_loaded_report = '0;
-    snapshot_armed = 1'b0;
-    frame_bits_seen = 2'b00;
     $display("[%0t] reset asserted for %0d cycles (%0d sample beats and %0d PRB beats taken)", $time, length,
              smp_taken, prb_taken);
     repeat (length) @(negedge clk);
@@ -1793,6 +1854,342 @@ module rim_tb;
     stop_block();
   endtask
 
+  // STOP RUN: a stop CYCLES cycles into an evaluation, and a read of bin 0 offered OFFSET
+  // AXI4-Lite cycles after the stop. A read that reaches the core clock while the block still
+  // runs is refused. One that comes after the stop must wait until the abandoned evaluation's
+  // reads have returned, and then gives the bin of the abandoned run.
+  task automatic stop_in_evaluation(input longint cycles, input int offset, input logic [63:0] bin_word);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit write_ok;
+    bit read_ok;
+    longint eval_start;
+    int loads_before;
+    eval_start = smp_last_xfer_tick + SMP_DRAIN_CYCLES;
+    if (prb_last_xfer_tick + PRB_DRAIN_CYCLES > eval_start)
+      eval_start = prb_last_xfer_tick + PRB_DRAIN_CYCLES;
+    if (cycles < 4 || cycles > EVAL_CYCLES - 100)
+      fail($sformatf("evalstop: %0d cycles do not fall inside an evaluation of %0d cycles", cycles, EVAL_CYCLES));
+    loads_before = loads_total;
+    while (tick < eval_start + cycles)
+      @(negedge clk);
+    if (loads_total != loads_before || ctrl_state != CTRL_RUNNING || smp_ready_tick >= eval_start ||
+        prb_ready_tick >= eval_start)
+      fail($sformatf("evalstop: the block is not evaluating (sample ready %0d and PRB ready %0d cycles ago, %0d reports loaded)",
+                     tick - smp_ready_tick, tick - prb_ready_tick, loads_total - loads_before));
+    $display("[%0t] stop %0d cycles into the evaluation, bin read %0d cycles after it", $time, tick - eval_start, offset);
+    write_done = 1'b0;
+    read_done = 1'b0;
+    fork
+      begin
+        reg_write_timed(ADDR_CTRL, 32'h0, 4'hF, 0, 0, 1'b0, write_ok);
+        write_done = 1'b1;
+      end
+      begin
+        repeat (offset + 1)
+          axil_step();
+        axil_read(ADDR_BIN, 0, 1'b1, value, resp, read_ok);
+        read_done = 1'b1;
+      end
+    join_none
+    while (!(write_done && read_done))
+      @(negedge clk);
+    if (resp === RESP_SLVERR && value === 32'h0)
+      $display("[%0t] bin read %0d cycles after the stop: SLVERR, it met the run", $time, offset);
+    else if (resp === RESP_OKAY && value === bin_word[31:0])
+      $display("[%0t] bin read %0d cycles after the stop: served from the abandoned run", $time, offset);
+    else
+      fail($sformatf("bin read %0d cycles after a stop in an evaluation: 0x%08h response %b, expected SLVERR with 0 or OKAY with 0x%08h",
+                     offset, value, resp, bin_word[31:0]));
+    reg_read(ADDR_STATUS, value, resp, read_ok);
+    if (value[9:8] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h after a stop in an evaluation: expected neither RUNNING nor REPORT_PENDING", value));
+    wait_cycles(EVAL_CYCLES);
+    if (loads_total != loads_before)
+      fail("evalstop: a report was loaded after the stop");
+  endtask
+
+  // RESET SWEEP: the minimum reset asserted in every clk cycle of an AXI4-Lite transfer
+  // between the clocks, from the cycle the request is offered until a few cycles after its
+  // response has been taken
+  localparam int SWEEP_CONFIG = 0;
+  localparam int SWEEP_START = 1;
+  localparam int SWEEP_STATUS = 2;
+  localparam int SWEEP_REPORT = 3;
+  localparam int SWEEP_BIN = 4;
+  localparam int SWEEP_KINDS = 5;
+  localparam int SWEEP_TAIL = 4;
+
+  function automatic string sweep_name(input int kind);
+    case (kind)
+      SWEEP_CONFIG: return "ACC_SLOTS write";
+      SWEEP_START: return "CTRL start";
+      SWEEP_STATUS: return "STATUS read";
+      SWEEP_REPORT: return "REPORT0 read";
+      default: return "bin 0 read";
+    endcase
+  endfunction
+
+  function automatic logic [15:0] sweep_address(input int kind);
+    case (kind)
+      SWEEP_CONFIG: return ADDR_ACC_SLOTS;
+      SWEEP_START: return ADDR_CTRL;
+      SWEEP_STATUS: return ADDR_STATUS;
+      SWEEP_REPORT: return ADDR_REPORT0;
+      default: return ADDR_BIN;
+    endcase
+  endfunction
+
+  // Register values that a reset must clear
+  task automatic sweep_setup(input int kind);
+    write_okay(ADDR_ACC_SLOTS, {24'h0, 8'(next_random(random_control) | 1)}, 4'hF);
+    write_okay(ADDR_METRIC_THRESHOLD, next_random(random_control) | 1, 4'hF);
+    write_okay(ADDR_POWER_THRESHOLD, next_random(random_control) | 1, 4'hF);
+    write_okay(ADDR_IRQ_ENABLE, {29'h0, 3'(next_random(random_control) | 1)}, 4'hF);
+    if (kind == SWEEP_STATUS)
+      write_okay(ADDR_CTRL, 32'h1, 4'hF);
+  endtask
+
+  // One request, offered at an AXI4-Lite drive point at which the idle slave's address ready,
+  // which is high in every second cycle, equals ready_phase. With an offset of 0 or more the
+  // reset is asserted that many clk cycles after the offer, and the task returns in the first
+  // cycle after the reset. Responses are counted until then, also one taken while rst_n is low
+  // and the AXI4-Lite domain has not yet seen the reset.
+  task automatic sweep_transfer(input int kind, input longint offset, input bit ready_phase, input logic [31:0] write_value,
+                                input bit ready_in_reset, output longint length, output byte outcome,
+                                output logic [31:0] data, output logic [1:0] resp);
+    bit is_read;
+    logic [15:0] addr;
+    bit offered;
+    bit address_done;
+    bit data_done;
+    bit address_x;
+    bit data_x;
+    bit response_x;
+    int responses;
+    longint offer_tick;
+    longint reset_at;
+    is_read = kind >= SWEEP_STATUS;
+    addr = sweep_address(kind);
+    offered = 1'b0;
+    address_done = 1'b0;
+    data_done = is_read;
+    address_x = 1'b0;
+    data_x = 1'b0;
+    response_x = 1'b0;
+    responses = 0;
+    length = -1;
+    data = 32'h0;
+    resp = 2'b11;
+    axil_write_busy = 1'b1;
+    axil_read_busy = 1'b1;
+    if (kind == SWEEP_START)
+      ctrl_state = CTRL_CHANGING;
+    for (int step = 0; step < 4; step++) begin
+      axil_step();
+      if ((is_read ? s_axil_arready : s_axil_awready) === ready_phase)
+        break;
+    end
+    if ((is_read ? s_axil_arready : s_axil_awready) !== ready_phase)
+      fail($sformatf("%s: the idle slave's address ready never was %b", sweep_name(kind), ready_phase));
+    offer_tick = tick;
+    reset_at = offset >= 0 ? offer_tick + offset : FOREVER;
+    forever begin
+      if (tick == reset_at) begin
+        enter_reset();
+        s_axil_bready = ready_in_reset;
+        s_axil_rready = ready_in_reset;
+      end
+      if (tick == reset_at + RESET_CYCLES) begin
+        rst_n = 1'b1;
+        in_reset = 1'b0;
+        break;
+      end
+      if (axil_clk === 1'b0) begin
+        if (address_x)
+          address_done = 1'b1;
+        if (data_x)
+          data_done = 1'b1;
+        if (response_x) begin
+          responses++;
+          if (length < 0)
+            length = tick - offer_tick;
+          if (kind == SWEEP_START && rst_n) begin
+            ctrl_state = CTRL_RUNNING;
+            ctrl_stopped_tick = tick;
+          end
+        end
+        if (offset < 0 && responses > 0)
+          break;
+        if (rst_n && is_read) begin
+          s_axil_arvalid = !address_done;
+          s_axil_araddr = addr;
+          s_axil_rready = 1'b1;
+          offered = 1'b1;
+        end else if (rst_n) begin
+          s_axil_awvalid = !address_done;
+          s_axil_awaddr = addr;
+          s_axil_wvalid = !data_done;
+          s_axil_wdata = write_value;
+          s_axil_wstrb = 4'hF;
+          s_axil_bready = 1'b1;
+          offered = 1'b1;
+        end
+        address_x = is_read ? s_axil_arvalid && s_axil_arready === 1'b1 : s_axil_awvalid && s_axil_awready === 1'b1;
+        data_x = !is_read && s_axil_wvalid && s_axil_wready === 1'b1;
+        response_x = is_read ? s_axil_rvalid === 1'b1 && s_axil_rready : s_axil_bvalid === 1'b1 && s_axil_bready;
+        if (response_x && responses == 0) begin
+          data = is_read ? s_axil_rdata : 32'h0;
+          resp = is_read ? s_axil_rresp : s_axil_bresp;
+        end
+      end
+      @(negedge clk);
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    axil_write_busy = 1'b0;
+    axil_read_busy = 1'b0;
+    if (responses > 1)
+      fail($sformatf("%s with reset %0d cycles after the offer: %0d responses", sweep_name(kind), offset, responses));
+    if (responses > 0)
+      outcome = "c";
+    else if (address_done && data_done)
+      outcome = "x";
+    else if (offered)
+      outcome = "o";
+    else
+      outcome = "-";
+  endtask
+
+  // The first accesses are offered in the first cycle after reset: an ID read and a write of a
+  // random value to a configuration register. Then every register is read back.
+  task automatic after_sweep_reset(input string what);
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    logic [31:0] id;
+    logic [1:0] read_resp;
+    bit write_ok;
+    bit read_ok;
+    case (next_random(random_control) % 4)
+      0: begin
+        addr = ADDR_ACC_SLOTS;
+        mask = 32'hFF;
+      end
+      1: begin
+        addr = ADDR_METRIC_THRESHOLD;
+        mask = 32'hFFFF_FFFF;
+      end
+      2: begin
+        addr = ADDR_POWER_THRESHOLD;
+        mask = 32'hFFFF_FFFF;
+      end
+      default: begin
+        addr = ADDR_IRQ_ENABLE;
+        mask = 32'h7;
+      end
+    endcase
+    value = next_random(random_control);
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    write_ok = 1'b0;
+    read_ok = 1'b0;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    fork
+      begin
+        reg_write_timed(addr, value, 4'hF, 0, 0, 1'b1, write_ok);
+        write_done = 1'b1;
+      end
+      begin
+        axil_read(ADDR_ID, 0, 1'b1, id, read_resp, read_ok);
+        read_done = 1'b1;
+      end
+    join_none
+    while (!(write_done && read_done))
+      @(negedge clk);
+    if (!write_ok)
+      fail($sformatf("%s: write of 0x%04h in the first cycle after reset did not complete", what, addr));
+    if (!read_ok || read_resp !== RESP_OKAY || id !== ID_VALUE)
+      fail($sformatf("%s: ID read in the first cycle after reset: 0x%08h response %b", what, id, read_resp));
+    read_okay(ADDR_CTRL, 32'h0, {what, ": CTRL"});
+    foreach (sweep_registers[i]) begin
+      expected = sweep_registers[i] == addr ? value & mask : 32'h0;
+      read_okay(sweep_registers[i], expected, $sformatf("%s: register 0x%04h", what, sweep_registers[i]));
+    end
+  endtask
+
+  localparam logic [15:0] sweep_registers[11] = '{ADDR_ACC_SLOTS, ADDR_METRIC_THRESHOLD, ADDR_POWER_THRESHOLD,
+                                                  ADDR_STATUS, ADDR_IRQ_ENABLE, ADDR_RUN_COUNT, ADDR_WINDOW_CYCLES,
+                                                  ADDR_REPORT0, ADDR_REPORT0 + 16'd4, ADDR_REPORT0 + 16'd8,
+                                                  ADDR_REPORT0 + 16'd12};
+
+  // Sources offer beats throughout, so a start that the reset does not cut takes a few. Every
+  // reset leaves the streams unaligned, so the next report does not depend on how many.
+  task automatic reset_sweep(input longint smp_at, input longint prb_at, input longint smp_span, input longint prb_span);
+    longint length;
+    longint reset_length;
+    byte outcome;
+    string outcomes;
+    logic [31:0] data;
+    logic [31:0] bin_word;
+    logic [31:0] write_value;
+    logic [1:0] resp;
+    string what;
+    apply_reset(1'b1, RESET_CYCLES);
+    smp_pause_at = -1;
+    prb_pause_at = -1;
+    service_on = 1'b0;
+    while (service_busy)
+      @(negedge clk);
+    quiet_latency = 0;
+    bin_word = 32'h0;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      for (int phase = 1; phase >= 0; phase--) begin
+        sweep_setup(kind);
+        write_value = kind == SWEEP_START ? 32'h1 : {24'h0, 8'(next_random(random_control))};
+        sweep_transfer(kind, -1, 1'(phase), write_value, 1'b1, length, outcome, data, resp);
+        if (length < 0 || resp !== RESP_OKAY)
+          fail($sformatf("%s without reset: response %b", sweep_name(kind), resp));
+        if (kind == SWEEP_BIN)
+          bin_word = data;
+        if (kind == SWEEP_START || kind == SWEEP_STATUS)
+          stop_block();
+        outcomes = "";
+        for (longint offset = 0; offset <= length + SWEEP_TAIL; offset++) begin
+          what = $sformatf("%s, address ready %0d, reset %0d cycles after the offer", sweep_name(kind), phase, offset);
+          sweep_setup(kind);
+          if (kind == SWEEP_CONFIG)
+            write_value = {24'h0, 8'(next_random(random_control))};
+          sweep_transfer(kind, offset, 1'(phase), write_value, 1'(next_random(random_control)), reset_length, outcome, data,
+                         resp);
+          outcomes = {outcomes, $sformatf("%c", outcome)};
+          if (outcome == "c") begin
+            if (resp !== RESP_OKAY)
+              fail($sformatf("%s: response %b", what, resp));
+            if (kind == SWEEP_STATUS && data !== 32'h100 && data !== 32'h0)
+              fail($sformatf("%s: STATUS 0x%08h, expected RUNNING alone or, once the core clock domain is in reset, 0", what, data));
+            if (kind == SWEEP_REPORT && data !== 32'h0)
+              fail($sformatf("%s: REPORT0 0x%08h, expected 0", what, data));
+            if (kind == SWEEP_BIN && data !== bin_word)
+              fail($sformatf("%s: 0x%08h, expected 0x%08h", what, data, bin_word));
+          end
+          after_sweep_reset(what);
+        end
+        $display("[%0t] reset sweep, %s of %0d cycles, address ready %0d at the offer: %s", $time, sweep_name(kind),
+                 length, phase, outcomes);
+      end
+    end
+    $display("[%0t] reset sweep: every ready and valid output low from reset cycle %0d", $time, quiet_latency + 1);
+    $display("[%0t] reset sweep: %0d sample beats and %0d PRB beats taken", $time, smp_taken - smp_at, prb_taken - prb_at);
+    if (smp_taken - smp_at > smp_span || prb_taken - prb_at > prb_span)
+      fail($sformatf("reset sweep took %0d sample and %0d PRB beats, more than the %0d and %0d of the scenario",
+                     smp_taken - smp_at, prb_taken - prb_at, smp_span, prb_span));
+    service_on = 1'b1;
+  endtask
+
   // MAIN SEQUENCE
   initial begin : control
     longint estimate;
@@ -1828,6 +2225,8 @@ module rim_tb;
     last_progress_tick = 0;
     in_reset = 1'b1;
     reset_seen = 1'b0;
+    reset_tick = 0;
+    quiet_latency = 0;
     reset_low_ticks = 0;
     release_ticks = 0;
     sources_on = 1'b0;
@@ -1910,6 +2309,7 @@ module rim_tb;
     p_prb_ready = 1'b0;
     p_prb_data = '0;
     smp_ready_tick = -16;
+    prb_ready_tick = 0;
     a_rst_n = 1'b0;
     a_awvalid = 1'b0;
     a_awready = 1'b0;
@@ -2054,6 +2454,17 @@ module rim_tb;
         EVENT_BINS, EVENT_RAMP: begin
           wait_for_reports(event_reports_before[i]);
           read_back(event_kind[i], event_name[i]);
+        end
+        EVENT_SWEEP: begin
+          wait_for_counts(event_a[i], event_b[i], "sweep");
+          reset_sweep(event_a[i], event_b[i], event_c[i], event_d[i]);
+          start_run(1'b0);
+        end
+        EVENT_EVALSTOP: begin
+          wait_for_counts(event_a[i], event_b[i], "evalstop");
+          stop_in_evaluation(event_c[i], int'(event_d[i]), event_word[i]);
+          smp_pause_at = -1;
+          prb_pause_at = -1;
         end
         default: begin
         end
