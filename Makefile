@@ -4,7 +4,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 BENCH_FILES := tb/rim_tb.sv
 
-.PHONY: test bench bench-ones bench-ones-fault bench-signoff cases model-test
+.PHONY: test bench bench-ones bench-ones-fault bench-cut-fault bench-signoff cases model-test
 
 # LANDING CHECKS
 test:
@@ -89,6 +89,19 @@ bench-ones-fault:
 	! $(MAKE) --no-print-directory bench-ones BENCH_BUILD=$(BENCH_FAULT) BENCH_SEEDS= \
 	  RTL_FILES="$(addprefix $(BENCH_FAULT)/,$(RTL_FILES))"
 	grep -q "ready or valid output high" $(BENCH_FAULT)/ones_runs/*.log
+
+# A copy of the cases in which one window file is cut to 20,000 beats, as a file rewritten while a
+# run reads it would be. The delays run must stop on the file's beat count.
+BENCH_CUT := $(BENCH_BUILD)/cut
+
+bench-cut-fault: $(BENCH_BUILD)/obj/rim_tb
+	rm -rf $(BENCH_CUT)
+	mkdir -p $(BENCH_CUT)/tests
+	cp -r tests/cases $(BENCH_CUT)/tests/
+	head -n 20000 tests/cases/win/d3888.hex > $(BENCH_CUT)/tests/cases/win/d3888.hex
+	cd $(BENCH_CUT) && { $(abspath $<) +test=delays +period_ns=$(BENCH_PERIOD_NS) > delays.log 2>&1 || true; }
+	grep -q "^\[.*\] BENCH FAIL" $(BENCH_CUT)/delays.log
+	grep "win file d3888 gave 20000 beats, the scenario states 35072" $(BENCH_CUT)/delays.log
 
 bench-signoff:
 	signoff run signoff/rim.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench

@@ -182,9 +182,13 @@ class CaseSet:
 
 
 def write_lines(path, lines):
-    with open(path, "w") as handle:
+    # Written under a temporary name and renamed, so that a bench reading the cases never sees a
+    # file half written.
+    temporary = path + ".new"
+    with open(temporary, "w") as handle:
         handle.write("\n".join(lines))
         handle.write("\n")
+    os.replace(temporary, path)
 
 
 class Scenario:

@@ -23,6 +23,8 @@ step() {
 
 step model python3 model/test_model.py
 step bench signoff run signoff/rim.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
+step starts make bench-ones
+step case-files make bench-cut-fault
 step unknowns make xcheck
 step place make place
 step floorplan make check-floorplan

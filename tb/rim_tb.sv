@@ -362,7 +362,15 @@ module rim_tb;
         break;
       line_number++;
       text = trim(line);
-      if (text.len() == 0 || text.getc(0) == "#")
+      if (text.len() > 0 && text.getc(0) == "#") begin
+        keyword = "";
+        name = "";
+        count = $sscanf(text, "# %s %s holds %d beats", keyword, name, a);
+        if (count == 3 && (keyword == "win" || keyword == "prb"))
+          stated_beats[{keyword, " ", name}] = int'(a);
+        continue;
+      end
+      if (text.len() == 0)
         continue;
       keyword = "";
       count = $sscanf(text, "%s", keyword);
@@ -476,9 +484,25 @@ module rim_tb;
   logic [1:0] frame_bits_seen;                   // STATUS framing bits seen since the last report
   logic [3:0] lanes_read;
 
+  // CASE FILE SIZES
+  // The scenario states every stream file's beat count. A file that gives another count was
+  // changed or cut after the scenario was written, and its run would fail for no fault of the block.
+  int stated_beats[string];
+
+  function automatic void check_file_beats(string kind, string name, int beats);
+    string key;
+    key = {kind, " ", name};
+    if (!stated_beats.exists(key))
+      fail($sformatf("%s: no beat count stated for %s file %s", scenario_path, kind, name));
+    else if (stated_beats[key] != beats)
+      fail($sformatf("%s file %s gave %0d beats, the scenario states %0d: the file changed or was cut",
+                     kind, name, beats, stated_beats[key]));
+  endfunction
+
   // SAMPLE SOURCE
   int smp_fd;
   int smp_file_index;
+  int smp_file_beats;
   logic [259:0] smp_beat;                        // {0, tlast, tuser[1], tuser[0], tdata}
   bit smp_have;
   int smp_gap;
@@ -533,6 +557,7 @@ module rim_tb;
           return 1'b0;
         end
         smp_file_index++;
+        smp_file_beats = 0;
         if (meet_mode) begin
           smp_stray = window_cut;
           window_cut = cut_without_last(smp_fd);
@@ -540,10 +565,13 @@ module rim_tb;
             prb_meet_armed = 1'b1;
         end
       end
-      if ($fscanf(smp_fd, "%h", smp_beat) == 1)
+      if ($fscanf(smp_fd, "%h", smp_beat) == 1) begin
+        smp_file_beats++;
         return 1'b1;
+      end
       $fclose(smp_fd);
       smp_fd = 0;
+      check_file_beats("win", smp_files[smp_file_index - 1], smp_file_beats);
     end
   endfunction
 
@@ -649,6 +677,7 @@ module rim_tb;
 
   // PRB SOURCE
   int prb_fd;
+  int prb_file_beats;
   int prb_file_index;
   logic [71:0] prb_beat;                         // {000, tlast, tuser[3:0], tdata}
   bit prb_have;
@@ -676,11 +705,15 @@ module rim_tb;
           return 1'b0;
         end
         prb_file_index++;
+        prb_file_beats = 0;
       end
-      if ($fscanf(prb_fd, "%h", prb_beat) == 1)
+      if ($fscanf(prb_fd, "%h", prb_beat) == 1) begin
+        prb_file_beats++;
         return 1'b1;
+      end
       $fclose(prb_fd);
       prb_fd = 0;
+      check_file_beats("prb", prb_files[prb_file_index - 1], prb_file_beats);
     end
   endfunction
 
