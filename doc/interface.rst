@@ -200,11 +200,23 @@ edges for the AXI4-Lite domain, and the clock-gate latches. There is one
 reset input and it resets both clock domains. Control registers reset and
 datapath registers and memories do not.
 
-While reset is asserted and for 4 ``clk`` cycles after ``rst_n`` rises,
-every ready output and every valid output is low and ``irq`` is low. After
-that the AXI4-Lite slave accepts transfers and the block is stopped, with
-every register at its reset value. A transfer offered in the first cycle
-after reset ends is accepted once the slave's ready rises.
+``rst_n`` passes a pin register and the core clock domain's reset register,
+so the core clock domain enters reset 2 ``clk`` cycles after ``rst_n``
+falls, and the AXI4-Lite domain at the next rising edge of ``axil_clk``
+after that. Every ready and valid output and ``irq`` are low from at most
+6 ``clk`` cycles after ``rst_n`` falls until 4 ``clk`` cycles after it
+rises. After that the AXI4-Lite slave accepts transfers and the block is
+stopped, with every register at its reset value. A transfer offered in the
+first cycle after reset ends is accepted once the slave's ready rises.
+
+A reset ends every AXI4-Lite transfer in flight when it reaches the
+AXI4-Lite domain. A response that has not been taken by then is withdrawn
+(its valid falls without a handshake) and never offered again, so a master
+must not wait for a response across a reset of the block. A write accepted
+before that point may or may not have reached its register, and the reset
+then clears the register either way. A reset that reaches the slave while a
+request is offered and not yet accepted leaves the request to be accepted
+after reset, as a new transfer.
 
 The two streams realign after reset as after a start (see Runs).
 
