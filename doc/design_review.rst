@@ -162,3 +162,75 @@ These cases were found by reading the plan and the requirements.
        that the reads of REPORT1 to REPORT3 return.
      - ``test=axil``
      - passes
+
+Layout and hand-off review
+--------------------------
+
+These cases were found by reading the signed-off layout's own records
+against the requirements and the needs of chip integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - L1
+     - The first routed netlist failed ``test=delays`` from an all-ones
+       start: a framing error at report 7, then every report one run late.
+       A power-up dependence that comes and goes with the layout would be
+       a silicon risk.
+     - high
+     - None in the design. The window of run 7 was cut in the case files,
+       which the generator rewrote while the sign-off read them, and the
+       block flagged it as the interface specifies. The generator now
+       writes each file whole, and the bench checks each file's beat count.
+     - the failing run repeated on that netlist with intact and with cut
+       case files, and a trace of the protocol-error register; the RTL
+       bench from all-ones and random starts (``make bench-ones``), the
+       cut-file check (``make bench-cut-fault``)
+     - cause shown, no design fault (run record of the gate-level
+       failure)
+   * - L2
+     - With the review draw of mutants (seed 2), the evaluator's idle count
+       may settle early and no run fails, because no scenario can stop
+       during an evaluation and read a bin at once.
+     - medium
+     - The scenario format gains a stop at a given cycle of the
+       evaluation, followed by a bin read (``evalstop``).
+     - ``test=stop``; mutants of the default and the review draw
+     - caught; review draw 29 of 30 and 19 of 20, two survivors that
+       change no output (verification plan, Coverage and mutants)
+   * - L3
+     - The requirements ask for resets at the minimum length in each cycle
+       of a transfer between the clocks, with an access in the first cycle
+       after reset. ``test=reset`` resets once in mid-run.
+     - medium
+     - A run places the 16-cycle reset at every cycle offset of an
+       AXI4-Lite write's transfer into the core clock domain and of a
+       read's transfer back, and checks the state and the interfaces after
+       each (``sweep``).
+     - ``test=reset`` (172 resets with seed 1), also from all-ones and
+       random starts in ``make bench-ones`` and the sign-off gatesim
+     - passes at every offset
+   * - L4
+     - The hand-off SDC sources the sign-off command's own script, so an
+       SoC's timer cannot read it.
+     - high
+     - The views' SDC files are written by ``make views`` as plain SDC with
+       the port budgets resolved on the final layout.
+     - ``make views-check-sdc``: OpenSTA on the hand-off netlist, SPEF and
+       SDC against sign-off; ``make views-fault-sdc-sources-script``
+     - passes, within 0.06 ps in both modes
+   * - L5
+     - The README's routed picture shows wires only, so the macros, the
+       keep-out, the pins and the units cannot be told apart.
+     - low
+     - A picture of the final layout with the cells coloured by unit, the
+       memories, the keep-out and the pins, drawn by a committed script.
+     - ``make picture-floorplan`` (``runs/rim_layout.png``)
+     - done

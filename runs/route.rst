@@ -165,8 +165,9 @@ and hold +4.8 ps at FF, and failed these:
   all-ones start at report 7, with a framing error and then each report
   one run late. The synthesized netlist passed the same run, and the routed
   one passed it from random starts; equivalence and the RTL check passed.
-  The second layout passed all 24 runs. The cause was not found, so this
-  is listed below as unexplained.
+  The second layout passed all 24 runs. The cause, found later, was in
+  the run's inputs: the case files were rewritten while the sign-off read
+  them (see the run record of the gate-level failure).
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +286,6 @@ Not checked or still open
 -------------------------
 
 - The scan flush runs without delays.
-- The gate-simulation failure of the first layout is unexplained.
 - The DRC deck ran on 41 of the die's 204 windows, as sign-off chooses.
 - The bump positions and the 2 and 3 mW of the memories are assumptions,
   so the IR figures are estimates.
