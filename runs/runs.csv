@@ -8,3 +8,5 @@ route-2,global route,global-route estimate,16.3,0,10.0,0,,,,route.rst
 route-2,sign-off,extracted,27.0,0,7.5,0,0,4749.4,57.5,route.rst
 route-3,sign-off after Vt recovery,extracted,27.0,0,7.7,0,0,4749.4,57.5,route.rst
 route-3,make signoff,extracted,27.0,0,7.7,0,0,4749.4,57.5,route.rst
+release-1.0,make signoff at cacfeb3,extracted,27.0,0,7.7,0,0,4749.4,57.5,signoff.rst
+release-1.0,hand-off views in OpenSTA,extracted,27.0,0,7.7,,,,,views.rst

@@ -15,13 +15,15 @@ SRAM macros.
 
 This is release 1.0, the first hand-off to chip integration
 (`doc/release.rst`). `make signoff` from a clean checkout of commit
-RELEASE_RUN ends in SIGNOFF PASS (SIGNOFF_LINE), with the project's own
-layout checks (floorplan, keep-out, pins, chains, clock report, Vt mix,
-scan flush) passing, and `make views views-check` passes on the same
-build. The figures below come from that run (`runs/signoff.rst`), except
-the Vt figures before the recovery, which come from `runs/route.rst`.
-Figures for the memories rest on their typical-only views and the IR drop
-rests on an assumed bump map, so both are estimates.
+cacfeb3 ends in SIGNOFF PASS (29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults), with the project's own layout checks (floorplan,
+keep-out, pins, chains, clock report, Vt mix, scan flush) passing, and
+`make views views-check` passes on the same build. Later commits change
+only the run records and this file. The figures below come from that run
+(`runs/signoff.rst`), except the Vt figures before the recovery, which
+come from `runs/route.rst`. Figures for the memories rest on their
+typical-only views and the IR drop rests on an assumed bump map, so both
+are estimates.
 
 | Target | Requirement | Measured |
 |---|---|---|
