@@ -9,8 +9,8 @@ its sign-off are named in the README.
 Contents
 --------
 
-* RTL of the nine units and the top, with wrappers for the eight memories,
-  the clock gates and the reset synchronizers, frozen at commit 576cd62.
+* RTL of the nine units and the top, with the memories and the clock gate
+  behind wrappers, frozen at commit 576cd62.
 * The bit-exact model, its generated cases and the self-checking
   testbench with its runs.
 * Constraints for the two modes (func and shift), and the scripts of

@@ -19,7 +19,7 @@ cacfeb3 ends in SIGNOFF PASS (29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults), with the project's own layout checks (floorplan,
 keep-out, pins, chains, clock report, Vt mix, scan flush) passing, and
 `make views views-check` passes on the same build. Later commits change
-only the run records and this file. The figures below come from that run
+only documents and run records. The figures below come from that run
 (`runs/signoff.rst`), except the Vt figures before the recovery, which
 come from `runs/route.rst`. Figures for the memories rest on their
 typical-only views and the IR drop rests on an assumed bump map, so both
