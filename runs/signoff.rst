@@ -27,6 +27,13 @@ summary::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+On the same build, ``signoff run signoff/rim.toml -j 6 --release --out
+build/signoff/release``, which applies the release bars, ended in 20 min
+55 s with the same figures and verdict (its report marks the run as a
+release)::
+
+  SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The goals are the locked die area (18,613 um2 at most, 18,612.6 measured)
 and the throughput (35,087 cycles, 35,136 at most).
 
