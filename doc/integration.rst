@@ -180,9 +180,10 @@ Leakage and Vt mix
 
 The standard cells are a mix of LVT, SLVT and RVT. After routing, cells
 with slack were moved to RVT, and SLVT cells to LVT, without new routing.
-Figures are from the sign-off's TT power (its workload run on extracted
-wires) and from ``make vt-mix`` on the final layout, before and after that
-recovery.
+The final figures come from the release sign-off (its TT power, from the
+workload run on extracted wires) and from ``make vt-mix`` on the same
+layout. The figures before the recovery come from the routed layout's run
+that preceded it (Vt recovery in the routing run record).
 
 .. list-table::
    :header-rows: 1
