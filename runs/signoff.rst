@@ -34,6 +34,12 @@ release)::
 
   SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make signoff`` from a clean checkout of 8f4290c, whose changes since
+cacfeb3 are documents and run records only, ended the same way in 23 min
+(with CI running beside it)::
+
+  SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The goals are the locked die area (18,613 um2 at most, 18,612.6 measured)
 and the throughput (35,087 cycles, 35,136 at most).
 
