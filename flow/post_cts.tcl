@@ -118,41 +118,75 @@ if {$added > 0} {
 }
 
 # MEMORY CLOCK LEVEL
-# A memory far from any register arrives late from a leaf net. Its buffer moves one level up the
-# tree at a time while that brings the memory closer to the registers' mean at the slow corner.
-set flop_mean [mean_register_latency clk]
+# A memory input needs 50 ps of hold at every corner, since the memory's only view is typical, so
+# a memory clocked after the registers that drive it needs hold buffers on every input. Clocked
+# earlier, it loses input setup, of which the write data has hundreds of ps and the bin banks'
+# addresses some 50 ps, and its read data, which leaves 218 ps after the clock, gains. A tap high
+# in the tree also loads the nets that clock many registers and moves them against the rest. Each
+# memory is therefore tried on every level above its leaf net and takes the one with the least
+# total hold violation in the design, while its own inputs keep 30 ps of setup.
+proc memory_input_setup {name} {
+  set setup 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[regexp {^[rw]?clk$} [get_property $pin lib_pin_name]]} continue
+    set late [get_property $pin slack_max]
+    if {[string is double -strict $late]} {
+      set setup [expr {min($setup, $late)}]
+    }
+  }
+  return $setup
+}
+
+set setup_floor 30.0
 dict for {inst_name pins} $memory_pins {
   set base [string map {. _ [ _ ] _ \\ {}} $inst_name]
   set input [[$block findInst ${base}_clock_buffer] findITerm A]
-  set pin_name [string map {\\ {}} $inst_name]/[lindex $pins 0 0]
-  set late [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $flop_mean}]
-  for {set level 0} {$level < 4 && $late > 0} {incr level} {
-    set current [$input getNet]
+  set name [string map {\\ {}} $inst_name]
+  set leaf [$input getNet]
+
+  set trials {}
+  set net $leaf
+  for {set level 0} {$level < 10 && $net ne ""} {incr level} {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    lappend trials [list $level $net [total_negative_slack -min] [memory_input_setup $name]]
     set parent ""
-    foreach iterm [$current getITerms] {
+    foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT" && [clock_tree_cell [$iterm getInst]]} {
         set parent [[[$iterm getInst] findITerm A] getNet]
       }
     }
-    if {$parent eq "" || $parent eq "NULL"} break
-    $input disconnect
-    $input connect $parent
-    estimate_parasitics -placement
-    set trial [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $flop_mean}]
-    if {abs($trial) >= abs($late)} {
-      $input disconnect
-      $input connect $current
-      estimate_parasitics -placement
-      break
-    }
-    set late $trial
+    set net [expr {$parent eq "NULL" ? "" : $parent}]
   }
-  puts "memory clock level: $inst_name from [[$input getNet] getName], [format %+.1f $late] ps from the registers' mean"
+
+  set choice ""
+  foreach trial $trials {
+    lassign $trial level net violation setup
+    if {$setup < $setup_floor} continue
+    if {$choice eq "" || $violation > [lindex $choice 2]} {
+      set choice $trial
+    }
+  }
+  if {$choice eq ""} {
+    set choice [lindex [lsort -real -decreasing -index 3 $trials] 0]
+  }
+  lassign $choice level net violation setup
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  puts [format "memory clock level: %s from %s, %d levels above %s, hold violation %.0f ps in all, input setup %.1f ps" \
+    $inst_name [$net getName] $level [$leaf getName] $violation $setup]
 }
 
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency
+
+# SCAN ORDER
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

@@ -100,8 +100,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set output_cell [scan_port_cell $block $master scan_out_driver_$chain $scan_out $dbu]
   [$output_cell findITerm A] connect $previous
   [$output_cell findITerm Y] connect $scan_out
+
+  # Timing repair may neither remove nor resize a port cell, because the chain order after the
+  # clock tree starts and ends at these cells.
+  $input_cell setDoNotTouch 1
+  $output_cell setDoNotTouch 1
   puts "scan stitch: chain $chain, $length flops, [expr {$length % 2 ? {inverting end} : {buffered end}}]"
 }
 close $record
+file copy -force $::env(RIM_BUILD)/scan_chains.tsv $::env(RIM_BUILD)/scan_chains_place.tsv
 global_connect
 puts "scan stitch: $flop_count flops in $chain_count chains of $base to [expr {$base + ($extra ? 1 : 0)}]"

@@ -56,12 +56,13 @@ set wanted [expr {int(ceil($rvt_share * $counted)) - $rvt}]
 puts "vt recovery: $counted cells, $rvt RVT, $wanted to move to RVT"
 
 # CANDIDATES
-# Logic cells only: registers, the clock tree, the clock gates and the cells that the tree balance
-# placed keep their Vt, so the load on every clock net and the latencies stay as built. A cell's
-# slack is that of its worst pin.
+# Logic cells only: registers, the clock tree, the clock gates, the scan port cells and the cells
+# that the tree balance placed keep their Vt, so the load on every clock net and the latencies
+# stay as built. A cell's slack is that of its worst pin.
 proc recovery_candidates {block flavors} {
   set found {}
   foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[regexp {^(FILLER|TAPCELL|DECAP|ICG|TIE|SDF|DFF)} $master_name]} continue
