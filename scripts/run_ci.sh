@@ -31,6 +31,8 @@ step floorplan make check-floorplan
 step early make early
 step equivalence make equivalence
 step scan make scan-flush
+step repair make repair-buffers repair-buffers-fault REPAIR_NETLIST=build/checks/netlist/rim_place.v \
+    REPAIR_RECORD=build/flow/scan_chains_place.tsv
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

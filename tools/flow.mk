@@ -31,8 +31,9 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/rim_func.sdc tools/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/rim.v constraints/rim_func.sdc flow/config.mk \
   flow/floorplan.py flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/dont_use.tcl))
-$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/config.mk flow/dont_use.tcl flow/scan_stitch.tcl))
-$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def constraints/rim_func.sdc flow/config.mk \
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/config.mk flow/dont_use.tcl flow/place_repair.tcl \
+  flow/scan_stitch.tcl))
+$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def constraints/rim_func.sdc flow/config.mk flow/scan_order.tcl \
   flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl))
 $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def flow/config.mk tools/pre_route.tcl flow/clock_nets.tcl))
 $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.def flow/config.mk))
@@ -209,3 +210,25 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def --check
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	signoff run signoff/rim.toml -j $(THREADS) --out build/signoff/rim
+
+# REPAIR BUFFERS
+# The buffers that repair inserted, by class, and the chains traced against their record.
+# REPAIR_NETLIST and REPAIR_RECORD name another layout's netlist and chain record.
+REPAIR_BUILD ?= build/repair
+REPAIR_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+REPAIR_RECORD ?= $(FLOW_BUILD)/scan_chains.tsv
+REPAIR_LEFS := $(FLOOR_LEFS)
+
+.PHONY: repair-buffers repair-buffers-fault
+repair-buffers: $(REPAIR_NETLIST) $(REPAIR_RECORD)
+	mkdir -p $(REPAIR_BUILD)
+	python3 scripts/repair_buffers.py $(REPAIR_NETLIST) --lef $(REPAIR_LEFS) --record $(REPAIR_RECORD) \
+	  --tsv $(REPAIR_BUILD)/classes.tsv --pairs $(REPAIR_BUILD)/shift_paths.tsv | tee $(REPAIR_BUILD)/classes.txt
+
+# A copy of the netlist with chain 5 cut must fail the chain check.
+repair-buffers-fault: $(REPAIR_NETLIST) $(REPAIR_RECORD)
+	mkdir -p $(REPAIR_BUILD)/cut
+	python3 scripts/scan_chains.py cut $(REPAIR_NETLIST) --chain 5 --out $(REPAIR_BUILD)/cut/rim_cut.v
+	! python3 scripts/repair_buffers.py $(REPAIR_BUILD)/cut/rim_cut.v --lef $(REPAIR_LEFS) --record $(REPAIR_RECORD) \
+	  > $(REPAIR_BUILD)/cut/classes.txt 2>&1
+	grep "chain 5 position .* the chain is cut or out of order" $(REPAIR_BUILD)/cut/classes.txt

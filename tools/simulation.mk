@@ -47,7 +47,7 @@ xcheck-fault:
 # kit's cell models exist for RVT only; every L and SL cell does what its R twin does, so the
 # simulated copy names the R cells.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
-SCAN_RECORD ?= $(FLOW_BUILD)/scan_chains.tsv
+SCAN_RECORD ?= $(if $(filter $(PLACED_NETLIST),$(SCAN_NETLIST)),$(FLOW_BUILD)/scan_chains_place.tsv,$(FLOW_BUILD)/scan_chains.tsv)
 SCAN_BUILD := $(CHECKS_BUILD)/scan
 
 define scan_run

@@ -264,3 +264,33 @@ views-check-faults: views
 
 views-fault-%: views
 	python3 scripts/views_faults.py --good $(VIEWS_BUILD) --out $(VIEWS_FAULT_DIR) --make "$(MAKE) --no-print-directory THREADS=$(THREADS)" $*
+
+# HOLD ESTIMATES AGAINST THE EXTRACTED LAYOUT
+# Hold slack of every endpoint of the final layout as the repair after the tree and after global
+# routing estimates it, and as the extracted layout gives it, one corner a session as sign-off
+# times it, then the gap on the same endpoints.
+HOLD_GAP_BUILD ?= build/hold_gap
+HOLD_GAP_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+
+.PHONY: hold-gap
+hold-gap: $(FLOW_RESULTS)/6_final.gds $(VIEWS_BUILD)/rim_slow.spef $(VIEWS_BUILD)/rim_fast.spef
+	mkdir -p $(HOLD_GAP_BUILD)
+	RIM_ESTIMATE=placement RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc \
+	  RIM_OUT=$(HOLD_GAP_BUILD)/placement $(LAYPNR) -threads $(THREADS) -exit flow/hold_gap.tcl \
+	  > $(HOLD_GAP_BUILD)/placement.log 2>&1 || { tail -20 $(HOLD_GAP_BUILD)/placement.log; exit 1; }
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 RIM_ESTIMATE=global_route \
+	  RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(HOLD_GAP_BUILD)/global_route \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/hold_gap.tcl \
+	  > $(HOLD_GAP_BUILD)/global_route.log 2>&1 || { tail -20 $(HOLD_GAP_BUILD)/global_route.log; exit 1; }
+	for corner in slow fast; do \
+	  RIM_ESTIMATE=extracted RIM_CORNER=$$corner RIM_LEFS="$(VIEWS_LEFS)" RIM_DEF=$(FLOW_RESULTS)/6_final.def \
+	  RIM_SPEF=$(VIEWS_BUILD)/rim_$$corner.spef RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(HOLD_GAP_BUILD)/extracted \
+	  openroad -threads $(THREADS) -exit flow/hold_gap.tcl > $(HOLD_GAP_BUILD)/extracted_$$corner.log 2>&1 \
+	  || { tail -20 $(HOLD_GAP_BUILD)/extracted_$$corner.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	  echo "$$corner corner"; \
+	  python3 scripts/hold_gap.py --margin $(HOLD_GAP_MARGIN) --extracted $(HOLD_GAP_BUILD)/extracted_$$corner.rpt \
+	    placement=$(HOLD_GAP_BUILD)/placement_$$corner.rpt global_route=$(HOLD_GAP_BUILD)/global_route_$$corner.rpt \
+	    || exit 1; \
+	done | tee $(HOLD_GAP_BUILD)/summary.txt
