@@ -27,9 +27,6 @@ if {$estimate eq "extracted"} {
 } else {
   read_db $::env(RIM_ODB)
 }
-set ::clock_tree_built 1
-read_sdc $::env(RIM_SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # PARASITICS
@@ -54,6 +51,12 @@ switch $estimate {
     error "hold gap: unknown estimate $estimate"
   }
 }
+
+# CONSTRAINTS
+# Read once the wires are known, since the port budgets take the clock's mean arrival at reading.
+set ::clock_tree_built 1
+read_sdc $::env(RIM_SDC)
+set_propagated_clock [all_clocks]
 
 # ENDPOINTS
 # Hold slack of every timed endpoint, a report for each corner.

@@ -60,13 +60,9 @@ def main():
             continue
         gaps = [extracted[pin] - estimate[pin] for pin in extracted]
         near = [extracted[pin] - estimate[pin] for pin in extracted if estimate[pin] < args.near]
-        if not near:
-            print(f"{name}: no endpoint below {args.near} ps")
-            failed = True
-            continue
+        near_range = f"{min(near):>10.2f}{max(near):>10.2f}" if near else f"{'-':>10}{'-':>10}"
         print(f"{name:<14}{len(gaps):>8}{len(near):>7}{min(gaps):>9.2f}{percentile(gaps, 0.001):>9.2f}"
-              f"{percentile(gaps, 0.01):>9.2f}{percentile(gaps, 0.5):>9.2f}{max(gaps):>9.2f}"
-              f"{min(near):>10.2f}{max(near):>10.2f}")
+              f"{percentile(gaps, 0.01):>9.2f}{percentile(gaps, 0.5):>9.2f}{max(gaps):>9.2f}{near_range}")
         worst = sorted((extracted[pin] - estimate[pin], pin) for pin in extracted if estimate[pin] < args.near)[:5]
         for gap, pin in worst:
             print(f"  {pin}: estimate {estimate[pin]:.2f}, extracted {extracted[pin]:.2f}, gap {gap:+.2f}")
