@@ -30,10 +30,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # CELLS
-# The floorplan's sizing and the repair after placement bar no cells of their own. The repair
-# after placement fixes setup alone.
+# The floorplan's sizing and the repair after placement bar no cells of their own.
 export PRE_FLOORPLAN_TCL = flow/dont_use.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/place_repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/dont_use.tcl
 
 # FLOORPLAN
 # Outline, keep-out, macro sites and pin sites come from flow/floorplan.py.
@@ -65,10 +64,13 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
-# The repair's hold estimate lies up to 6.6 ps (after the tree) and 5.6 ps (after global routing)
+# The repair's hold estimate lies up to 7.7 ps (after the tree) and 7.9 ps (after global routing)
 # above the extracted hold of the same endpoint on the 1.0 layout, among endpoints within 20 ps
-# (runs/hold_repair.rst), so the repair keeps 7 ps beyond the constraints' 8 ps uncertainty.
-export HOLD_SLACK_MARGIN = 7
+# (runs/hold_repair.rst), so the repair keeps 8 ps beyond the constraints' 8 ps uncertainty.
+export HOLD_SLACK_MARGIN = 8
+# The repairs after the tree keep the synthesized logic and pin order. With the cones that they
+# rebuilt, the sign-off's proof against the RTL could not pair 1,368 registers (runs/hold_repair.rst).
+export SKIP_PIN_SWAP = 1
 
 # ROUTING
 # The clock trunk goes to M5-M7 ahead of global routing; antennas are repaired after it.

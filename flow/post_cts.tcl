@@ -65,6 +65,21 @@ read_sdc $::env(RIM_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HOLD BUFFERS OF THE PLACEMENT REPAIR
+# The repair after placement fixes hold against ideal clocks, blind to the skew and to the
+# memories' taps. Its buffers go now, and the repair below puts back what the tree needs.
+set early_hold {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend early_hold [$inst getName]
+  }
+}
+if {[llength $early_hold]} {
+  remove_buffers [get_cells $early_hold]
+}
+puts "placement hold buffers: [llength $early_hold] removed"
+estimate_parasitics -placement
+
 # TREE BALANCE
 # Both trees are built to one insertion delay, so paths between them need only ordinary hold
 # repair. The earlier tree gets delay buffers at its root until the means at the slow corner meet.

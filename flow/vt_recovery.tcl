@@ -99,38 +99,49 @@ proc swap_to {inst flavor} {
 }
 
 # SWAPS
-# Batches from the cells with most slack down. A batch that breaks the setup guard at the slow
-# corner or hold at the fast one is taken back and tried again at half its size.
+# Batches taken down the candidates from the cell with most slack. A batch that breaks the setup
+# guard at the slow corner or hold at the fast one is taken back and tried again at half its size;
+# one of 25 cells or fewer that still breaks it is left as it is, and the walk goes on past it.
+# The candidates are read again after a walk that moved cells.
 proc recover {flavors target wanted setup_floor hold_floor} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set moved 0
-  set batch 2000
-  while {$moved < $wanted && $batch >= 25} {
+  set walked 1
+  while {$moved < $wanted && $walked > 0} {
+    set walked 0
     set candidates [recovery_candidates $block $flavors]
-    if {![llength $candidates]} break
-    set size [expr {min($batch, $wanted - $moved, [llength $candidates])}]
-    set chosen {}
-    foreach entry [lrange $candidates 0 [expr {$size - 1}]] {
-      lassign $entry inst slack
-      set original [[$inst getMaster] getName]
-      if {[swap_to $inst $target]} {
-        lappend chosen [list $inst $original]
+    set index 0
+    set batch 2000
+    while {$moved < $wanted && $index < [llength $candidates]} {
+      set size [expr {min($batch, $wanted - $moved, [llength $candidates] - $index)}]
+      set chosen {}
+      foreach entry [lrange $candidates $index [expr {$index + $size - 1}]] {
+        lassign $entry inst slack
+        set original [[$inst getMaster] getName]
+        if {[swap_to $inst $target]} {
+          lappend chosen [list $inst $original]
+        }
       }
-    }
-    set setup [worst_slack -max]
-    set hold [worst_slack -min]
-    if {$setup < $setup_floor || $hold < $hold_floor} {
-      foreach entry $chosen {
-        lassign $entry inst original
-        $inst swapMaster [$db findMaster $original]
+      set setup [worst_slack -max]
+      set hold [worst_slack -min]
+      if {$setup < $setup_floor || $hold < $hold_floor} {
+        foreach entry $chosen {
+          lassign $entry inst original
+          $inst swapMaster [$db findMaster $original]
+        }
+        if {$size > 25} {
+          set batch [expr {$size / 2}]
+        } else {
+          incr index $size
+        }
+        continue
       }
-      puts "vt recovery: [llength $chosen] cells taken back (setup [format %.1f $setup] ps, hold [format %.1f $hold] ps)"
-      set batch [expr {$batch / 2}]
-      continue
+      incr moved [llength $chosen]
+      incr walked [llength $chosen]
+      incr index $size
     }
-    incr moved [llength $chosen]
-    puts "vt recovery: [llength $chosen] cells to $target down to [format %.1f [lindex $candidates [expr {$size - 1}] 1]] ps of slack, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+    puts "vt recovery: $walked cells to $target, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
   }
   return $moved
 }

@@ -31,8 +31,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/rim_func.sdc tools/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/rim.v constraints/rim_func.sdc flow/config.mk \
   flow/floorplan.py flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/dont_use.tcl))
-$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/config.mk flow/dont_use.tcl flow/place_repair.tcl \
-  flow/scan_stitch.tcl))
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/config.mk flow/dont_use.tcl flow/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def constraints/rim_func.sdc flow/config.mk flow/scan_order.tcl \
   flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl))
 $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def flow/config.mk tools/pre_route.tcl flow/clock_nets.tcl))
