@@ -107,7 +107,8 @@ of odd length ends in an inverter. ``scan_en`` reaches every scan enable
 and every clock gate's test enable through buffers only, so raising it
 opens all 62 clock gates. The test controller holds ``scan_en`` high for
 the whole shift, with both clocks at 200 MHz, and low in functional
-operation. The chain order of the final layout is written to
+operation. The chains follow the clock tree, so their order differs from
+release to release. The chain order of the final layout is written to
 ``build/flow/scan_chains.tsv``.
 
 Physical
@@ -179,30 +180,36 @@ Leakage and Vt mix
 ------------------
 
 The standard cells are a mix of LVT, SLVT and RVT. After routing, cells
-with slack were moved to RVT, and SLVT cells to LVT, without new routing.
-The final figures come from the release sign-off (its TT power, from the
+with slack are moved to RVT, and SLVT cells to LVT, without new routing.
+The figures come from each release's sign-off (its TT power, from the
 workload run on extracted wires) and from ``make vt-mix`` on the same
-layout. The figures before the recovery come from the routed layout's run
-that preceded it (Vt recovery in the routing run record).
+layout. Before its Vt recovery, the 1.0 layout leaked 1.138 mW with 0.2%
+RVT and 21.4% SLVT cells (Vt recovery in the routing run record).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before recovery
-     - Final layout
+     - Release 1.0
+     - Release 1.1
+   * - Standard-cell area
+     - 4,749.4 um2
+     - 4,612.7 um2
    * - Leakage at TT, standard cells
-     - 107.3 uW
      - 91.8 uW
+     - 69.8 uW
    * - Leakage at TT, memories (their views' figure)
      - 1.031 mW
      - 1.031 mW
    * - Leakage at TT, total
-     - 1.138 mW
      - 1.123 mW
+     - 1.101 mW
+   * - Power at TT, total (standard cells)
+     - 52.70 mW (7.41 mW)
+     - 52.59 mW (7.31 mW)
    * - Cells in RVT / LVT / SLVT
-     - 0.2% / 78.4% / 21.4%
      - 31.0% / 49.7% / 19.3%
+     - 31.0% / 56.8% / 12.2%
 
 Hand-off views
 --------------

@@ -1,5 +1,83 @@
-Hohoe-RIM release 1.0
-=====================
+Hohoe-RIM releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 takes back most of the hold buffers that release 1.0 needed,
+on the same frozen RTL, outline, locked limits and Vt targets. Its release
+commit and sign-off are named in the README, and the run record is
+``runs/hold_repair.rst``.
+
+What changed, and why:
+
+* The scan chains are stitched again once the clock tree exists, leaf net
+  by leaf net, so that consecutive flops share their clock path. In 1.0 a
+  third of the hold buffers sat on shift paths between leaf nets, where the
+  derates act on clock paths of their own.
+* The hold buffers that the repair after placement put in against ideal
+  clocks are taken out once the tree exists. In 1.0 they stood mostly at
+  memory inputs, where the tree then made them needless.
+* Each memory's clock buffer is tapped at the tree level that leaves the
+  least hold violation in the block while the memory's inputs keep 30 ps of
+  setup. In 1.0 it was tapped at the registers' mean, after the gated
+  branches that drive the memories.
+* The repair keeps 7 ps of hold margin in place of 10, from the measured
+  gap between its hold estimates and the extracted hold.
+* The repairs after the tree keep the synthesized logic and pin order,
+  because their rebuilt cones made the sign-off's proof against the RTL
+  fail.
+
+Figures before and after, from the sign-off of each release's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Hold buffers: in all, on shift paths, at memory inputs
+     - 3,857, 1,311, 1,164
+     - 2,308, 114, 393
+   * - Standard-cell area
+     - 4,749.4 um2
+     - 4,612.7 um2
+   * - Utilization of the core, routed
+     - 57.5%
+     - 56.7%
+   * - Setup slack, func, SS
+     - +27.0 ps
+     - +18.2 ps
+   * - Hold slack, func and shift, FF
+     - +7.7 ps
+     - +8.9 ps
+   * - Power at TT, of which standard cells
+     - 52.70 mW, 7.41 mW
+     - 52.59 mW, 7.31 mW
+   * - Leakage at TT
+     - 1.123 mW
+     - 1.101 mW
+   * - Vt mix, RVT / LVT / SLVT
+     - 31.0% / 49.7% / 19.3%
+     - 31.0% / 56.8% / 12.2%
+   * - Static IR drop, VDD / VSS
+     - 2.58% / 2.38%
+     - 2.62% / 2.38%
+
+The hand-off views are rebuilt as for 1.0 (below). Their ports, pins,
+outline and clock names are unchanged, so a top that used the 1.0 views
+takes the 1.1 views in their place. The scan chains keep their ports and
+lengths, but each holds other registers in another order, so the test
+program needs the new chain order, which ``make signoff`` writes to
+``build/flow/scan_chains.tsv``.
+
+What was not run for 1.1: the release figures come from one layout and
+one sign-off. The gap behind the hold margin was measured on the 1.0 and
+1.1 layouts only, and the input-port hold buffers, now the largest class,
+were not addressed. Release 1.0 stays buildable from its commit (README).
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Hohoe-RIM to chip integration: one
 hard macro of the remote-interference delay estimator, at full size
@@ -7,7 +85,7 @@ hard macro of the remote-interference delay estimator, at full size
 its sign-off are named in the README.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of the nine units and the top, with the memories and the clock gate
   behind wrappers, frozen at commit 576cd62.
@@ -21,7 +99,7 @@ Contents
   design review, and the run records in ``runs/``.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are not committed. They are rebuilt from a checkout by::
 
@@ -36,7 +114,7 @@ netlist, the SPEF of each corner and the SDC of each mode under
 integration notes describe the views and what they assume.
 
 Known limits of the figures
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The memories have a typical timing view only. Every memory path in the
   timing figures and the Liberty models is an estimate, timed with twice
@@ -51,7 +129,7 @@ Known limits of the figures
   specification's estimate of 50,000.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * No DRC or LVS of the SoC with the macro in place, and no flat timing of
   an SoC with three instances.

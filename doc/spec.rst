@@ -432,18 +432,27 @@ Clocking
 Both clock trees start at their pins in the middle of the south edge. Their
 trunks run on M5 to M7 with the router's double-spacing rule. The memories'
 clock pins are taken off the tree while it is built and hung on the
-register tree after it, so that they arrive with the registers. The
-``axil_clk`` tree is balanced to the mean insertion delay of the ``clk``
-tree, so the paths between the clocks need only ordinary hold repair. The
-registers on port paths arrive within 30 ps of their clock's mean.
+register tree after it, each through a buffer beside the memory. A memory
+input needs 50 ps of hold, so each memory's buffer is tapped at the tree
+level that leaves the least hold violation in the block while the memory's
+inputs keep 30 ps of setup. The ``axil_clk`` tree is balanced to the mean
+insertion delay of the ``clk`` tree, so the paths between the clocks need
+only ordinary hold repair. The registers on port paths arrive within 30 ps
+of their clock's mean. Hold is repaired only once the tree exists.
 
 Scan
 ----
 
-Every register is a scan flop. After the first global placement the flops
-are cut into 16 strips of equal count from west to east, one for each
-chain, in the order of the scan ports on the south edge. Chains differ in
-length by at most one flop. The ASAP7 scan flop has an inverting output, so
-a chain of odd length ends in an inverter and every chain passes its input
-unchanged. Chains may cross between the clock domains. Those shift paths
-are timed, with the clock-pin skew in their hold uncertainty.
+Every register is a scan flop, on one of 16 chains whose ports sit on the
+south edge. Chains differ in length by at most one flop. After the first
+global placement the flops are stitched by location, in 16 strips of equal
+count from west to east. Once the clock tree is built the chains are
+stitched again leaf net by leaf net, so that consecutive flops share their
+clock path and their shift paths need no hold buffers. The leaf nets fill
+the strips from west to east, those of ``clk`` before those of
+``axil_clk``, and a chain runs north through the west half of its strip
+and back south through the east half. The ASAP7 scan flop has an inverting
+output, so a chain of odd length ends in an inverter and every chain
+passes its input unchanged. Only one chain holds flops of both clocks,
+those of ``axil_clk`` in one run. Its two crossings are timed, with the
+clock-pin skew in their hold uncertainty.

@@ -10,3 +10,8 @@ route-3,sign-off after Vt recovery,extracted,27.0,0,7.7,0,0,4749.4,57.5,route.rs
 route-3,make signoff,extracted,27.0,0,7.7,0,0,4749.4,57.5,route.rst
 release-1.0,make signoff at cacfeb3,extracted,27.0,0,7.7,0,0,4749.4,57.5,signoff.rst
 release-1.0,hand-off views in OpenSTA,extracted,27.0,0,7.7,,,,,views.rst
+hold-1,sign-off,extracted,31.1,0,7.4,,0,4641.9,,hold_repair.rst
+hold-2,sign-off,extracted,22.6,0,8.0,,0,4637.7,,hold_repair.rst
+hold-3,sign-off,extracted,28.5,0,8.9,,0,4608.5,56.7,hold_repair.rst
+hold-4,sign-off slack and power only,extracted,17.1,0,8.9,,,,,hold_repair.rst
+hold-5,sign-off,extracted,18.2,0,8.9,0,0,4612.7,56.7,hold_repair.rst
