@@ -234,3 +234,65 @@ against the requirements and the needs of chip integration.
        memories, the keep-out and the pins, drawn by a committed script.
      - ``make picture-floorplan`` (``runs/rim_layout.png``)
      - done
+
+Review of the scan order and memory taps (release 1.1)
+------------------------------------------------------
+
+These cases were found by a review of the 1.1 change to the clocking and
+scan sections of the specification, read against the requirements and
+the layout built from it (run hold-5), with no timing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - C1
+     - The memory taps keep 30 ps of input setup only before the hold
+       repair. Bank 2 was tapped with 80.8 ps, and after the repair its
+       ``ce_in``, behind three hold buffers, was the worst setup endpoint of
+       the repair after global routing at 18.5 ps.
+     - medium
+     - None in 1.1. The specification now states that the floor holds at
+       the choice of tap. Setup is met at every corner at sign-off
+       (+18.2 ps, worst on a logic path). Charging each input its hold
+       shortfall in the choice is left open.
+     - the tree and global-route logs of hold-5; sign-off slack
+     - open, listed
+   * - C2
+     - Chain 15 holds only ``axil_clk`` flops and chain 14 starts with
+       eleven of them, so the chains cross between the clocks once inside
+       chain 14 and at ``scan_in[14]``, ``scan_in[15]`` and
+       ``scan_out[15]``, not as the specification and the integration notes
+       said.
+     - low
+     - The specification and the integration notes now say so. The
+       crossings are timed with the clock-pin skew; the views' models
+       carry those ports against ``axil_clk``.
+     - the chain record, the views' Liberty models
+     - fixed in the documents
+   * - C3
+     - One hold buffer of the repair after placement, between the
+       ``scan_in[14]`` port and its port cell, is not removed after the
+       tree, while the log counted it as removed.
+     - low
+     - The log now names the buffers that the tool keeps. The buffer
+       stays: it sits on a port path that the tree does not change.
+     - the stage log of the clock tree
+     - fixed in the log, buffer kept
+   * - C4
+     - ``build/flow/scan_chains.tsv``, the chain order of the final layout,
+       was also written by the stitch after placement, so a later
+       placement in the same build replaced it.
+     - low
+     - The stitch writes only ``scan_chains_place.tsv``; the order after
+       the tree alone writes ``scan_chains.tsv``. The integration notes give
+       the file's name format.
+     - the release run's layout checks and scan flush
+     - fixed
+

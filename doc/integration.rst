@@ -109,7 +109,9 @@ opens all 62 clock gates. The test controller holds ``scan_en`` high for
 the whole shift, with both clocks at 200 MHz, and low in functional
 operation. The chains follow the clock tree, so their order differs from
 release to release. The chain order of the final layout is written to
-``build/flow/scan_chains.tsv``.
+``build/flow/scan_chains.tsv``, one line for each flop with its chain, its
+position from ``scan_in`` and its instance name as the layout database
+writes it (brackets escaped with a backslash).
 
 Physical
 --------
@@ -278,7 +280,7 @@ the views' run record lists them.
   needs the same change.
 * The timing models' hold arcs are written with no driver at the ports.
   The SoC's own driver then adds to the hold margin.
-* ``scan_in[15:13]`` and ``scan_out[15:12]`` have their model arcs against
-  ``axil_clk``, because those chains run through the AXI4-Lite registers.
-  Their SDC budget counts from ``clk``, which is edge-aligned with it.
+* ``scan_in[15:14]`` and ``scan_out[15]`` have their model arcs against
+  ``axil_clk``, because those chain ends are AXI4-Lite registers. Their SDC
+  budget counts from ``clk``, which is edge-aligned with it.
 * The netlist leaves out tap, fill and decap cells.

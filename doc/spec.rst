@@ -435,10 +435,13 @@ clock pins are taken off the tree while it is built and hung on the
 register tree after it, each through a buffer beside the memory. A memory
 input needs 50 ps of hold, so each memory's buffer is tapped at the tree
 level that leaves the least hold violation in the block while the memory's
-inputs keep 30 ps of setup. The ``axil_clk`` tree is balanced to the mean
-insertion delay of the ``clk`` tree, so the paths between the clocks need
-only ordinary hold repair. The registers on port paths arrive within 30 ps
-of their clock's mean. Hold is repaired only once the tree exists.
+inputs keep 30 ps of setup at that point. The hold repair that follows
+takes some of that setup back. The ``axil_clk`` tree is balanced to the
+mean insertion delay of the ``clk`` tree, so the paths between the clocks
+need only ordinary hold repair. The registers on port paths arrive within
+30 ps of their clock's mean. The hold buffers that the repair after
+placement puts in against ideal clocks are taken out once the tree exists,
+and hold is repaired against the tree.
 
 Scan
 ----
@@ -453,6 +456,8 @@ the strips from west to east, those of ``clk`` before those of
 ``axil_clk``, and a chain runs north through the west half of its strip
 and back south through the east half. The ASAP7 scan flop has an inverting
 output, so a chain of odd length ends in an inverter and every chain
-passes its input unchanged. Only one chain holds flops of both clocks,
-those of ``axil_clk`` in one run. Its two crossings are timed, with the
+passes its input unchanged. The ``axil_clk`` flops come last: chain 15
+holds only them and chain 14 starts with the rest, so the chains cross
+between the clocks once inside chain 14 and at ``scan_in[14]``,
+``scan_in[15]`` and ``scan_out[15]``. These crossings are timed with the
 clock-pin skew in their hold uncertainty.

@@ -77,7 +77,13 @@ foreach inst [$block getInsts] {
 if {[llength $early_hold]} {
   remove_buffers [get_cells $early_hold]
 }
-puts "placement hold buffers: [llength $early_hold] removed"
+set kept {}
+foreach name $early_hold {
+  if {[$block findInst $name] ne "NULL"} {
+    lappend kept $name
+  }
+}
+puts "placement hold buffers: [expr {[llength $early_hold] - [llength $kept]}] removed, kept: [join $kept {, }]"
 estimate_parasitics -placement
 
 # TREE BALANCE

@@ -60,7 +60,9 @@ proc scan_port_cell {block master name port_net dbu} {
 }
 
 # STITCH
-set record [open $::env(RIM_BUILD)/scan_chains.tsv w]
+# The record of this order is the placed layout's. The order after the clock tree, which the final
+# layout keeps, goes to scan_chains.tsv.
+set record [open $::env(RIM_BUILD)/scan_chains_place.tsv w]
 puts $record "chain\tposition\tinstance\tx_um\ty_um"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
@@ -108,6 +110,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan stitch: chain $chain, $length flops, [expr {$length % 2 ? {inverting end} : {buffered end}}]"
 }
 close $record
-file copy -force $::env(RIM_BUILD)/scan_chains.tsv $::env(RIM_BUILD)/scan_chains_place.tsv
 global_connect
 puts "scan stitch: $flop_count flops in $chain_count chains of $base to [expr {$base + ($extra ? 1 : 0)}]"

@@ -88,13 +88,15 @@ leaf nets fill 16 strips from west to east, ``clk`` leaves before
 through the west half and back south through the east half, the leaves of
 the strip's other clock in one run, and within a leaf each next flop is
 the nearest. The chain starts on the earliest ``clk`` leaf within 20 um of
-its start, because the scan inputs are timed against the mean arrival of
-``clk``. The scan port cells are kept by the repair (dont_touch), since
+its start where there is one, because the scan inputs are timed against
+the mean arrival of ``clk``. Chain 15 holds only ``axil_clk`` flops and
+chain 14 has no ``clk`` leaf near its start, so both start on
+``axil_clk``. The scan port cells are kept by the repair (dont_touch), since
 the order starts and ends at them. The stitch after placement stays, so
 that the placed netlist has chains for its own checks, and its order is
 kept in ``build/flow/scan_chains_place.tsv``. The final order is in
 ``build/flow/scan_chains.tsv``, which the layout check and the scan flush
-trace.
+trace, and which only the order after the tree writes.
 
 The first form of the new order, leaf by leaf in strips, was timed on the
 same 1.0 placement and tree before the repair: 4,314 shift paths then lay
@@ -145,7 +147,10 @@ The repair after placement fixes setup and hold against ideal clocks. In
 with no clock skew counted, and nothing took them back. They are now
 removed once the tree exists, before the memory taps are chosen and before
 the repair after the tree, which puts back what the tree needs
-(``flow/post_cts.tcl``; 479 removed in run hold-5).
+(``flow/post_cts.tcl``). In run hold-5, 478 of the 479 went. The tool
+kept ``hold3118``, between the ``scan_in[14]`` port and its port cell, on
+a port path that the tree does not change, while the log line of that run
+counted it as removed. The log now names what stays.
 
 We first had that repair fix setup alone, with hold declared false in its
 session (runs hold-1 and hold-2). Its setup sizing then changed too (7,662

@@ -77,6 +77,8 @@ What is open:
 - The repairs after the clock tree run without pin swaps, because the
   sign-off's proof against the RTL could not pair registers in the logic
   that they rebuilt.
+- The memories' clock taps keep 30 ps of input setup only until the hold
+  repair that follows them (design review, C1).
 - The block is about half the estimated size at the largest lane count
   (`LANES` = 8): the correlation bank synthesized to 9,580 cells against
   the plan's 22,000. Nothing was added to reach a size. `LANES` = 4 was
