@@ -1,6 +1,106 @@
 Sign-off of the routed layout
 =============================
 
+Release 1.1
+-----------
+
+``make signoff`` was run from a clean checkout of commit 119262c (release
+1.1) with six threads, in 26 min 21 s, with CI running beside it. It
+rebuilt the layout from synthesis to GDS, ran the project's own layout checks (floorplan, keep-out, pins,
+macros, layers, scan and chains, the extracted clock report, the Vt mix
+and the scan flush on the routed netlist, which traced the 16 reordered
+chains against their record) and then the whole sign-off. Its final DEF
+is the same file, byte for byte, as that of run hold-5 on the development
+build (runs/hold_repair.rst), so its figures are those of hold-5. The
+command's summary::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 20 s
+  PASS  grid         7 of 7 items passed, 29 s
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  structure    7 of 7 items passed, 36 s
+  PASS  design       14 of 14 items passed, 47 s
+  PASS  lvs          7 of 7 items passed, 101 s
+  PASS  equiv        6 of 6 items passed, 150 s
+  PASS  crossings    2 of 2 items passed, 161 s
+  PASS  parasitics   3 of 3 items passed, 221 s
+  PASS  electrical   13 of 13 items passed, 222 s
+  PASS  slack        36 of 36 items passed, 222 s
+  PASS  corners      11 of 11 items passed, 222 s
+  PASS  routing      6 of 6 items passed, 236 s
+  PASS  macros       11 of 11 items passed, 470 s
+  PASS  exceptions   3 of 3 items passed, 616 s
+  PASS  constrained  19 of 19 items passed, 617 s
+  PASS  clocks       16 of 16 items passed, 617 s
+  PASS  sdc          21 of 21 items passed, 617 s
+  PASS  power        4 of 4 items passed, 745 s
+  PASS  coverage     7 of 7 items passed, 750 s
+  PASS  bench        16 of 16 items passed, 762 s
+  PASS  ir           2 of 2 items passed, 872 s
+  PASS  rtl          7 of 7 items passed, 889 s
+  PASS  drc          3 of 3 items passed, 1010 s
+  PASS  gatesim      24 of 24 items passed, 1285 s
+  PASS  mutants      2 of 2 items passed, 1374 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run with ``runs/signoff.csv``, which run
+hold-5 wrote with ``--record``. On the same build ``make views
+views-check`` passed in 4 min 53 s (GDS, LEF, Liberty at three corners,
+netlist, SPEF at three corners and SDC), and the hand-off SDC in OpenSTA
+read the sign-off's slacks::
+
+  mode   corner check    views (ps)     sign-off  gap (ps)
+  func   slow  setup        18.162       18.162     0.000
+  func   fast  hold          8.866        8.866     0.000
+  shift  slow  setup      3553.261     3552.982     0.279
+  shift  fast  hold          8.866        8.866     0.000
+  sdc check: PASS
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on 119262c
+beside that run: 11 passed, 0 failed in 11 min 1 s.
+
+.. list-table:: Slack by mode and corner (ps), release 1.1
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +18.2
+     - +24.7
+   * - func
+     - TT
+     - +170.3
+     - +14.4
+   * - func
+     - FF
+     - +246.0
+     - +8.9
+   * - shift
+     - SS
+     - +3,553.0
+     - +24.7
+   * - shift
+     - TT
+     - +3,681.4
+     - +14.4
+   * - shift
+     - FF
+     - +3,757.1
+     - +8.9
+
+Release 1.0
+-----------
+
 ``make signoff`` was run from a clean checkout of commit cacfeb3 (release
 1.0) with six threads, in 20 min 21 s. It rebuilt the layout from
 synthesis to GDS, ran the project's own layout checks (floorplan, keep-out,

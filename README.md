@@ -18,12 +18,14 @@ back most of the hold buffers that release 1.0 needed, on the same frozen
 RTL, outline, locked limits and Vt targets: the scan chains are ordered
 again once the clock tree exists, the memories' clock taps are chosen by
 the hold they leave, and the repair's hold margin comes from a measured gap
-(`runs/hold_repair.rst`). The release commit is the one whose clean
-`make signoff` and `make views views-check` are recorded in
-`runs/signoff.rst`. The figures below come from the whole sign-off of the
-same layout on the development build (run hold-5: SIGNOFF PASS, 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record), and the
-hold buffers from `make repair-buffers` on its netlist. Figures for the
+(`runs/hold_repair.rst`). `make signoff` from a clean checkout of commit
+119262c ends in SIGNOFF PASS (29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults), with the project's own layout checks (floorplan,
+keep-out, pins, chains, clock report, Vt mix, scan flush) passing, and
+`make views views-check` passes on the same build. Later commits change
+only documents and run records. The figures below come from that run
+(`runs/signoff.rst`), whose layout is the one of run hold-5, and the hold
+buffers from `make repair-buffers` on its netlist. Figures for the
 memories rest on their typical-only views and the IR drop rests on an
 assumed bump map, so both are estimates.
 
@@ -56,7 +58,7 @@ runs its sign-off.
 | DRC, LVS | no error beyond a stock block's | 0 markers; LVS passes | same |
 | Coverage | 90% of lines and branches | 100% and 100% | same |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | same |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built and checked (`make views-check`); SDC slacks within 1 ps of sign-off in both modes | within 0.06 ps |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built and checked (`make views-check`); SDC slacks within 0.28 ps of sign-off in both modes | within 0.06 ps |
 
 Closed in this release: the shift-path hold buffers (114, 8.7% of 1.0's
 1,311), the memory-input hold buffers that the repair before the tree left
