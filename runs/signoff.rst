@@ -64,7 +64,15 @@ read the sign-off's slacks::
   sdc check: PASS
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed on 119262c
-beside that run: 11 passed, 0 failed in 11 min 1 s.
+beside that run: 11 passed, 0 failed in 11 min 1 s, and again on 64b57a9
+in 12 min 29 s.
+
+Release 1.0 stays buildable. ``make signoff`` from a clean checkout of
+cacfeb3, run after the 1.1 release with the same tools, ended in 30 min 14 s
+(with CI beside it) with a final DEF equal, byte for byte, to that of the
+1.0 release run::
+
+  SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table:: Slack by mode and corner (ps), release 1.1
    :header-rows: 1

@@ -32,7 +32,8 @@ assumed bump map, so both are estimates.
 Release 1.0 is commit cacfeb3, signed off the same way, and its figures
 are in the last column. It stays buildable from that commit: `git
 checkout cacfeb3 && make signoff` rebuilds its layout from synthesis and
-runs its sign-off.
+runs its sign-off, which was done again after the 1.1 release with the
+same result (`runs/signoff.rst`).
 
 | Target | Requirement | 1.1 measured | 1.0 measured |
 |---|---|---|---|
