@@ -22,11 +22,13 @@ What changed, and why:
   least hold violation in the block while the memory's inputs keep 30 ps of
   setup. In 1.0 it was tapped at the registers' mean, after the gated
   branches that drive the memories.
-* The repair keeps 7 ps of hold margin in place of 10, from the measured
+* The repair keeps 8 ps of hold margin in place of 10, from the measured
   gap between its hold estimates and the extracted hold.
 * The repairs after the tree keep the synthesized logic and pin order,
   because their rebuilt cones made the sign-off's proof against the RTL
   fail.
+* The Vt recovery goes on past a batch of cells that it has to take back,
+  so that more SLVT cells move to LVT and the leakage falls below 1.0's.
 
 Figures before and after, from the sign-off of each release's layout:
 
@@ -66,7 +68,10 @@ Figures before and after, from the sign-off of each release's layout:
 
 The hand-off views are rebuilt as for 1.0 (below). Their ports, pins,
 outline and clock names are unchanged, so a top that used the 1.0 views
-takes the 1.1 views in their place. The scan chains keep their ports and
+takes the 1.1 views in their place. In the timing models ``scan_in[13]``
+and ``scan_out[14:12]`` are now timed against ``clk`` and only
+``scan_in[15:14]`` and ``scan_out[15]`` against ``axil_clk`` (integration
+notes, Hand-off views). The scan chains keep their ports and
 lengths, but each holds other registers in another order, so the test
 program needs the new chain order, which ``make signoff`` writes to
 ``build/flow/scan_chains.tsv``.
