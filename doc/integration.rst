@@ -271,7 +271,8 @@ the views' run record lists them.
 * The SPEF files come from OpenROAD's extraction of the final DEF, the one
   that sign-off times. OpenSTA reading only the hand-off netlist, SPEF and
   SDC with the kit's libraries gives sign-off's worst setup slack at SS and
-  hold slack at FF in both modes, within 0.06 ps.
+  hold slack at FF in both modes, within 0.28 ps for release 1.1 (0.06 ps
+  for 1.0).
 * In shift, OpenSTA stops the rising clock at every clock gate of the
   kit's own views while ``scan_en`` is held at 1, and leaves the gated
   registers untimed. ``make views`` therefore times shift with run-time
