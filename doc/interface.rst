@@ -306,9 +306,15 @@ The formulas are in the design specification, section Evaluation.
 Interrupt
 ---------
 
-``irq`` is high while any bit of STATUS[2:0] is set and enabled in
+``irq`` is high while any bit of STATUS[3:0] is set and enabled in
 IRQ_ENABLE. It is registered on ``clk`` and follows a change of either
-register within 3 ``clk`` cycles.
+register within 3 ``clk`` cycles. Releases 1.0 and 1.1 have no bit 3 in
+either register, and ``irq`` there follows STATUS[2:0] alone.
+
+From release 1.2 on, software that wants an interrupt only when a remote
+interferer is detected sets IRQ_ENABLE to 0x8. STATUS.DETECTED is then set,
+and ``irq`` rises, only for a report with ``detected`` = 1, while
+STATUS.REPORT_DONE is still set by every report.
 
 Runs
 ----
@@ -415,13 +421,15 @@ an unmapped address returns 0 with OKAY.
      - STATUS
      - W1C, RO
      - 0
-     - bit 0 REPORT_DONE, bit 1 SMP_FRAME_ERR, bit 2 PRB_FRAME_ERR (W1C);
-       bit 8 RUNNING, bit 9 REPORT_PENDING (RO)
+     - bit 0 REPORT_DONE, bit 1 SMP_FRAME_ERR, bit 2 PRB_FRAME_ERR,
+       bit 3 DETECTED from release 1.2 on (W1C); bit 8 RUNNING, bit 9
+       REPORT_PENDING (RO)
    * - 0x0018
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 2:0, one for each STATUS bit 2:0
+     - bits 3:0 from release 1.2 on (bits 2:0 before), one for each STATUS
+       bit 3:0
    * - 0x001C
      - RUN_COUNT
      - RO
@@ -462,7 +470,21 @@ an unmapped address returns 0 with OKAY.
 ID reads 0x5249_4D08 with ``LANES`` = 8. Byte strobes apply to ACC_SLOTS,
 METRIC_THRESHOLD, POWER_THRESHOLD and IRQ_ENABLE. A write to CTRL or
 STATUS acts only if ``s_axil_wstrb[0]`` or ``s_axil_wstrb[1]`` covers the
-bits written (CTRL.RUN needs strobe 0, STATUS bits 2:0 need strobe 0).
+bits written (CTRL.RUN needs strobe 0, STATUS bits 3:0 need strobe 0).
+
+STATUS.DETECTED is set in the cycle in which a report with ``detected`` = 1
+is loaded into the report stream, the same event that sets
+STATUS.REPORT_DONE. A report with ``detected`` = 0, a stopped run and an
+abandoned evaluation leave it unchanged. It is cleared by writing 1 to it,
+under the same rules as bits 2:0.
+
+Software rules from release 1.2 on:
+
+- Write 0 to every bit of IRQ_ENABLE that software does not use. A 1.1
+  driver that writes ones to the unnamed bits enables DETECTED on 1.2.
+- Clear STATUS by writing back the bits that were read. A 1.1 driver that
+  clears only bits 2:0 leaves DETECTED set after the first detecting report,
+  and with DETECTED enabled ``irq`` then stays high.
 
 Writes to ACC_SLOTS and the thresholds take effect at the next opening of a
 run. Writing CTRL.RUN = 1 while running, or 0 while stopped, does nothing.
