@@ -110,3 +110,4 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/simulation.mk
 include tools/views.mk
+include tools/eco.mk

@@ -296,3 +296,92 @@ the layout built from it (run hold-5), with no timing run.
      - the release run's layout checks and scan flush
      - fixed
 
+
+Review of the ECO plan (release 1.2)
+------------------------------------
+
+These cases were found by reading the plan of the release 1.2 ECO
+(specification, Release 1.2) against the requirements, the 1.1 RTL, the
+interface and the 1.1 sign-off configuration. The ECO layout has not been
+signed off, so the checks on it are named below without a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - E1
+     - The ECO could pass only on a bench patched to suit its own RTL
+       change. The locked bench writes 0xFFFF_FFFF to IRQ_ENABLE and
+       expects 0x7, and the patched RTL returns 0xF. A STATUS read after a
+       detecting report fails the bench's check of the unnamed bits. The
+       patched bench is not in the lock.
+     - high
+     - The bench patch is written from the interface change alone and
+       committed before the RTL patch. CI runs the ECO configuration's
+       coverage and mutant checks as well as its bench.
+     - the commit order: ``eco/bench.patch`` at 5e7e07a, with which all
+       twelve runs fail on the 1.1 RTL, before ``eco/rtl.patch`` at
+       2f90c3a, with which all twelve pass; the bench, coverage and mutant
+       checks of ``signoff/rim_eco1.toml`` in CI
+     - twelve fail at 5e7e07a, twelve pass at 2f90c3a; CI checks not
+       recorded
+   * - E2
+     - A new bench run for DETECTED fails the design check. The bench
+       already has twelve runs, the most that the sign-off command takes,
+       so a thirteenth fails ``design`` in CI.
+     - medium
+     - No run is added. The DETECTED checks go into the ``axil``,
+       ``delays`` and ``reset`` runs, and the bench list in
+       ``eco/design.json`` is that of ``design.json``.
+     - the twelve runs of the patched bench; the design and bench checks
+       of the ECO configuration
+     - twelve runs, list unchanged; checks not recorded
+   * - E3
+     - A new flop makes its chain invert its input. Every scan flop has QN
+       only, so a 285-flop chain ends in an inverter and a 284-flop chain
+       in a buffer. A 284-flop chain that gains a flop and keeps its buffer
+       inverts end to end, and the floorplan and scan check fails.
+     - high
+     - A chain that gains a flop also gets an inverting end driver. The
+       new flops join chains 13 and 15, which gives 14 chains of 285 and 2
+       of 284, and the chain record is written again.
+     - the floorplan and scan check and the scan flush through the ECO
+       chains (``make signoff``)
+     - open until the ECO layout is signed off
+   * - E4
+     - Repair after the last detailed route leaves open nets, and timing
+       only the new paths misses old endpoints. The hold buffers on the new
+       path from ``irq_enable[3]`` to ``irq`` (28 ps of hold uncertainty at
+       FF) are never routed. Routing the new flop's clock leaf again moves
+       the arrival at every flop on that leaf, against 8.9 ps of hold slack
+       in the 1.1 layout.
+     - high
+     - The ECO stage makes its edits and repairs the hold of the new paths
+       with the 8 ps margin before detailed placement and routing, then
+       repairs antennas and routes again. Each round times the whole block
+       from extraction, and every failing endpoint, old or new, is repaired
+       in another round.
+     - the order of the ECO stage; the routing, antenna and slack checks
+       of the ECO configuration
+     - open until the ECO layout is signed off
+   * - E5
+     - 1.1 software can leave ``irq`` high. A driver writes ones to the
+       unnamed bits of IRQ_ENABLE, which 1.1 allows, and clears only
+       STATUS[2:0]. After the first detecting report on 1.2, DETECTED stays
+       set and enabled.
+     - high
+     - From release 1.2 software must write 0 to the bits that it does not
+       use and clear STATUS by writing back the bits that it read. The
+       release and integration notes name the change, and the service
+       routine of the patched bench follows both rules.
+     - the software rules in the interface (Register map); the patched
+       ``axil`` run, in which a 1.1-style clear that writes 0 to bit 3
+       leaves DETECTED set and ``irq`` high; the release and integration
+       notes
+     - ``axil`` passes at 2f90c3a

@@ -461,3 +461,38 @@ holds only them and chain 14 starts with the rest, so the chains cross
 between the clocks once inside chain 14 and at ``scan_in[14]``,
 ``scan_in[15]`` and ``scan_out[15]``. These crossings are timed with the
 clock-pin skew in their hold uncertainty.
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS.DETECTED and bit 3 of IRQ_ENABLE (interface,
+sections Interrupt and Register map). The change is made as an ECO on the
+signed-off 1.1 layout, and what this section describes holds from release
+1.2 on. The 1.1 RTL stays in ``rtl/``, and the change is kept as a patch
+in ``eco/rtl.patch``.
+
+* ``status`` in ``rim_ctrl`` (``clk``) grows to 4 bits. Bit 3 is set by
+  ``report_load & report_detected``, where ``report_detected`` is bit
+  ``RPT_DETECTED`` (29) of ``m_rpt_tdata``.
+* ``report_load`` is registered from the report register's load enable,
+  so it is high one cycle after the load is enabled, the first cycle in
+  which the register holds the new report. The detected bit is stable
+  while ``report_load`` is high.
+* The W1C command carries bit 3 of the write data, which the AXI4-Lite
+  write data register already holds, and clears bit 3 as it clears bits
+  2:0. A set in the cycle of the clear wins.
+* ``irq_enable`` in ``rim_axil`` (``axil_clk``) grows to 4 bits, and the
+  read data of STATUS and IRQ_ENABLE gain bit 3.
+* ``irq`` is the OR of ``status & irq_enable``, registered on ``clk``, as
+  before.
+
+The change adds two registers, ``u_ctrl.status[3]`` on ``clk`` and
+``u_axil.irq_enable[3]`` on ``axil_clk``. The two clocks are synchronous,
+so the new paths between them are ordinary timed paths like those of bits
+2:0, nothing new crosses asynchronously and no synchronizer is added.
+
+Both new flops are scan flops, and each joins a 284-flop chain of its own
+clock: chain 13 for ``clk`` and chain 15 for ``axil_clk`` in the 1.1 chain
+record. These two chains become 285 flops long, so each gets an inverting
+end driver in place of its buffer. The 16 chains are then 14 of 285 flops
+and 2 of 284, and every chain still passes its input unchanged.

@@ -33,7 +33,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the registers after the floorplan and the chains are stitched after global placement"
+reason = "scan flops replace the registers after the floorplan, and the chains are stitched after global placement and ordered again after the clock tree"
 
 # STRUCTURE
 [[allow]]

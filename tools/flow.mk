@@ -202,13 +202,15 @@ vt-mix: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def | tee $(FLOW_BUILD)/vt_mix.txt
 
 # SIGN-OFF
-# The layout from synthesis on, the project's own checks of it, then the sign-off command.
+# The layout from synthesis on, the project's own checks of it, then the sign-off command; then the
+# release 1.2 ECO on that layout and its own sign-off (tools/eco.mk).
 signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) -f tools/flow.mk --no-print-directory check-layout
 	$(MAKE) -f tools/flow.mk --no-print-directory clock-report RIM_STAGE=6_final RIM_EXTRACT=1
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def --check
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	signoff run signoff/rim.toml -j $(THREADS) --out build/signoff/rim
+	$(MAKE) --no-print-directory eco-signoff
 
 # REPAIR BUFFERS
 # The buffers that repair inserted, by class, and the chains traced against their record.
