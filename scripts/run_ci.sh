@@ -21,6 +21,16 @@ step() {
     fi
 }
 
+# RELEASE 1.2 BENCH
+# The ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy run
+# beside the rest and are collected at the end.
+eco_log=build/ci_eco_bench.log
+eco_start=$SECONDS
+{ make --no-print-directory eco-src && \
+  signoff run signoff/rim_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench; \
+} > "$eco_log" 2>&1 &
+eco_pid=$!
+
 step model python3 model/test_model.py
 step bench signoff run signoff/rim.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 step starts make bench-ones
@@ -33,6 +43,18 @@ step equivalence make equivalence
 step scan make scan-flush
 step repair make repair-buffers repair-buffers-fault REPAIR_NETLIST=build/checks/netlist/rim_place.v \
     REPAIR_RECORD=build/flow/scan_chains_place.tsv
+
+echo "=== eco-bench: make eco-src; signoff run signoff/rim_eco1.toml --only lock,design,bench,coverage,mutants"
+if wait "$eco_pid"; then
+    passed=$((passed + 1))
+    tail -8 "$eco_log"
+    echo "=== eco-bench passed in $((SECONDS - eco_start)) s"
+else
+    failed=$((failed + 1))
+    failures+=("eco-bench")
+    tail -40 "$eco_log"
+    echo "=== eco-bench FAILED in $((SECONDS - eco_start)) s"
+fi
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
