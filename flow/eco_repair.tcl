@@ -25,6 +25,9 @@ set ::clock_tree_built 1
 read_sdc $::env(RIM_SDC)
 set_propagated_clock [all_clocks]
 
+# The flow's barred cells stay barred for the hold repair.
+set_dont_use $::env(RIM_DONT_USE)
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set round $::env(RIM_ROUND)

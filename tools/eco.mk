@@ -15,6 +15,9 @@ ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/rim/eco1
 ECO_RECORD := $(FLOW_BUILD)/scan_chains_eco1.tsv
 ECO_PARASITICS ?= build/signoff/rim/parasitics
 ECO_ROUNDS := 3
+# The flow's list without its RVT bar: the 1.1 layout is past its Vt recovery, and RVT hold
+# buffers leak least.
+ECO_DONT_USE := $(filter-out *_ASAP7_75t_R,$(FLOW_DONT_USE))
 ECO_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ECO_LEFS := $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -30,7 +33,7 @@ ECO_LIBS = $(foreach vt,LVT SLVT RVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nld
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) FLOW_VARIANT=eco1 SKIP_REPORT_METRICS=1
 
-.PHONY: eco-src eco-synth eco-cones eco-layout eco-bench eco-xcheck eco-signoff FORCE
+.PHONY: eco-src eco-synth eco-cones eco-layout eco-bench eco-xcheck eco-signoff eco-leakage FORCE
 
 define eco_stamp
 $(ECO_BUILD)/stamps/$(1).sha: $(2) FORCE
@@ -84,7 +87,7 @@ $(ECO_BUILD)/cones/patch.tcl: $(ECO_BUILD)/stamps/cones.sha
 # Round 1 edits the signed-off database with the sign-off's parasitics, repairs the new paths and
 # routes them. Each round is then timed from OpenROAD's extraction, one corner a session, and any
 # failing endpoint gets another round. The last round becomes the variant's 6_1_fill.odb.
-$(eval $(call eco_stamp,layout,$(FLOW_RESULTS)/6_final.def $(ECO_BUILD)/cones/patch.tcl $(FLOW_BUILD)/scan_chains.tsv \
+$(eval $(call eco_stamp,layout,tools/eco.mk $(FLOW_RESULTS)/6_final.def $(ECO_BUILD)/cones/patch.tcl $(FLOW_BUILD)/scan_chains.tsv \
   $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef constraints/rim_func.sdc flow/config.mk \
   flow/eco.tcl flow/eco_steps.tcl flow/eco_repair.tcl flow/eco_timing.tcl))
 
@@ -96,7 +99,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BUILD)/stamps/layout.sha
 	RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef RIM_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
 	  RIM_SDC=constraints/rim_func.sdc RIM_SCAN_EN_FREE=1 RIM_PATCH=$(ECO_BUILD)/cones/patch.tcl \
 	  RIM_RECORD=$(FLOW_BUILD)/scan_chains.tsv RIM_RECORD_OUT=$(ECO_RECORD) RIM_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  RIM_REPORTS=$(ECO_REPORTS) RIM_OUT=$(ECO_RESULTS)/eco_1.odb \
+	  RIM_REPORTS=$(ECO_REPORTS) RIM_OUT=$(ECO_RESULTS)/eco_1.odb RIM_DONT_USE='$(ECO_DONT_USE)' \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/eco_1.log 2>&1 \
 	  || { grep -E "^eco:|ERROR|Error" $(ECO_LOGS)/eco_1.log | tail -20; exit 1; }
 	grep "^eco:" $(ECO_LOGS)/eco_1.log
@@ -122,7 +125,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BUILD)/stamps/layout.sha
 	  next=$$((round + 1)); \
 	  RIM_ODB=$(ECO_RESULTS)/eco_$$round.odb RIM_SPEF=$(ECO_RESULTS)/eco_$$round.spef RIM_SDC=constraints/rim_func.sdc \
 	    RIM_SCAN_EN_FREE=1 RIM_ROUND=$$next RIM_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RIM_REPORTS=$(ECO_REPORTS) \
-	    RIM_OUT=$(ECO_RESULTS)/eco_$$next.odb $(LAYPNR) -threads $(THREADS) -exit flow/eco_repair.tcl \
+	    RIM_OUT=$(ECO_RESULTS)/eco_$$next.odb RIM_DONT_USE='$(ECO_DONT_USE)' $(LAYPNR) -threads $(THREADS) -exit flow/eco_repair.tcl \
 	    > $(ECO_LOGS)/eco_$$next.log 2>&1 || { grep -E "^eco:|ERROR|Error" $(ECO_LOGS)/eco_$$next.log | tail -20; exit 1; }; \
 	  grep "^eco:" $(ECO_LOGS)/eco_$$next.log; \
 	  round=$$next; \
@@ -148,7 +151,7 @@ eco-xcheck: $(ECO_RESULTS)/6_final.gds
 	rm -rf $(ECO_XCHECK)
 	mkdir -p $(ECO_XCHECK)
 	sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(ECO_RESULTS)/6_final.v > $(ECO_XCHECK)/rim_cells.v
-	poppy sim -nospecify --threads $(THREADS) --top rim_xcheck_tb $(ECO_XCHECK)/rim_cells.v $(KIT_MODELS) $(MACRO_MODELS) \
+	poppy sim -nospecify --threads $(THREADS) --top rim_xcheck_tb $(ECO_SRC)/rtl/rim_pkg.sv $(ECO_XCHECK)/rim_cells.v $(KIT_MODELS) $(MACRO_MODELS) \
 	  tb/rim_xcheck_tb.sv > $(ECO_XCHECK)/sim.log 2>&1; echo $$? > $(ECO_XCHECK)/exit_code
 	grep -E "ERROR|FATAL|XCHECK|reset released|ID read" $(ECO_XCHECK)/sim.log | head -12
 	test "$$(cat $(ECO_XCHECK)/exit_code)" = 0
@@ -167,3 +170,10 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_RECORD=$(ECO_RECORD)
 	$(MAKE) --no-print-directory eco-xcheck
 	signoff run signoff/rim_eco1.toml -j $(THREADS) --out build/signoff/rim_eco1
+
+# LEAKAGE AT THE TYPICAL CORNER
+eco-leakage: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_BUILD)/power
+	RIM_ODB=$(ECO_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(ECO_BUILD)/power/leakage_tt.rpt \
+	  $(LAYPNR) -exit flow/leakage.tcl > $(ECO_BUILD)/power/leakage_tt.log
+	grep -E "^(Group|Sequential|Combinational|Clock|Macro|Total)" $(ECO_BUILD)/power/leakage_tt.rpt

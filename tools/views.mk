@@ -12,9 +12,12 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_MEMORIES := fakeram_256x64 fakeregfile_128x64
 
-# The views read the final layout as it stands and never rebuild it (make final).
-VIEWS_LAYOUT := $(FLOW_RESULTS)/6_final.odb
-VIEWS_DEF := $(FLOW_RESULTS)/6_final.def
+# The views read the final layout as it stands and never rebuild it. From release 1.2 on that is
+# the ECO's layout (make eco-layout), judged by its own sign-off configuration.
+VIEWS_RESULTS ?= $(FLOW_BUILD)/results/asap7/rim/eco1
+VIEWS_CONFIG ?= signoff/rim_eco1.toml
+VIEWS_LAYOUT := $(VIEWS_RESULTS)/6_final.odb
+VIEWS_DEF := $(VIEWS_RESULTS)/6_final.def
 VIEWS_PLAN := $(FLOW_BUILD)/floorplan/plan.tcl
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEWS_TECH_LEF := $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -37,7 +40,7 @@ VIEWS_SIGNOFF := build/signoff/views-slack
 VIEWS_SIGNOFF_REPORT := $(VIEWS_SIGNOFF)/report.json
 
 # Ports that the RTL leaves unread or drives with a constant, as the sign-off configuration lists them
-VIEWS_NO_ARC = $(shell python3 -c 'import tomllib; allow = tomllib.load(open("signoff/rim.toml", "rb")).get("allow", []); \
+VIEWS_NO_ARC = $(shell python3 -c 'import tomllib; allow = tomllib.load(open("$(VIEWS_CONFIG)", "rb")).get("allow", []); \
   print(" ".join(name for entry in allow if entry["what"] in ("unread_input", "constant_output") for name in entry["names"]))')
 
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/rim_$(corner).spef)
@@ -57,12 +60,12 @@ $(VIEWS_STAMPS)/$(1).sha: $(filter-out $(FLOW_BUILD)/%,$(2)) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call views_stamp,gds,$(FLOW_RESULTS)/6_final.gds))
+$(eval $(call views_stamp,gds,$(VIEWS_RESULTS)/6_final.gds))
 $(eval $(call views_stamp,lef,$(VIEWS_LAYOUT) $(VIEWS_PLAN) flow/views_lef.tcl))
 $(eval $(call views_stamp,netlist,$(VIEWS_LAYOUT) flow/views_netlist.tcl))
 $(eval $(call views_stamp,ports,$(RTL_FILES) $(VIEWS_MODELS)))
 $(eval $(call views_stamp,icg,$(VIEWS_SEQ_LIBS) scripts/views_icg_liberty.py))
-$(eval $(call views_stamp,signoff,$(VIEWS_DEF) constraints/rim_func.sdc constraints/rim_shift.sdc signoff/rim.toml signoff/rim.limits.toml))
+$(eval $(call views_stamp,signoff,$(VIEWS_DEF) constraints/rim_func.sdc constraints/rim_shift.sdc $(VIEWS_CONFIG) signoff/rim.limits.toml))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,spef_$(corner),$(VIEWS_DEF) $(VIEWS_RULES) $(VIEWS_RC) flow/views_spef.tcl)))
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,edge_$(mode),constraints/rim_$(mode).sdc flow/views_sdc.tcl)))
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,latency_$(mode),$(VIEWS_WORK)/rim_$(mode)_edge.sdc $(VIEWS_BUILD)/rim.v \
@@ -80,7 +83,7 @@ views: $(VIEWS_BUILD)/rim.gds $(VIEWS_BUILD)/rim.lef $(VIEWS_BUILD)/rim.v $(VIEW
 	@ls -l $^
 
 $(VIEWS_BUILD)/rim.gds: $(VIEWS_STAMPS)/gds.sha
-	cp $(FLOW_RESULTS)/6_final.gds $@.new
+	cp $(VIEWS_RESULTS)/6_final.gds $@.new
 	mv $@.new $@
 
 # ABSTRACT
@@ -166,7 +169,7 @@ $(VIEWS_LIBS): $(VIEWS_BUILD)/rim_%.lib: $(VIEWS_STAMPS)/lib_%.sha
 
 # SIGN-OFF FIGURES
 $(VIEWS_SIGNOFF_REPORT): $(VIEWS_STAMPS)/signoff.sha
-	signoff run signoff/rim.toml -j $(THREADS) --only slack --out $(VIEWS_SIGNOFF)
+	signoff run $(VIEWS_CONFIG) -j $(THREADS) --only slack --out $(VIEWS_SIGNOFF)
 	test -s $@
 
 # CHECKS
@@ -273,17 +276,17 @@ HOLD_GAP_BUILD ?= build/hold_gap
 HOLD_GAP_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 .PHONY: hold-gap
-hold-gap: $(FLOW_RESULTS)/6_final.gds $(VIEWS_BUILD)/rim_slow.spef $(VIEWS_BUILD)/rim_fast.spef
+hold-gap: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_BUILD)/rim_slow.spef $(VIEWS_BUILD)/rim_fast.spef
 	mkdir -p $(HOLD_GAP_BUILD)
-	RIM_ESTIMATE=placement RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc \
+	RIM_ESTIMATE=placement RIM_ODB=$(VIEWS_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc \
 	  RIM_OUT=$(HOLD_GAP_BUILD)/placement $(LAYPNR) -threads $(THREADS) -exit flow/hold_gap.tcl \
 	  > $(HOLD_GAP_BUILD)/placement.log 2>&1 || { tail -20 $(HOLD_GAP_BUILD)/placement.log; exit 1; }
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 RIM_ESTIMATE=global_route \
-	  RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(HOLD_GAP_BUILD)/global_route \
+	  RIM_ODB=$(VIEWS_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(HOLD_GAP_BUILD)/global_route \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/hold_gap.tcl \
 	  > $(HOLD_GAP_BUILD)/global_route.log 2>&1 || { tail -20 $(HOLD_GAP_BUILD)/global_route.log; exit 1; }
 	for corner in slow fast; do \
-	  RIM_ESTIMATE=extracted RIM_CORNER=$$corner RIM_LEFS="$(VIEWS_LEFS)" RIM_DEF=$(FLOW_RESULTS)/6_final.def \
+	  RIM_ESTIMATE=extracted RIM_CORNER=$$corner RIM_LEFS="$(VIEWS_LEFS)" RIM_DEF=$(VIEWS_RESULTS)/6_final.def \
 	  RIM_SPEF=$(VIEWS_BUILD)/rim_$$corner.spef RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(HOLD_GAP_BUILD)/extracted \
 	  openroad -threads $(THREADS) -exit flow/hold_gap.tcl > $(HOLD_GAP_BUILD)/extracted_$$corner.log 2>&1 \
 	  || { tail -20 $(HOLD_GAP_BUILD)/extracted_$$corner.log; exit 1; }; \
