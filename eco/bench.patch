@@ -1,6 +1,14 @@
 --- a/tb/rim_tb.sv
 +++ b/tb/rim_tb.sv
-@@ -169,7 +169,7 @@
+@@ -25,6 +25,7 @@
+   localparam longint RESET_CYCLES = 16;          // minimum reset length of the interface
+   localparam longint RESET_SETTLE = 8;           // cycles for reset to reach the outputs of both domains
+   localparam longint RESET_QUIET = 4;            // cycles after reset with every ready and valid low
++  localparam longint RESET_LATENCY = 6;          // rst_n fall to every ready and valid output low
+   localparam longint IRQ_DELAY = 5;              // 3 cycles of the interface plus the register crossing
+   localparam longint STOP_DELAY = 2;             // readies low after the response to CTRL.RUN = 0
+   localparam int STALL_CYCLES = 4000;            // report sink stall before random ready
+@@ -169,7 +170,7 @@
    bit axil_random_ready;                         // bready and rready random, else held high
    bit axil_apart;                                // AW and W offered at independent delays
    bit frame_possible;                            // framing errors expected in this run
@@ -9,7 +17,15 @@
  
    // ERRORS
    int errors;
-@@ -464,10 +464,17 @@
+@@ -457,6 +458,7 @@
+   longint last_progress_tick;
+   bit in_reset;
+   bit reset_seen;
++  bit readies_defined;                           // a reset has reached the stream readies since the start
+   longint reset_tick;
+   longint quiet_latency;                         // most reset cycles seen with a ready or valid output high
+   longint reset_low_ticks;
+@@ -464,10 +466,17 @@
    bit sources_on;
    int ctrl_state;
    longint ctrl_stopped_tick;
@@ -28,7 +44,7 @@
    longint load_tick;
    longint eval_expected_tick;                    // report load due a fixed time after the last share beat
    int loads_total;
-@@ -475,11 +482,13 @@
+@@ -475,11 +484,13 @@
    logic [127:0] last_loaded_report;
    int rpt_taken;
    int rpt_checked;
@@ -42,7 +58,7 @@
    bit figure_done;
    logic [1:0] frame_bits_seen;                   // STATUS framing bits seen since the last report
    logic [3:0] lanes_read;
-@@ -510,6 +519,7 @@
+@@ -510,6 +521,7 @@
    bit smp_exhausted;
    longint smp_taken;
    longint smp_pause_at;
@@ -50,7 +66,7 @@
    longint smp_last_xfer_tick;
    longint stretch_at;                            // sample count at which the source stalls twice
    bit meet_mode;                                 // a stray first beat is offered with the first beat of a PRB slot
-@@ -657,7 +667,8 @@
+@@ -657,7 +669,8 @@
            prb_meet_armed = 1'b0;
            smp_stray = 1'b0;
          end
@@ -60,7 +76,7 @@
          s_smp_tdata = smp_beat[255:0];
          s_smp_tuser = smp_beat[257:256];
          s_smp_tlast = smp_beat[258];
-@@ -994,13 +1005,17 @@
+@@ -994,13 +1007,17 @@
        ctrl_stopped_tick = tick;
      end
      if (word == ADDR_IRQ_ENABLE && strb[0]) begin
@@ -79,7 +95,31 @@
      end
    endtask
  
-@@ -1139,6 +1154,9 @@
+@@ -1118,15 +1135,21 @@
+     end
+     if (m_rpt_tvalid === 1'b1 && m_rpt_tlast !== 1'b1)
+       fail("m_rpt_tlast low while m_rpt_tvalid is high");
+-    if (s_prb_tready === 1'b1 && p_prb_ready === 1'b1)
++    if (readies_defined && s_prb_tready === 1'b1 && p_prb_ready === 1'b1)
+       fail("s_prb_tready high in two consecutive cycles");
+     if (s_prb_tready === 1'b1)
+       prb_ready_tick = tick;
+     if (s_smp_tready === 1'b1) begin
+-      if (BEAT_CYCLES > 1 && tick - smp_ready_tick < longint'(BEAT_CYCLES))
++      if (readies_defined && BEAT_CYCLES > 1 && tick - smp_ready_tick < longint'(BEAT_CYCLES))
+         fail($sformatf("s_smp_tready high twice within %0d cycles", BEAT_CYCLES));
+       smp_ready_tick = tick;
+     end
++
++    // A random start leaves the readies free until the first reset reaches them, RESET_LATENCY
++    // cycles after rst_n falls. Their spacing is checked from the cycle after that on.
++    if (!rst_n && reset_low_ticks > RESET_LATENCY)
++      readies_defined = 1'b1;
++
+     if (rst_n && p_rst_n && m_rpt_tvalid === 1'b1 && (s_smp_tready === 1'b1 || s_prb_tready === 1'b1))
+       fail($sformatf("stream ready high while a report waits (smp %b prb %b)", s_smp_tready, s_prb_tready));
+     if (rst_n && reset_seen && ctrl_state == CTRL_STOPPED && tick - ctrl_stopped_tick > STOP_DELAY &&
+@@ -1139,6 +1162,9 @@
        loads_since_reset++;
        last_loaded_report = m_rpt_tdata;
        rd_pending = 1'b1;
@@ -89,7 +129,7 @@
        load_tick = tick;
        eval_expected_tick = smp_last_xfer_tick + SMP_DRAIN_CYCLES + EVAL_CYCLES;
        if (prb_last_xfer_tick + PRB_DRAIN_CYCLES + EVAL_CYCLES > eval_expected_tick)
-@@ -1149,19 +1167,45 @@
+@@ -1149,19 +1175,45 @@
                         eval_expected_tick - smp_last_xfer_tick, eval_expected_tick - prb_last_xfer_tick));
      end
  
@@ -139,7 +179,7 @@
      end
  
      // WATCHDOG
-@@ -1209,6 +1253,8 @@
+@@ -1209,6 +1261,8 @@
    logic [33:0] a_rpayload;
    longint aw_count;
    longint w_count;
@@ -148,7 +188,7 @@
    longint b_count;
    longint ar_count;
    longint r_count;
-@@ -1332,6 +1378,7 @@
+@@ -1332,6 +1386,7 @@
      logic [127:0] expected;
      logic [127:0] seen;
      bit ok;
@@ -156,7 +196,7 @@
      service_busy = 1'b1;
      if (test_name == "axil" && loads_total == rpt_total && rpt_total > 0) begin
        // the last report of the register run stays pending for the interrupt checks at its end
-@@ -1341,6 +1388,7 @@
+@@ -1341,6 +1396,7 @@
        service_busy = 1'b0;
        return;
      end
@@ -164,7 +204,7 @@
      reg_read(ADDR_STATUS, status, resp, ok);
      if (!ok) begin
        service_busy = 1'b0;
-@@ -1348,10 +1396,21 @@
+@@ -1348,10 +1404,21 @@
      end
      if (resp !== RESP_OKAY)
        fail($sformatf("STATUS read response %b", resp));
@@ -188,7 +228,7 @@
      frame_bits_seen = frame_bits_seen | status[2:1];
      if (status[0] && frame_possible) begin
        // protocol_error reports a framing error since the previous report
-@@ -1393,7 +1452,16 @@
+@@ -1393,7 +1460,16 @@
        if (test_name == "workload" && !figure_done)
          read_window_cycles();
      end
@@ -206,7 +246,7 @@
      if (!ok) begin
        service_busy = 1'b0;
        return;
-@@ -1401,12 +1469,50 @@
+@@ -1401,12 +1477,50 @@
      wait_cycles(IRQ_DELAY + 1);
      if (irq === 1'b1 && rst_n) begin
        reg_read(ADDR_STATUS, again, resp, ok);
@@ -258,7 +298,7 @@
    task automatic read_window_cycles();
      logic [31:0] value;
      logic [1:0] resp;
-@@ -1446,7 +1552,7 @@
+@@ -1446,7 +1560,7 @@
        write_okay(ADDR_ACC_SLOTS, {24'h0, cfg_slots}, 4'hF);
      write_okay(ADDR_METRIC_THRESHOLD, cfg_metric, 4'hF);
      write_okay(ADDR_POWER_THRESHOLD, cfg_power, 4'hF);
@@ -267,7 +307,7 @@
      write_okay(ADDR_CTRL, 32'h1, 4'hF);
      reg_read(ADDR_CTRL, value, resp, ok);
      if (ok && (value !== 32'h1 || resp !== RESP_OKAY))
-@@ -1465,9 +1571,11 @@
+@@ -1465,9 +1579,11 @@
      s_axil_arvalid = 1'b0;
      ctrl_state = CTRL_STOPPED;
      ctrl_stopped_tick = tick;
@@ -280,7 +320,7 @@
      loads_since_reset = 0;
      last_loaded_report = '0;
      snapshot_armed = 1'b0;
-@@ -1486,7 +1594,7 @@
+@@ -1486,7 +1602,7 @@
      bit junk_ok;
      int kind;
      @(negedge clk);
@@ -289,7 +329,7 @@
        // reset lands in a random cycle of a transfer that crosses between the clocks
        kind = int'(next_random(random_control) % 3);
        if (kind == 1 && !axil_read_busy) begin
-@@ -1673,12 +1781,12 @@
+@@ -1673,12 +1789,12 @@
      write_okay(ADDR_POWER_THRESHOLD, 32'h1234_5678, 4'b1000);
      read_okay(ADDR_POWER_THRESHOLD, 32'h1200_FF00, "POWER_THRESHOLD strobe 3");
      write_okay(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF);
@@ -305,7 +345,7 @@
      write_okay(ADDR_IRQ_ENABLE, 32'h0, 4'b0001);
      read_okay(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE with strobe 0");
  
-@@ -1691,7 +1799,7 @@
+@@ -1691,7 +1807,7 @@
      read_okay(ADDR_WINDOW_CYCLES, 32'h0, "WINDOW_CYCLES after a write");
      write_okay(ADDR_REPORT0, 32'hFFFF_FFFF, 4'hF);
      read_okay(ADDR_REPORT0, 32'h0, "REPORT0 after a write");
@@ -314,7 +354,7 @@
      read_okay(ADDR_STATUS, 32'h0, "STATUS after writing its read-only bits");
      write_okay(16'h0040, 32'hFFFF_FFFF, 4'hF);
      read_okay(16'h0040, 32'h0, "unmapped 0x0040");
-@@ -1792,17 +1900,28 @@
+@@ -1792,17 +1908,28 @@
      $display("[%0t] checks while running done (%0d PRB beats taken)", $time, prb_taken);
    endtask
  
@@ -346,7 +386,7 @@
      write_okay(ADDR_IRQ_ENABLE, 32'h0, 4'hF);
      wait_cycles(IRQ_DELAY);
      if (irq !== 1'b0)
-@@ -1942,6 +2061,281 @@
+@@ -1942,6 +2069,281 @@
        fail("evalstop: a report was loaded after the stop");
    endtask
  
@@ -628,7 +668,7 @@
    // RESET SWEEP: the minimum reset asserted in every clk cycle of an AXI4-Lite transfer
    // between the clocks, from the cycle the request is offered until a few cycles after its
    // response has been taken
-@@ -1978,7 +2372,7 @@
+@@ -1978,7 +2380,7 @@
      write_okay(ADDR_ACC_SLOTS, {24'h0, 8'(next_random(random_control) | 1)}, 4'hF);
      write_okay(ADDR_METRIC_THRESHOLD, next_random(random_control) | 1, 4'hF);
      write_okay(ADDR_POWER_THRESHOLD, next_random(random_control) | 1, 4'hF);
@@ -637,7 +677,7 @@
      if (kind == SWEEP_STATUS)
        write_okay(ADDR_CTRL, 32'h1, 4'hF);
    endtask
-@@ -2121,7 +2515,7 @@
+@@ -2121,7 +2523,7 @@
        end
        default: begin
          addr = ADDR_IRQ_ENABLE;
@@ -646,7 +686,15 @@
        end
      endcase
      value = next_random(random_control);
-@@ -2265,10 +2659,19 @@
+@@ -2258,6 +2660,7 @@
+     last_progress_tick = 0;
+     in_reset = 1'b1;
+     reset_seen = 1'b0;
++    readies_defined = 1'b0;
+     reset_tick = 0;
+     quiet_latency = 0;
+     reset_low_ticks = 0;
+@@ -2265,10 +2668,19 @@
      sources_on = 1'b0;
      ctrl_state = CTRL_STOPPED;
      ctrl_stopped_tick = 0;
@@ -667,7 +715,7 @@
      loads_total = 0;
      loads_since_reset = 0;
      last_loaded_report = '0;
-@@ -2309,6 +2712,7 @@
+@@ -2309,6 +2721,7 @@
      smp_exhausted = 1'b0;
      smp_taken = 0;
      smp_pause_at = -1;
@@ -675,7 +723,7 @@
      smp_last_xfer_tick = 0;
      window_open = 1'b0;
      window_long = 1'b0;
-@@ -2364,6 +2768,8 @@
+@@ -2364,6 +2777,8 @@
      b_count = 0;
      ar_count = 0;
      r_count = 0;
@@ -684,7 +732,7 @@
  
      // options
      if (!$value$plusargs("test=%s", test_name))
-@@ -2384,11 +2790,13 @@
+@@ -2384,11 +2799,13 @@
      axil_random_ready = 1'b0;
      axil_apart = 1'b0;
      frame_possible = 1'b0;
@@ -700,7 +748,7 @@
        "prb_ahead":
          prb_ahead = 1'b1;
        "prb_behind":
-@@ -2400,6 +2808,7 @@
+@@ -2400,6 +2817,7 @@
        "axil": begin
          sink_mode = SINK_RANDOM;
          sink_hold = 1'b1;
@@ -708,7 +756,7 @@
        end
        "prb_gaps": begin
          smp_gaps = 1'b1;
-@@ -2407,7 +2816,7 @@
+@@ -2407,7 +2825,7 @@
        end
        "framing": begin
          frame_possible = 1'b1;
@@ -717,7 +765,7 @@
        end
        "reset": begin
          smp_gaps = 1'b1;
-@@ -2467,6 +2876,11 @@
+@@ -2467,6 +2885,11 @@
                restart_while_report_waits();
              join_none
            end
@@ -729,7 +777,7 @@
          end
          EVENT_RESET: begin
            wait_for_counts(event_a[i], event_b[i], "reset");
-@@ -2504,6 +2918,9 @@
+@@ -2504,6 +2927,9 @@
        endcase
      end
  
