@@ -97,6 +97,25 @@ Every hold budget is 0 ps. ``m_rpt_tready``, ``s_axil_bready`` and
 ``s_axil_rready`` reach the macro's valid registers through logic, so the
 SoC must register them at its side or meet the budget above.
 
+Interrupt and software
+----------------------
+
+From release 1.2 on, ``irq`` can follow STATUS.DETECTED (bit 3), which a
+report with ``detected`` = 1 sets, alone: software that wants an interrupt
+only for a detected remote interferer sets IRQ_ENABLE to 0x8. A driver
+written for 1.1 must be changed in two places (interface, Register map):
+
+* it must write 0 to every IRQ_ENABLE bit that it does not use, because
+  bit 3 is now an enable, and
+* it must clear STATUS by writing back the bits that it read, because a
+  clear of bits 2:0 alone leaves DETECTED set, and with DETECTED enabled
+  ``irq`` then stays high.
+
+The two new registers sit on ``clk`` (``status``) and ``axil_clk``
+(``irq_enable``), which stay synchronous, so the SoC sees no new
+crossing. The ``irq`` port, its budget and its reset behaviour are
+unchanged.
+
 Scan
 ----
 
@@ -111,7 +130,11 @@ operation. The chains follow the clock tree, so their order differs from
 release to release. The chain order of the final layout is written to
 ``build/flow/scan_chains.tsv``, one line for each flop with its chain, its
 position from ``scan_in`` and its instance name as the layout database
-writes it (brackets escaped with a backslash).
+writes it (brackets escaped with a backslash). In release 1.2 the ECO adds
+``u_ctrl.status[3]`` to chain 13 and ``u_axil.irq_enable[3]`` to chain 15,
+which become 285 flops long and end in an inverter, so the chains are 14
+of 285 and 2 of 284 flops. Its order is in
+``build/flow/scan_chains_eco1.tsv``.
 
 Physical
 --------
@@ -194,30 +217,37 @@ RVT and 21.4% SLVT cells (Vt recovery in the routing run record).
    * - Figure
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Standard-cell area
      - 4,749.4 um2
      - 4,612.7 um2
+     - 4,619.8 um2
    * - Leakage at TT, standard cells
      - 91.8 uW
      - 69.8 uW
+     - 69.9 uW
    * - Leakage at TT, memories (their views' figure)
+     - 1.031 mW
      - 1.031 mW
      - 1.031 mW
    * - Leakage at TT, total
      - 1.123 mW
      - 1.101 mW
+     - 1.101 mW
    * - Power at TT, total (standard cells)
      - 52.70 mW (7.41 mW)
      - 52.59 mW (7.31 mW)
+     - 52.60 mW (7.31 mW)
    * - Cells in RVT / LVT / SLVT
      - 31.0% / 49.7% / 19.3%
      - 31.0% / 56.8% / 12.2%
+     - 30.9% / 57.0% / 12.2%
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the signed-off final database into
-``build/views/``, and ``make views-check`` reads each back and checks it.
+``make views`` writes the views from the signed-off final database, from
+release 1.2 on the ECO's layout, into ``build/views/``, and ``make views-check`` reads each back and checks it.
 Each check was seen to fail on a bad copy (``make views-check-faults``);
 the views' run record lists them.
 

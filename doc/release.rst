@@ -1,6 +1,84 @@
 Hohoe-RIM releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS.DETECTED (bit 3, W1C) and bit 3 of IRQ_ENABLE, so
+that ``irq`` can be raised only for a report that detects a remote
+interferer. With ``acc_slots`` = 1 the 1.1 interrupt came every slot. The
+release commit and sign-off are named in the README, and the run record is
+``runs/eco.rst``.
+
+What changed, and why:
+
+* The interface gains the two bits and two software rules: write 0 to
+  every IRQ_ENABLE bit that is not used, and clear STATUS by writing back
+  the bits that were read. A 1.1 driver that writes ones to the unnamed
+  IRQ_ENABLE bits and clears only STATUS[2:0] is left with ``irq`` high
+  after the first detecting report on 1.2.
+* The change is made as a functional ECO on the signed-off 1.1 layout,
+  not as a new implementation, so that every 1.1 cell, wire of an
+  unchanged net, pin and the clock tree stay as signed off. The frozen RTL,
+  bench, cases and flow scripts are unchanged. ``eco/`` holds the bench
+  patch, written from the interface first, the RTL patch and the ECO's
+  design description.
+* The ECO stage copies the changed cones from the patched RTL's synthesis
+  (100 gates), adds the two registers as scan flops on the clock leaves
+  that move least, stitches them into two 284-flop chains whose end
+  drivers become inverters, repairs the new paths' hold with the flow's
+  8 ps margin and routes the changed nets incrementally. It removed 14
+  cells of the old cones and moved none.
+* The sign-off configurations give every tool twice its time, after the
+  proof against the RTL ran out of time on a loaded machine.
+
+Figures before and after, from the sign-off of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Registers, placed cells
+     - 4,556, 31,075
+     - 4,558, 31,168
+   * - Standard-cell area
+     - 4,612.7 um2
+     - 4,619.8 um2
+   * - Setup slack, func, SS
+     - +18.2 ps
+     - +18.2 ps
+   * - Hold slack, func and shift, FF
+     - +8.9 ps
+     - +8.8 ps
+   * - Power at TT
+     - 52.59 mW
+     - 52.60 mW
+   * - Leakage at TT
+     - 1.101 mW
+     - 1.101 mW
+   * - Vt mix, RVT / LVT / SLVT
+     - 31.0% / 56.8% / 12.2%
+     - 30.9% / 57.0% / 12.2%
+   * - Scan chains
+     - 12 of 285, 4 of 284
+     - 14 of 285, 2 of 284
+
+The hand-off views are built from the ECO layout. Ports, pins, outline
+and clock names are unchanged, so a top that used the 1.1 views takes the
+1.2 views in their place. Chains 13 and 15 each hold one more flop and now
+end in an inverter, so the test program needs the new chain order, which
+``make signoff`` writes to ``build/flow/scan_chains_eco1.tsv``.
+
+What was not run for 1.2: the second round of the ECO stage, which
+repairs endpoints that fail after routing, was not needed and has not run
+on this layout. 110 restructured cones of the evaluator were compared by
+random simulation only when the changed cones were chosen, and the
+sign-off's proof of the ECO netlist against the patched synthesis covers
+them. No mutant of the draw fell in the new logic. Releases 1.1 and 1.0
+stay buildable from their commits (README).
+
 Release 1.1
 -----------
 

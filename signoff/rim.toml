@@ -1,6 +1,10 @@
 include = "signoff/rim.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
+# The proof against the RTL took 13 of its 15 minutes in the 1.1 release run, and on a loaded
+# machine its first pass ran out of time and fell back to a reading of the RTL that cannot pair the
+# registers of two-dimensional arrays (runs/eco.rst). Every tool gets twice its time.
+patience = 2
 
 [vars]
 build = "build/flow"
