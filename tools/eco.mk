@@ -93,6 +93,15 @@ $(eval $(call eco_stamp,layout,tools/eco.mk $(FLOW_RESULTS)/6_final.def $(ECO_BU
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
+# The signed-off layout's DEF and database come with its GDS, and its parasitics with its sign-off,
+# which make signoff runs first; on its own, eco-layout runs only the sign-off's extraction.
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds ;
+
+$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(FLOW_RESULTS)/6_final.gds
+	signoff run signoff/rim.toml -j $(THREADS) --only parasitics --out $(ECO_PARASITICS:/parasitics=)
+	test -s $(ECO_PARASITICS)/SS.spef
+	test -s $(ECO_PARASITICS)/FF.spef
+
 $(ECO_RESULTS)/6_final.gds: $(ECO_BUILD)/stamps/layout.sha
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
