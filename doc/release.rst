@@ -29,8 +29,9 @@ What changed, and why:
   drivers become inverters, repairs the new paths' hold with the flow's
   8 ps margin and routes the changed nets incrementally. It removed 14
   cells of the old cones and moved none.
-* The sign-off configurations give every tool twice its time, after the
-  proof against the RTL ran out of time on a loaded machine.
+* The sign-off configurations give every tool six times its time: on the
+  ECO layout the proof against the RTL needs about 33 minutes, and with
+  less time it fell back to a reading of the RTL that fails.
 
 Figures before and after, from the sign-off of each layout:
 

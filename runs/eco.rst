@@ -8,7 +8,8 @@ first rebuilds and signs off 1.1 and then runs the ECO on that layout
 (``make eco-signoff``, tools/README.rst). This record covers the patch,
 the ECO stage and its rounds, and the sign-off of the result. The figures
 come from the development build at commit 6a7148c, whose 1.1 layout is
-the 1.1 release build's, byte for byte. The release run is in
+the 1.1 release build's, byte for byte; the build from an empty folder at
+fe0af52 gave the same ECO figures. The release run is in
 ``runs/signoff.rst``.
 
 The patch
@@ -149,9 +150,20 @@ What did not work at first
   in ``u_corr`` and ``u_rsum`` had no partner, and 118 that they feed
   differed. Its folder shows the RTL read a first time, and read again by
   a second method 899 s later, whose result was reported. The
-  machine ran CI beside it. The configurations now give every tool twice
-  its time (``patience = 2``). eqcheck proved the routed ECO netlist equal
-  to the patched RTL after a 16-cycle reset (with ``scan_en`` at 0).
+  machine ran CI beside it. The configurations then gave every tool twice
+  its time (``patience = 2``), and the next whole sign-off (development
+  build at fe0af52, 23 min 26 s) failed ``rtl`` the same way, the second
+  reading starting 21 minutes into the check. Each reading's script
+  takes 5 s alone, so the time goes to the proof. Run alone on the same
+  layout, with ``--only rtl``: at twice the time the first reading's ABC
+  round was cut short after 10 minutes and the check fell back again; at
+  six times (``patience = 6``) the first reading ran four ABC rounds
+  (18 s, 543 s, about 13 min and 9 min) and passed in 1,993 s, with 610 of
+  14,511 compare points resting on 64 random runs of 20,000 cycles. The
+  1.1 layout's check passed alone at twice the time in 381 s. Both
+  configurations now set ``patience = 6``. Before that, eqcheck had proved
+  the routed ECO netlist equal to the patched RTL after a 16-cycle reset
+  (with ``scan_en`` at 0).
 
 Sign-off of the ECO layout
 --------------------------

@@ -14,3 +14,18 @@ rim,synth_cells,26873
 rim,timed_endpoints,19902
 rim,window_cycles_at_8_lanes,35087
 rim,wire_length_um,181003
+rim_eco1,bench_lanes,8
+rim_eco1,bench_window_cycles,35087
+rim_eco1,cell_area_um2,4619.85
+rim_eco1,core_area_um2,17428.5
+rim_eco1,die_area_um2,18612.6
+rim_eco1,excepted_endpoints,0
+rim_eco1,exceptions,2
+rim_eco1,hold_slack_ns,0.008799
+rim_eco1,period_ns,0.8889
+rim_eco1,power_mw,52.5978
+rim_eco1,setup_slack_ns,0.01816
+rim_eco1,synth_cells,26810
+rim_eco1,timed_endpoints,19910
+rim_eco1,window_cycles_at_8_lanes,35087
+rim_eco1,wire_length_um,181514

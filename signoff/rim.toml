@@ -1,10 +1,11 @@
 include = "signoff/rim.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
-# The proof against the RTL took 13 of its 15 minutes in the 1.1 release run, and on a loaded
-# machine its first pass ran out of time and fell back to a reading of the RTL that cannot pair the
-# registers of two-dimensional arrays (runs/eco.rst). Every tool gets twice its time.
-patience = 2
+# The proof against the RTL takes four rounds of ABC of up to 9 minutes each on the ECO layout
+# (33 min on an idle machine). With its own time, or twice that, a round was cut short and the
+# check fell back to a reading of the RTL that cannot pair the registers of two-dimensional arrays,
+# and failed (runs/eco.rst). Both configurations give every tool six times its time.
+patience = 6
 
 [vars]
 build = "build/flow"

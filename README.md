@@ -61,10 +61,10 @@ rests on an assumed bump map, so both are estimates.
 
 What is open:
 
-- The sign-off's proof against the RTL ran out of its time on a loaded
-  machine and fell back to a reading that cannot pair the registers of
-  two-dimensional arrays; both configurations now give their tools twice
-  the time (`runs/eco.rst`).
+- The sign-off's proof against the RTL needs about 33 minutes on the
+  ECO layout. With less time it fell back to a reading that cannot pair
+  the registers of two-dimensional arrays and failed, so both
+  configurations give their tools six times their time (`runs/eco.rst`).
 - 110 restructured cones of the evaluator's products were compared by
   random simulation only when the changed cones were chosen; the
   sign-off's proof of the whole ECO netlist against the patched synthesis
