@@ -302,8 +302,10 @@ Review of the ECO plan (release 1.2)
 
 These cases were found by reading the plan of the release 1.2 ECO
 (specification, Release 1.2) against the requirements, the 1.1 RTL, the
-interface and the 1.1 sign-off configuration. The ECO layout has not been
-signed off, so the checks on it are named below without a result.
+interface and the 1.1 sign-off configuration. Each state below names the
+run that shows it; the release run is ``make signoff`` from a clean
+checkout of the release 1.2 commit (run record, Sign-off of the routed
+layout, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +331,10 @@ signed off, so the checks on it are named below without a result.
        twelve runs fail on the 1.1 RTL, before ``eco/rtl.patch`` at
        2f90c3a, with which all twelve pass; the bench, coverage and mutant
        checks of ``signoff/rim_eco1.toml`` in CI
-     - twelve fail at 5e7e07a, twelve pass at 2f90c3a; CI checks not
-       recorded
+     - closed: twelve fail at 5e7e07a, twelve pass at 2f90c3a; in CI at
+       ddc1979 and in the release run the ECO configuration's bench,
+       coverage (100% of lines and branches) and mutants (29 of 30, 20 of
+       20) pass
    * - E2
      - A new bench run for DETECTED fails the design check. The bench
        already has twelve runs, the most that the sign-off command takes,
@@ -341,7 +345,8 @@ signed off, so the checks on it are named below without a result.
        ``eco/design.json`` is that of ``design.json``.
      - the twelve runs of the patched bench; the design and bench checks
        of the ECO configuration
-     - twelve runs, list unchanged; checks not recorded
+     - closed: twelve runs, list unchanged; the design and bench checks
+       pass in CI at ddc1979 and in the release run
    * - E3
      - A new flop makes its chain invert its input. Every scan flop has QN
        only, so a 285-flop chain ends in an inverter and a 284-flop chain
@@ -353,7 +358,9 @@ signed off, so the checks on it are named below without a result.
        of 284, and the chain record is written again.
      - the floorplan and scan check and the scan flush through the ECO
        chains (``make signoff``)
-     - open until the ECO layout is signed off
+     - closed: in the release run the floorplan and scan check traced 14
+       chains of 285 flops and 2 of 284, and the flush passed through all
+       16 chains against ``scan_chains_eco1.tsv``
    * - E4
      - Repair after the last detailed route leaves open nets, and timing
        only the new paths misses old endpoints. The hold buffers on the new
@@ -369,7 +376,11 @@ signed off, so the checks on it are named below without a result.
        in another round.
      - the order of the ECO stage; the routing, antenna and slack checks
        of the ECO configuration
-     - open until the ECO layout is signed off
+     - closed: round 1 left no failing endpoint (setup +18.160 ps at SS,
+       hold +8.799 ps at FF, from OpenROAD's extraction and again in the
+       sign-off); routing and slack pass in the release run, and the kit
+       has no antenna rules for the sign-off to judge (the ECO stage's own
+       antenna check found none); round 2 never ran
    * - E5
      - 1.1 software can leave ``irq`` high. A driver writes ones to the
        unnamed bits of IRQ_ENABLE, which 1.1 allows, and clears only
@@ -384,4 +395,5 @@ signed off, so the checks on it are named below without a result.
        ``axil`` run, in which a 1.1-style clear that writes 0 to bit 3
        leaves DETECTED set and ``irq`` high; the release and integration
        notes
-     - ``axil`` passes at 2f90c3a
+     - closed: ``axil`` passes at 2f90c3a, and in the release run's bench
+       and gate-level runs

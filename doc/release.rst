@@ -7,8 +7,11 @@ Release 1.2
 Release 1.2 adds STATUS.DETECTED (bit 3, W1C) and bit 3 of IRQ_ENABLE, so
 that ``irq`` can be raised only for a report that detects a remote
 interferer. With ``acc_slots`` = 1 the 1.1 interrupt came every slot. The
-release commit and sign-off are named in the README, and the run record is
-``runs/eco.rst``.
+release commit is bb29e64: ``make signoff`` from a clean checkout of it
+gave SIGNOFF PASS for ``rim`` (1.1, 29 passed) and ``rim_eco1`` (1.2, 30
+passed), and ``make views views-check`` passed on the ECO layout (run
+record, Sign-off of the routed layout, Release 1.2). The ECO's own record
+is the run record Functional ECO of release 1.2.
 
 What changed, and why:
 
@@ -73,8 +76,9 @@ end in an inverter, so the test program needs the new chain order, which
 ``make signoff`` writes to ``build/flow/scan_chains_eco1.tsv``.
 
 What was not run for 1.2: the second round of the ECO stage, which
-repairs endpoints that fail after routing, was not needed and has not run
-on this layout. 110 restructured cones of the evaluator were compared by
+repairs endpoints that fail after routing, was not needed; it was run once
+by hand with a wider hold margin to force repairs, on a layout that was
+not signed off (run record, Functional ECO of release 1.2). 110 restructured cones of the evaluator were compared by
 random simulation only when the changed cones were chosen, and the
 sign-off's proof of the ECO netlist against the patched synthesis covers
 them. No mutant of the draw fell in the new logic. Releases 1.1 and 1.0

@@ -168,6 +168,11 @@ What did not work at first
 Sign-off of the ECO layout
 --------------------------
 
+``make signoff`` from a clean checkout of bb29e64 (run record, Sign-off
+of the routed layout, Release 1.2) gave SIGNOFF PASS for ``rim`` (1.1)
+and for ``rim_eco1``, 30 passed, with the same ECO layout as the
+development build.
+
 The frozen check against the 1.1 ``6_final.def`` keeps ports, pins, pin
 order, outline, placement and the clock tree. Its exceptions are the two
 new flops on the clock tree and the 14 removed cells, each named in
@@ -231,9 +236,13 @@ From the sign-off of the 1.1 release run and of the ECO layout:
    * - Power at TT (``power_mw``)
      - 52.594 mW
      - 52.598 mW
-   * - Leakage at TT
-     - 1.1010 mW
-     - 1.1011 mW
+   * - Leakage at TT, sign-off's power run (standard cells)
+     - 1.1010 mW (69.81 uW)
+     - 1.1011 mW (69.93 uW)
+   * - Standard-cell leakage at TT, no activity (``make leakage``,
+       ``make eco-leakage``)
+     - 55.11 uW
+     - 55.20 uW
    * - Vt mix, RVT, LVT, SLVT
      - 31.0%, 56.8%, 12.2%
      - 30.9%, 57.0%, 12.2%
@@ -261,5 +270,15 @@ Not run or not judged
   prove rest on random simulation in the cone comparison; the sign-off's
   ``equiv`` proves the whole ECO netlist against the patched synthesis.
 * The second round of the ECO stage (``flow/eco_repair.tcl``) was not
-  needed and has not run on this layout.
+  needed, and no layout of the release went through it. It was run once by
+  hand on the development build's round-1 database (at bb29e64, with the
+  make stage's inputs and eight threads), with a 10 ps hold margin in
+  place of 8 so that it had endpoints to repair, then written to DEF,
+  extracted and timed by the make stage's own steps: it added 387 hold
+  buffers, resized 129 existing hold buffers in place, moved no cell,
+  rerouted 773 nets with no routing violation and no antenna, and took
+  93 s; worst hold at FF went from 8.80 to 13.07 ps and worst setup at SS
+  from 18.16 to 18.17 ps, with no failing endpoint. That layout was not
+  signed off and is not kept. The round repairs hold only: a setup
+  failure after round 1 would stop the stage after its third round.
 * The hand-off views of the ECO layout are in ``runs/signoff.rst``.

@@ -18,3 +18,4 @@ hold-5,sign-off,extracted,18.2,0,8.9,0,0,4612.7,56.7,hold_repair.rst
 release-1.1,make signoff at 119262c,extracted,18.2,0,8.9,0,0,4612.7,56.7,signoff.rst
 release-1.0,make signoff at cacfeb3 after release 1.1,extracted,27.0,0,7.7,0,0,4749.4,57.5,signoff.rst
 eco-1,ECO round 1 on the 1.1 layout (development at fe0af52),extracted,18.2,0,8.8,0,0,4619.9,56.8,eco.rst
+release-1.2,make signoff at bb29e64 (ECO layout),extracted,18.2,0,8.8,0,0,4619.8,56.8,signoff.rst

@@ -1,6 +1,99 @@
 Sign-off of the routed layout
 =============================
 
+Release 1.2
+-----------
+
+``make signoff`` was run from a clean checkout of commit bb29e64 (release
+1.2) with six threads, in 69 min 59 s, on an otherwise idle machine. It
+rebuilt the 1.1 layout from synthesis to GDS, whose final DEF is the 1.1
+release build's, byte for byte (MD5 55b432ac...), ran the project's own
+layout checks on it and its whole sign-off; then it applied the patches,
+synthesized the patched RTL, ran the ECO stage on the 1.1 database with
+that sign-off's parasitics, ran the project's checks on the ECO layout
+(floorplan, keep-out, pins, macros, layers, scan and 16 chains of 284 and
+285 flops, the extracted clock report, the Vt mix, the scan flush against
+``scan_chains_eco1.tsv`` and the four-state reset check) and the ECO's
+whole sign-off. The ECO layout's final DEF is the one of the development
+build at fe0af52, byte for byte (MD5 65f82fe7...). The summaries, notes
+left out::
+
+  SIGNOFF PASS rim: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  grid         7 of 7 items passed, 40 s
+  PASS  placement    4 of 4 items passed, 44 s
+  PASS  size         2 of 2 items passed, 54 s
+  PASS  structure    7 of 7 items passed, 61 s
+  PASS  design       14 of 14 items passed, 82 s
+  PASS  frozen       7 of 7 items passed, 89 s
+  PASS  equiv        6 of 6 items passed, 110 s
+  PASS  lvs          7 of 7 items passed, 150 s
+  PASS  routing      6 of 6 items passed, 152 s
+  PASS  macros       11 of 11 items passed, 172 s
+  PASS  parasitics   3 of 3 items passed, 173 s
+  PASS  electrical   13 of 13 items passed, 173 s
+  PASS  slack        36 of 36 items passed, 174 s
+  PASS  corners      11 of 11 items passed, 174 s
+  PASS  crossings    2 of 2 items passed, 368 s
+  PASS  bench        16 of 16 items passed, 402 s
+  PASS  power        4 of 4 items passed, 456 s
+  PASS  exceptions   3 of 3 items passed, 505 s
+  PASS  clocks       16 of 16 items passed, 506 s
+  PASS  constrained  19 of 19 items passed, 506 s
+  PASS  sdc          21 of 21 items passed, 506 s
+  PASS  coverage     7 of 7 items passed, 566 s
+  PASS  ir           2 of 2 items passed, 780 s
+  PASS  drc          3 of 3 items passed, 895 s
+  PASS  gatesim      24 of 24 items passed, 1205 s
+  PASS  mutants      2 of 2 items passed, 1351 s
+  PASS  rtl          7 of 7 items passed, 2479 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rim_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's frozen check found 0 changes to ports, pins, pin order,
+outline, placement and clock tree beyond its 14 listed removals and 2
+listed flops, and its figures met the goals: 107 cells added (at most
+120), 14 removed (at most 102), 2 resized, 0 moved (at most 0), 229 nets
+rerouted (at most 267). The proof against the patched RTL passed in
+2,479 s (at six times the tools' time): all 174 outputs, 3,966 of 4,566
+register next states and 661 of 671 memory inputs proved, and the 610
+compare points left rest on 64 random runs of 20,000 cycles with no
+difference. The 1.1 layout's took 1,241 s.
+
+The record check compared each run with ``runs/signoff.csv``: the rows of
+``rim`` were written by run hold-5 with ``--record``, those of
+``rim_eco1`` by the development sign-off at fe0af52 with ``--record``, on
+the same layout as this run. That development sign-off failed ``rtl``
+(at twice the tools' time; Functional ECO of release 1.2, What did not
+work at first) and passed the other 28 checks.
+
+On the same build ``make views views-check`` passed in 4 min 10 s, with
+the views written from the ECO layout, and the hand-off SDC in OpenSTA
+read the sign-off's slacks::
+
+  mode   corner check    views (ps)     sign-off  gap (ps)
+  func   slow  setup        18.160       18.160     0.000
+  func   fast  hold          8.799        8.799     0.000
+  shift  slow  setup      3553.061     3553.035     0.026
+  shift  fast  hold          8.799        8.799     0.000
+  sdc check: PASS
+
+Leakage at TT on the same build: the sign-off's power run gives the
+standard cells 69.93 uW (1.1: 69.81 uW) and 1.1011 mW with the memories
+(1.1010 mW); ``make leakage`` and ``make eco-leakage``, which read the
+layout with no activity, give 55.11 uW and 55.20 uW.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on bb29e64
+after that run: 12 passed, 0 failed in 10 min 5 s, with the ECO
+configuration's lock, design, bench, coverage and mutant checks beside the
+base's (earlier on ddc1979: 12 passed in 8 min 35 s).
+
 Release 1.1
 -----------
 

@@ -23,13 +23,19 @@ RTL, bench, cases and flow stay as they are, and `eco/` holds the bench
 and RTL patches and the ECO's design description. The ECO stage copies the
 changed cones from the patched RTL's synthesis into the routed 1.1
 database, adds the two new registers as scan flops, repairs and routes the
-new paths, and leaves every cell of 1.1 in place (`runs/eco.rst`).
+new paths, and leaves every cell of 1.1 in place (run record, Functional ECO of release
+1.2).
 
-`make signoff` from a clean checkout of the release commit rebuilds
+`make signoff` from a clean checkout of commit bb29e64 rebuilds
 1.1 from synthesis, signs it off, runs the ECO on it and signs that off:
-SIGNOFF PASS for both `rim` (1.1) and `rim_eco1` (1.2), with the project's
-own layout checks passing on both, and `make views views-check` passes on
-the ECO layout. The figures below come from that run (`runs/signoff.rst`).
+SIGNOFF PASS for both `rim` (1.1: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults) and `rim_eco1` (1.2: 30 passed, the
+frozen check and the ECO's goals among them; not applicable: antenna,
+rebuilt, levels, faults), with the project's own layout checks passing on
+both, and `make views views-check` passes on the ECO layout. Later commits
+change only documents and run records. The figures below come from that
+run (run record, Sign-off of the routed layout, Release 1.2; 70 minutes
+with six threads).
 Figures for the memories rest on their typical-only views and the IR drop
 rests on an assumed bump map, so both are estimates.
 
@@ -57,14 +63,21 @@ rests on an assumed bump map, so both are estimates.
 | DRC, LVS | no error beyond a stock block's | 0 markers; LVS passes | same |
 | Coverage | 90% of lines and branches | 100% and 100% (patched RTL and bench) | same |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | same |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built and checked (`make views-check`) | within 0.28 ps |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built from the ECO layout and checked (`make views-check`); SDC slacks within 0.03 ps of sign-off in both modes | within 0.28 ps |
 
 What is open:
 
-- The sign-off's proof against the RTL needs about 33 minutes on the
-  ECO layout. With less time it fell back to a reading that cannot pair
-  the registers of two-dimensional arrays and failed, so both
-  configurations give their tools six times their time (`runs/eco.rst`).
+- The sign-off's proof against the RTL takes 41 minutes on the ECO
+  layout within a whole sign-off, and is not a full proof: 610 of 14,511
+  compare points rest on 64 random runs of 20,000 cycles (1.1: 1,199 of
+  14,505). With less time it fell back to a reading that cannot pair the
+  registers of two-dimensional arrays and failed, so both configurations
+  give their tools six times their time (run record, Functional ECO of
+  release 1.2).
+- The ECO stage's second round, which repairs endpoints that fail after
+  routing, was not needed for this change. It repairs hold only, and was
+  run once by hand with a wider margin to force repairs (387 buffers,
+  no cell moved, routed clean), on a layout that was not signed off.
 - 110 restructured cones of the evaluator's products were compared by
   random simulation only when the changed cones were chosen; the
   sign-off's proof of the whole ECO netlist against the patched synthesis
