@@ -85,7 +85,7 @@ by the first beat of each sample: A_re, A_im (23-bit signed) and A_e
 * ``rec[43:22]`` = rhe(A_im, 1), 22-bit signed
 * ``rec[63:44]`` = rhe(A_e, 3), 20-bit unsigned
 
-With 8-bit inputs |A_re|, |A_im| <= 2^21 and A_e <= 2^22, so none of these
+With 8-bit inputs ``|A_re|``, ``|A_im| <= 2^21`` and A_e <= 2^22, so none of these
 narrowings can overflow and none saturates.
 
 The input register at the pins captures ``s_smp_tdata`` in every cycle. The
@@ -187,7 +187,7 @@ symbols are chosen as the w that is consistent with both. For w = 0 to 7
 the divider forms C(w) = w 2^11 + h_w, with
 h_w = floor(samples (w + 1) 2^11 / (w 1,096 + samples)) and h_w = 0 when
 both terms of the denominator are 0. The whole symbols are the w with the
-least |F - C(w)|, the lower w on a tie. A fit that is a little low or high
+least ``|F - C(w)|``, the lower w on a tie. A fit that is a little low or high
 near a symbol boundary therefore cannot move the delay by a symbol.
 
 Delay and distance. delay = w 1,096 + samples (14 bits) and
