@@ -111,3 +111,4 @@ include tools/equivalence.mk
 include tools/simulation.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/grade.mk

@@ -160,6 +160,36 @@ proc memory_input_setup {name} {
 }
 
 set setup_floor 30.0
+if {[info exists ::env(RIM_TAP_SETUP_FLOOR)]} {
+  set setup_floor $::env(RIM_TAP_SETUP_FLOOR)
+}
+
+# A tap high in the tree can also slow the branch that clocks the port registers. Where
+# RIM_TAP_PORT_GAP is set, a level is taken only if every port register of clk stays within that
+# many ps of the registers' mean latency; the sign-off allows 30.
+set port_gap_limit ""
+set port_registers {}
+if {[info exists ::env(RIM_TAP_PORT_GAP)]} {
+  set port_gap_limit $::env(RIM_TAP_PORT_GAP)
+  foreach cell [get_fanout -from [get_ports {s_* m_rpt_tready rst_n}] -endpoints_only -only_cells] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [get_ports {s_*_tready s_axil_* m_rpt_* irq}] -startpoints_only -only_cells] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+
+proc port_register_gap {port_registers} {
+  set mean [mean_register_latency clk]
+  set gap 0.0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![dict exists $port_registers [get_full_name $cell]]} continue
+    set gap [expr {max($gap, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $gap
+}
+
 dict for {inst_name pins} $memory_pins {
   set base [string map {. _ [ _ ] _ \\ {}} $inst_name]
   set input [[$block findInst ${base}_clock_buffer] findITerm A]
@@ -172,7 +202,8 @@ dict for {inst_name pins} $memory_pins {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    lappend trials [list $level $net [total_negative_slack -min] [memory_input_setup $name]]
+    set gap [expr {$port_gap_limit eq "" ? 0.0 : [port_register_gap $port_registers]}]
+    lappend trials [list $level $net [total_negative_slack -min] [memory_input_setup $name] $gap]
     set parent ""
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT" && [clock_tree_cell [$iterm getInst]]} {
@@ -184,8 +215,9 @@ dict for {inst_name pins} $memory_pins {
 
   set choice ""
   foreach trial $trials {
-    lassign $trial level net violation setup
+    lassign $trial level net violation setup gap
     if {$setup < $setup_floor} continue
+    if {$port_gap_limit ne "" && $gap > $port_gap_limit} continue
     if {$choice eq "" || $violation > [lindex $choice 2]} {
       set choice $trial
     }
@@ -193,12 +225,13 @@ dict for {inst_name pins} $memory_pins {
   if {$choice eq ""} {
     set choice [lindex [lsort -real -decreasing -index 3 $trials] 0]
   }
-  lassign $choice level net violation setup
+  lassign $choice level net violation setup gap
   $input disconnect
   $input connect $net
   estimate_parasitics -placement
-  puts [format "memory clock level: %s from %s, %d levels above %s, hold violation %.0f ps in all, input setup %.1f ps" \
-    $inst_name [$net getName] $level [$leaf getName] $violation $setup]
+  puts [format "memory clock level: %s from %s, %d levels above %s, hold violation %.0f ps in all, input setup %.1f ps%s" \
+    $inst_name [$net getName] $level [$leaf getName] $violation $setup \
+    [expr {$port_gap_limit eq "" ? "" : [format ", port registers within %.1f ps of the mean" $gap]}]]
 }
 
 detailed_placement

@@ -37,6 +37,20 @@ step starts make bench-ones
 step case-files make bench-cut-fault
 step unknowns make xcheck
 step place make place
+
+# RELEASE 1.3 GRADE
+# The 1.2 GHz grade's lock and design checks, its synthesis and placement in its own work tree from
+# the 1.125 GHz floorplan's footprint, the floorplan and scan check, the early sign-off and the proof
+# of its placed netlist, beside the rest, collected at the end.
+grade_log=build/ci_grade.log
+grade_start=$SECONDS
+{ signoff run signoff/rim_1200.toml -j 2 --only lock,design --out build/signoff/grade_design && \
+  make --no-print-directory grade-place THREADS=4 && \
+  make --no-print-directory grade-check-floorplan THREADS=4 && \
+  make --no-print-directory grade-early THREADS=4 && \
+  make --no-print-directory grade-eqcheck THREADS=4; \
+} > "$grade_log" 2>&1 &
+grade_pid=$!
 step floorplan make check-floorplan
 step early make early
 step equivalence make equivalence
@@ -54,6 +68,18 @@ else
     failures+=("eco-bench")
     tail -40 "$eco_log"
     echo "=== eco-bench FAILED in $((SECONDS - eco_start)) s"
+fi
+
+echo "=== grade: signoff --only lock,design; make grade-place grade-check-floorplan grade-early grade-eqcheck"
+if wait "$grade_pid"; then
+    passed=$((passed + 1))
+    grep -E "^(PASS|FAIL)  (lock|design|sdc|constrained|exceptions)|^SIGNOFF|^check_floorplan:|Verdict:" "$grade_log"
+    echo "=== grade passed in $((SECONDS - grade_start)) s"
+else
+    failed=$((failed + 1))
+    failures+=("grade")
+    tail -40 "$grade_log"
+    echo "=== grade FAILED in $((SECONDS - grade_start)) s"
 fi
 
 for name in "${failures[@]}"; do

@@ -33,7 +33,7 @@ $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.def tools/eqcheck_netlist.tcl
 # by the chains in the netlist, so both sides lose them. A finding of undriven nets or case
 # pragmas would need a weaker claim, so it stops the check. The synthesis script runs again with
 # its stages kept as hints.
-eqcheck-reference: $(RTL_FILES) tools/synth.tcl tools/eqcheck_stages.tcl constraints/rim_func.sdc
+eqcheck-reference: $(RTL_FILES) tools/synth.tcl tools/eqcheck_stages.tcl $(FLOW_SDC)
 	rm -rf $(EQCHECK_BUILD)/in $(EQCHECK_BUILD)/synth
 	mkdir -p $(EQCHECK_BUILD)/in $(EQCHECK_BUILD)/synth
 	gatesyn ref --top rim --lib $(EQCHECK_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -42,7 +42,7 @@ eqcheck-reference: $(RTL_FILES) tools/synth.tcl tools/eqcheck_stages.tcl constra
 	  $(RTL_FILES) > $(EQCHECK_BUILD)/ref.log 2>&1 || { cat $(EQCHECK_BUILD)/ref.log; exit 1; }
 	! grep -E "^(stop|undriven|full_case|parallel_case|z) " $(EQCHECK_BUILD)/in/ref.findings
 	RIM_STAGES=$(EQCHECK_BUILD)/in/stages gatesyn tools/eqcheck_stages.tcl rim $(EQCHECK_BUILD)/synth $(THREADS) \
-	  constraints/rim_func.sdc $(RTL_FILES) > $(EQCHECK_BUILD)/synth/synth.log 2>&1 \
+	  $(FLOW_SDC) $(RTL_FILES) > $(EQCHECK_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(EQCHECK_BUILD)/synth/synth.log; exit 1; }
 
 # EQUIVALENCE

@@ -1,6 +1,18 @@
 THREADS ?= 4
 FLOW_BUILD ?= build/flow
-FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/rim/base
+# The 1.125 GHz layout by default; the 1.2 GHz grade (tools/grade.mk) names its own work tree,
+# variant, constraints, configuration and floorplan script.
+FLOW_VARIANT ?= base
+FLOW_SDC ?= constraints/rim_func.sdc
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SIGNOFF ?= signoff/rim.toml
+FLOW_LIMITS ?= signoff/rim.limits.toml
+FLOORPLAN_SCRIPT ?= flow/floorplan.py
+FLOORPLAN_INPUTS ?=
+FLOORPLAN_ARGS ?=
+FLOW_CONFIGS := $(sort $(FLOW_CONFIG) flow/config.mk)
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/rim/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/rim/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 LAYPNR := $(shell command -v laypnr)
 
@@ -13,8 +25,8 @@ FLOOR_LEFS := $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/as
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
 # scan twin; RVT waits for the Vt recovery after routing.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-       WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1
 
 .PHONY: synth floorplan place early check-floorplan check-layout timing picture cts grt route final picture-route clock-report leakage vt-mix vt signoff FORCE
@@ -24,29 +36,28 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/rim_func.sdc tools/synth.tcl))
-$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/rim.v constraints/rim_func.sdc flow/config.mk \
-  flow/floorplan.py flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/dont_use.tcl))
-$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def flow/config.mk flow/dont_use.tcl flow/scan_stitch.tcl))
-$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def constraints/rim_func.sdc flow/config.mk flow/scan_order.tcl \
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/rim.v $(FLOW_SDC) $(FLOW_CONFIGS) \
+  $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/dont_use.tcl))
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def $(FLOW_CONFIGS) flow/dont_use.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def $(FLOW_SDC) $(FLOW_CONFIGS) flow/scan_order.tcl \
   flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl))
-$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def flow/config.mk tools/pre_route.tcl flow/clock_nets.tcl))
-$(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.def flow/config.mk))
-$(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def constraints/rim_func.sdc flow/vt_recovery.tcl))
-$(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_4_vt.def flow/config.mk flow/final_report.tcl))
-$(eval $(call content_stamp,early,$(FLOW_RESULTS)/3_place.def constraints/rim_func.sdc constraints/rim_shift.sdc \
-  signoff/rim.toml signoff/rim.limits.toml))
+$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def $(FLOW_CONFIGS) tools/pre_route.tcl flow/clock_nets.tcl))
+$(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.def $(FLOW_CONFIGS)))
+$(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def $(FLOW_SDC) flow/vt_recovery.tcl))
+$(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_4_vt.def $(FLOW_CONFIGS) flow/final_report.tcl))
+$(eval $(call content_stamp,early,$(FLOW_RESULTS)/3_place.def $(FLOW_SDC) constraints/rim_shift.sdc \
+  $(FLOW_SIGNOFF) $(FLOW_LIMITS)))
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/synth/rim.v
 
 $(FLOW_BUILD)/synth/rim.v: $(FLOW_STAMPS)/synth.sha
 	mkdir -p $(FLOW_BUILD)/synth
-	gatesyn tools/synth.tcl rim $(FLOW_BUILD)/synth $(THREADS) constraints/rim_func.sdc $(RTL_FILES) \
+	gatesyn tools/synth.tcl rim $(FLOW_BUILD)/synth $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
 	  2>&1 | tee $(FLOW_BUILD)/synth/synth.log
 	test -s $@
 	python3 scripts/triage.py cells $@ | tee $(FLOW_BUILD)/synth/units.txt
@@ -56,10 +67,10 @@ $(FLOW_BUILD)/synth/rim.v: $(FLOW_STAMPS)/synth.sha
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_STAMPS)/floorplan.sha
-	python3 flow/floorplan.py --netlist $(FLOW_BUILD)/synth/rim.v --lef $(FLOOR_LEFS) --out $(FLOW_BUILD)/floorplan
+	python3 $(FLOORPLAN_SCRIPT) $(FLOORPLAN_ARGS) --netlist $(FLOW_BUILD)/synth/rim.v --lef $(FLOOR_LEFS) --out $(FLOW_BUILD)/floorplan
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_BUILD)/synth/rim.v $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/rim_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
 	RIM_ODB=$(FLOW_RESULTS)/2_floorplan.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
@@ -77,7 +88,7 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_STAMPS)/place.sha
 early: $(FLOW_BUILD)/early/report.json
 
 $(FLOW_BUILD)/early/report.json: $(FLOW_STAMPS)/early.sha
-	signoff run signoff/rim.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_BUILD)/early
+	signoff run $(FLOW_SIGNOFF) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def --out $(FLOW_BUILD)/early
 
 # CHECKS AND REPORTS
 check-floorplan: $(FLOW_RESULTS)/3_place.def
@@ -88,7 +99,7 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 timing: $(FLOW_RESULTS)/3_place.def
 	mkdir -p $(FLOW_BUILD)/timing/place
 	for corner in slow fast; do \
-	  RIM_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb RIM_SDC=constraints/rim_func.sdc RIM_CORNER=$$corner \
+	  RIM_ODB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb RIM_SDC=$(FLOW_SDC) RIM_CORNER=$$corner \
 	  RIM_REPORTS=$(FLOW_BUILD)/timing/place $(LAYPNR) -exit flow/report_timing.tcl > $(FLOW_BUILD)/timing/place_$$corner.log || exit 1; \
 	  cat $(FLOW_BUILD)/timing/place/summary_$$corner.txt; \
 	done
@@ -116,7 +127,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.def
 $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 	RIM_ODB=$(FLOW_RESULTS)/5_1_grt.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
-	sed -n '/GRT-0096/,/^Total /p' $(FLOW_BUILD)/logs/asap7/rim/base/5_1_grt.log | tail -1
+	sed -n '/GRT-0096/,/^Total /p' $(FLOW_LOGS)/5_1_grt.log | tail -1
 
 # DETAILED ROUTE
 # Detailed routing and the antenna check, then filler cells.
@@ -133,10 +144,10 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_STAMPS)/route.sha
 vt: $(FLOW_RESULTS)/5_4_vt.def
 
 $(FLOW_RESULTS)/5_4_vt.def: $(FLOW_STAMPS)/vt.sha
-	RIM_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb RIM_SDC=constraints/rim_func.sdc RIM_SCAN_EN_FREE=1 \
+	RIM_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb RIM_SDC=$(FLOW_SDC) RIM_SCAN_EN_FREE=1 \
 	  RIM_OUT=$(FLOW_RESULTS)/5_4_vt.odb $(LAYPNR) -threads $(THREADS) -exit flow/vt_recovery.tcl \
-	  > $(FLOW_BUILD)/logs/asap7/rim/base/5_4_vt.log || { tail -20 $(FLOW_BUILD)/logs/asap7/rim/base/5_4_vt.log; exit 1; }
-	grep "vt recovery" $(FLOW_BUILD)/logs/asap7/rim/base/5_4_vt.log
+	  > $(FLOW_LOGS)/5_4_vt.log || { tail -20 $(FLOW_LOGS)/5_4_vt.log; exit 1; }
+	grep "vt recovery" $(FLOW_LOGS)/5_4_vt.log
 	cp $(FLOW_RESULTS)/5_4_vt.odb $(FLOW_RESULTS)/5_route.odb
 	RIM_ODB=$(FLOW_RESULTS)/5_4_vt.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
 
@@ -155,7 +166,7 @@ RIM_STAGE ?= 4_cts
 clock-report:
 	mkdir -p $(FLOW_BUILD)/clocks/$(RIM_STAGE)
 	for corner in slow fast; do \
-	  RIM_ODB=$(FLOW_RESULTS)/$(RIM_STAGE).odb RIM_SDC=constraints/rim_func.sdc RIM_CORNER=$$corner \
+	  RIM_ODB=$(FLOW_RESULTS)/$(RIM_STAGE).odb RIM_SDC=$(FLOW_SDC) RIM_CORNER=$$corner \
 	  RIM_OUT=$(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_$$corner.tsv \
 	  $(LAYPNR) -exit tools/clock_latency.tcl > $(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_$$corner.log || exit 1; \
 	done
@@ -193,7 +204,7 @@ check-layout: $(FLOW_RESULTS)/5_route.def
 # LEAKAGE AT THE TYPICAL CORNER
 leakage: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(FLOW_BUILD)/power
-	RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(FLOW_BUILD)/power/leakage_tt.rpt \
+	RIM_ODB=$(FLOW_RESULTS)/6_final.odb RIM_SDC=$(FLOW_SDC) RIM_OUT=$(FLOW_BUILD)/power/leakage_tt.rpt \
 	  $(LAYPNR) -exit flow/leakage.tcl > $(FLOW_BUILD)/power/leakage_tt.log
 	grep -E "^(Group|Sequential|Combinational|Clock|Macro|Total)" $(FLOW_BUILD)/power/leakage_tt.rpt
 
@@ -203,7 +214,9 @@ vt-mix: $(FLOW_RESULTS)/6_final.gds
 
 # SIGN-OFF
 # The layout from synthesis on, the project's own checks of it, then the sign-off command; then the
-# release 1.2 ECO on that layout and its own sign-off (tools/eco.mk).
+# release 1.2 ECO on that layout and its own sign-off (tools/eco.mk); then the 1.2 GHz grade from
+# synthesis on and its sign-off (tools/grade.mk), after which the 1.1 and 1.2 final DEFs must still
+# equal their releases'.
 signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) -f tools/flow.mk --no-print-directory check-layout
 	$(MAKE) -f tools/flow.mk --no-print-directory clock-report RIM_STAGE=6_final RIM_EXTRACT=1
@@ -211,6 +224,8 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	signoff run signoff/rim.toml -j $(THREADS) --out build/signoff/rim
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory releases-check
 
 # REPAIR BUFFERS
 # The buffers that repair inserted, by class, and the chains traced against their record.

@@ -1,0 +1,20 @@
+# The 1.2 GHz grade: the 1.125 GHz flow with the grade's constraints. Its work tree, variant and
+# floorplan script come from tools/grade.mk; every setting that differs from the 1.125 GHz flow
+# stands below with its reason.
+include flow/config.mk
+
+export SDC_FILE = constraints/rim_1200_func.sdc
+
+# REPAIR
+# After the first placement at 833.3 ps the repairs stopped with room to spare (RSZ-9933: 5,300 um2
+# free, 112% of the cells) and one or two endpoints a few ps short; a higher price of speed lets
+# them spend that room.
+export PNR_AREA_PER_PERIOD = 20
+
+# MEMORY CLOCK TAPS
+# The first run's taps kept the flow's 30 ps floor on the memories' own inputs at the tree, and the
+# bin banks' addresses lost 36 ps from there to global routing (hold buffers and wires), ending at
+# -2 ps. The grade keeps 45 ps at the tree. A tap high in the tree had also slowed the branch of the
+# stream port registers to 42 ps from the mean; taps now keep them within 20 ps.
+export RIM_TAP_SETUP_FLOOR = 45
+export RIM_TAP_PORT_GAP = 20

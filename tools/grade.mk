@@ -1,0 +1,106 @@
+# RELEASE 1.3: THE 1.2 GHZ GRADE
+# Release 1.2's function (the patched copy under build/eco/src) laid out anew from synthesis at
+# 1.2 GHz in the 1.125 GHz footprint. The grade runs the flow of tools/flow.mk in a work tree of its
+# own, with its own synthesis, floorplan plan, chain records and stamps, so nothing of it is written
+# where the 1.125 GHz layouts are read. Its floorplan takes the die, core, keep-out, pin sites and
+# M9 straps from the 1.125 GHz floorplan's plan and generates only the macro sites.
+GRADE_BUILD := build/g1200
+GRADE_VARIANT := g1200
+GRADE_SDC := constraints/rim_1200_func.sdc
+GRADE_CONFIG := flow/g1200.mk
+GRADE_SIGNOFF := signoff/rim_1200.toml
+GRADE_RESULTS := $(GRADE_BUILD)/results/asap7/rim/$(GRADE_VARIANT)
+GRADE_FOOTPRINT := build/flow/floorplan/plan.json
+GRADE_RTL_FILES := $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD=$(GRADE_BUILD) \
+  FLOW_VARIANT=$(GRADE_VARIANT) FLOW_SDC=$(GRADE_SDC) FLOW_CONFIG=$(GRADE_CONFIG) \
+  FLOW_SIGNOFF=$(GRADE_SIGNOFF) FLOW_LIMITS=signoff/rim_1200.limits.toml \
+  FLOORPLAN_SCRIPT=flow/floorplan_grade.py FLOORPLAN_ARGS="--footprint $(GRADE_FOOTPRINT)" \
+  FLOORPLAN_INPUTS="$(GRADE_FOOTPRINT) flow/floorplan.py" RTL_FILES="$(GRADE_RTL_FILES)" \
+  CHECKS_BUILD=$(GRADE_BUILD)/checks
+
+.PHONY: grade-synth grade-floorplan grade-place grade-early grade-check-floorplan grade-timing grade-picture \
+  grade-cts grade-grt grade-route grade-vt grade-final grade-check-layout grade-clock-report grade-leakage \
+  grade-xcheck grade-signoff grade-eqcheck grade-eqcheck-fault
+
+# The footprint is the 1.125 GHz floorplan's plan, which its floorplan stage writes.
+$(GRADE_FOOTPRINT): build/flow/results/asap7/rim/base/2_floorplan.def ;
+
+grade-synth: eco-src
+	$(GRADE_MAKE) synth
+
+grade-floorplan: eco-src $(GRADE_FOOTPRINT)
+	$(GRADE_MAKE) floorplan
+
+grade-place grade-early grade-check-floorplan grade-timing grade-picture grade-cts grade-grt grade-route grade-vt \
+  grade-final grade-check-layout: grade-%: eco-src $(GRADE_FOOTPRINT)
+	$(GRADE_MAKE) $*
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The project's proof of the placed, stitched and repaired netlist against the patched RTL, with
+# the grade's synthesis stages as hints, and the same proof failing on a netlist with one gate's
+# inputs swapped.
+grade-eqcheck grade-eqcheck-fault: grade-%: eco-src $(GRADE_FOOTPRINT)
+	$(GRADE_MAKE) $*
+
+# LEAKAGE AT THE TYPICAL CORNER
+# Before the Vt recovery (the router's database) and after it (the final database).
+GRADE_POWER := $(GRADE_BUILD)/power
+
+grade-leakage: grade-final
+	mkdir -p $(GRADE_POWER)
+	for stage in 5_3_fillcell 6_final; do \
+	  RIM_ODB=$(GRADE_RESULTS)/$$stage.odb RIM_SDC=$(GRADE_SDC) RIM_OUT=$(GRADE_POWER)/leakage_tt_$$stage.rpt \
+	    $(LAYPNR) -exit flow/leakage.tcl > $(GRADE_POWER)/leakage_tt_$$stage.log || exit 1; \
+	  echo "$$stage"; \
+	  grep -E "^(Group|Sequential|Combinational|Clock|Macro|Total)" $(GRADE_POWER)/leakage_tt_$$stage.rpt || exit 1; \
+	done
+
+# FOUR-STATE RESET CHECK
+# The check of the 1.125 GHz netlists on the grade's routed netlist, with the kit's cell models.
+GRADE_XCHECK := $(GRADE_BUILD)/checks/xcheck
+
+grade-xcheck: grade-final
+	rm -rf $(GRADE_XCHECK)
+	mkdir -p $(GRADE_XCHECK)
+	sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(GRADE_RESULTS)/6_final.v > $(GRADE_XCHECK)/rim_cells.v
+	poppy sim -nospecify --threads $(THREADS) --top rim_xcheck_tb build/eco/src/rtl/rim_pkg.sv $(GRADE_XCHECK)/rim_cells.v \
+	  $(KIT_MODELS) $(MACRO_MODELS) tb/rim_xcheck_tb.sv > $(GRADE_XCHECK)/sim.log 2>&1; echo $$? > $(GRADE_XCHECK)/exit_code
+	grep -E "ERROR|FATAL|XCHECK|reset released|ID read" $(GRADE_XCHECK)/sim.log | head -12
+	test "$$(cat $(GRADE_XCHECK)/exit_code)" = 0
+	grep -q "^XCHECK PASS" $(GRADE_XCHECK)/sim.log
+
+# SIGN-OFF
+# The grade from synthesis on, the project's own checks of its layout (floorplan and scan, clock
+# report, Vt mix, scan flush, four-state reset check), then the sign-off command with the grade's
+# configuration.
+grade-signoff: grade-final
+	$(GRADE_MAKE) check-layout
+	$(GRADE_MAKE) clock-report RIM_STAGE=6_final RIM_EXTRACT=1
+	python3 scripts/vt_mix.py $(GRADE_RESULTS)/6_final.def --check | tee $(GRADE_BUILD)/vt_mix.txt
+	$(GRADE_MAKE) scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory grade-xcheck
+	signoff run $(GRADE_SIGNOFF) -j $(THREADS) --out build/signoff/rim_1200
+
+# RELEASED LAYOUTS
+# The final DEFs of release 1.1 and of the release 1.2 ECO, as their release runs wrote them
+# (signoff/releases.sha256). make signoff compares them once the grade is built, so a grade build
+# that wrote where they are read would show here. The fault target changes one line of a copy and
+# must see the comparison fail.
+RELEASES_SUMS := signoff/releases.sha256
+RELEASES_FAULT := build/checks/releases_fault
+
+.PHONY: releases-check releases-check-fault
+releases-check:
+	sha256sum --strict -c $(RELEASES_SUMS)
+
+releases-check-fault:
+	rm -rf $(RELEASES_FAULT)
+	mkdir -p $(RELEASES_FAULT)
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN rim_changed ;/' build/flow/results/asap7/rim/base/6_final.def > $(RELEASES_FAULT)/6_final.def
+	! cmp -s build/flow/results/asap7/rim/base/6_final.def $(RELEASES_FAULT)/6_final.def
+	sed 's#build/flow/results/asap7/rim/base/6_final.def#$(RELEASES_FAULT)/6_final.def#' $(RELEASES_SUMS) > $(RELEASES_FAULT)/sums
+	! sha256sum --strict -c $(RELEASES_FAULT)/sums > $(RELEASES_FAULT)/check.log 2>&1
+	grep -q "$(RELEASES_FAULT)/6_final.def: FAILED" $(RELEASES_FAULT)/check.log
+	cat $(RELEASES_FAULT)/check.log
