@@ -5,12 +5,6 @@ include flow/config.mk
 
 export SDC_FILE = constraints/rim_1200_func.sdc
 
-# REPAIR
-# After the first placement at 833.3 ps the repairs stopped with room to spare (RSZ-9933: 5,300 um2
-# free, 112% of the cells) and one or two endpoints a few ps short; a higher price of speed lets
-# them spend that room.
-export PNR_AREA_PER_PERIOD = 20
-
 # MEMORY CLOCK TAPS
 # The first run's taps kept the flow's 30 ps floor on the memories' own inputs at the tree, and the
 # bin banks' addresses lost 36 ps from there to global routing (hold buffers and wires), ending at
@@ -18,3 +12,8 @@ export PNR_AREA_PER_PERIOD = 20
 # stream port registers to 42 ps from the mean; taps now keep them within 20 ps.
 export RIM_TAP_SETUP_FLOOR = 45
 export RIM_TAP_PORT_GAP = 20
+
+# UNLOADED BUFFERS
+# The repair after placement at 833.3 ps left 37 inverters and buffers that drive nothing, mostly on
+# the AXI4-Lite output nets (1.1: one); the clock tree stage removes them.
+export RIM_DROP_UNLOADED = 1

@@ -1,6 +1,46 @@
 source [file dirname [info script]]/clock_nets.tcl
 set block [ord::get_db_block]
 
+# UNLOADED BUFFERS
+# Where RIM_DROP_UNLOADED is set, buffers and inverters that the repair after placement left
+# driving nothing are removed, over and over until none is left, since removing one can leave the
+# buffer before it unloaded.
+proc unloaded_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+if {[info exists ::env(RIM_DROP_UNLOADED)]} {
+  set dropped 0
+  while {[llength [set unloaded [unloaded_buffers $block]]]} {
+    foreach inst $unloaded {
+      set output_net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          set output_net [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$output_net ne ""} {
+        odb::dbNet_destroy $output_net
+      }
+      incr dropped
+    }
+  }
+  puts "unloaded buffers: $dropped removed"
+}
+
 # MEMORY CLOCK PINS
 # Each memory gets a clock buffer beside its pins, fed from the leaf net of the free register tree
 # whose nearest register lies closest to it, so the memory is clocked with the registers.

@@ -17,7 +17,7 @@ def replace_once(text, old, new, what):
     return text.replace(old, new, 1)
 
 
-def lef_moved_pin(folder):
+def lef_moved_pin(folder, sources):
     path = folder / "rim.lef"
     text = path.read_text()
     block = re.search(r"  PIN s_smp_tdata\[0\]\n.*?  END s_smp_tdata\[0\]\n", text, re.S)
@@ -28,14 +28,14 @@ def lef_moved_pin(folder):
     return "s_smp_tdata[0] moved 1 um north along the west edge"
 
 
-def lef_keepout(folder):
+def lef_keepout(folder, sources):
     path = folder / "rim.lef"
     text = replace_once(path.read_text(), "    LAYER M3 ;\n", "    LAYER M3 ;\n      RECT 150 100 152 102 ;\n", "the M3 obstructions")
     path.write_text(text)
     return "an M3 obstruction of 2 x 2 um in the north-east keep-out"
 
 
-def liberty_missing_arc(folder):
+def liberty_missing_arc(folder, sources):
     path = folder / "rim_slow.lib"
     text = path.read_text()
     start = text.index('pin("s_smp_tdata[5]") {')
@@ -50,7 +50,7 @@ def liberty_missing_arc(folder):
     return "the setup arc of s_smp_tdata[5] taken out of the slow model"
 
 
-def spef_cut_net(folder):
+def spef_cut_net(folder, sources):
     path = folder / "rim_slow.spef"
     text = path.read_text()
     for block in re.finditer(r"^\*D_NET (\S+) .*?^\*END", text, re.S | re.M):
@@ -63,7 +63,7 @@ def spef_cut_net(folder):
     sys.exit("faults: no net with three resistors and two instance pins")
 
 
-def netlist_cut_net(folder):
+def netlist_cut_net(folder, sources):
     path = folder / "rim.v"
     text = path.read_text()
     match = re.search(r"\.SI\((\\\S+ )\)", text)
@@ -71,7 +71,7 @@ def netlist_cut_net(folder):
     return "one scan input moved from net %s to a net of its own" % match.group(1).strip()
 
 
-def netlist_vt(folder):
+def netlist_vt(folder, sources):
     path = folder / "rim.v"
     text = path.read_text()
     match = re.search(r"^ (BUFx2_ASAP7_75t)_R ", text, re.M)
@@ -79,25 +79,25 @@ def netlist_vt(folder):
     return "one BUFx2 from RVT to LVT"
 
 
-def sdc_sources_script(folder):
-    shutil.copyfile("constraints/rim_func.sdc", folder / "rim_func.sdc")
+def sdc_sources_script(folder, sources):
+    shutil.copyfile(sources["func_sdc"], folder / "rim_func.sdc")
     return "the project's functional constraints, which source the sign-off command's script, as the hand-off SDC"
 
 
-def sdc_setup_gap(folder):
+def sdc_setup_gap(folder, sources):
     path = folder / "rim_func.sdc"
     path.write_text(replace_once(path.read_text(), "set_clock_uncertainty -setup 27 ", "set_clock_uncertainty -setup 29 ", "the setup uncertainty"))
     return "the setup uncertainty of both clocks 29 ps instead of 27"
 
 
-def sdc_missing_figure(folder):
-    report = json.loads(Path("build/signoff/views-slack/report.json").read_text())
+def sdc_missing_figure(folder, sources):
+    report = json.loads(sources["report"].read_text())
     del report["figures"]["hold_slack_shift_FF_ns"]
     (folder / "report.json").write_text(json.dumps(report))
     return "sign-off's report without its shift hold figure at FF"
 
 
-def gds_missing_cell(folder):
+def gds_missing_cell(folder, sources):
     import klayout.db as db
     layout = db.Layout()
     layout.read(str(folder / "rim.gds"))
@@ -125,7 +125,7 @@ FAULTS = {
 }
 
 
-def plant(name, good, folder):
+def plant(name, good, folder, sources):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -135,7 +135,7 @@ def plant(name, good, folder):
             shutil.copyfile(good / view, folder / view)
         else:
             (folder / view).symlink_to((good / view).resolve())
-    return planting(folder)
+    return planting(folder, sources)
 
 
 def main():
@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--good", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--make", required=True)
+    parser.add_argument("--func-sdc", required=True, type=Path)
+    parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
@@ -153,7 +155,7 @@ def main():
     missed = []
     for name in names:
         folder = args.out / name
-        change = plant(name, args.good, folder)
+        change = plant(name, args.good, folder, {"func_sdc": args.func_sdc, "report": args.report})
         target, expected = FAULTS[name][2:4]
         settings = [setting.format(folder=folder) for setting in FAULTS[name][4:]]
         command = shlex.split(args.make) + [target, "VIEWS_CHECK_DIR=%s" % folder] + settings

@@ -177,7 +177,7 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(ECO_RESULTS)/6_final.def --check | tee $(ECO_BUILD)/vt_mix.txt
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_RECORD=$(ECO_RECORD)
 	$(MAKE) --no-print-directory eco-xcheck
-	signoff run signoff/rim_eco1.toml -j $(THREADS) --out build/signoff/rim_eco1
+	signoff run signoff/rim_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim_eco1
 
 # LEAKAGE AT THE TYPICAL CORNER
 eco-leakage: $(ECO_RESULTS)/6_final.gds

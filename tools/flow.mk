@@ -133,7 +133,10 @@ $(FLOW_RESULTS)/5_1_grt.def: $(FLOW_STAMPS)/grt.sha
 # Detailed routing and the antenna check, then filler cells.
 route: $(FLOW_RESULTS)/5_route.def
 
+# A new route writes 5_route.odb, which the Vt recovery replaces, so the recovery's stamp goes too,
+# and a new recovery drops the final stage's stamp: both stages read the database, not the DEF.
 $(FLOW_RESULTS)/5_route.def: $(FLOW_STAMPS)/route.sha
+	rm -f $(FLOW_STAMPS)/vt.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	RIM_ODB=$(FLOW_RESULTS)/5_route.odb RIM_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl
 
@@ -144,6 +147,7 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_STAMPS)/route.sha
 vt: $(FLOW_RESULTS)/5_4_vt.def
 
 $(FLOW_RESULTS)/5_4_vt.def: $(FLOW_STAMPS)/vt.sha
+	rm -f $(FLOW_STAMPS)/final.sha
 	RIM_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb RIM_SDC=$(FLOW_SDC) RIM_SCAN_EN_FREE=1 \
 	  RIM_OUT=$(FLOW_RESULTS)/5_4_vt.odb $(LAYPNR) -threads $(THREADS) -exit flow/vt_recovery.tcl \
 	  > $(FLOW_LOGS)/5_4_vt.log || { tail -20 $(FLOW_LOGS)/5_4_vt.log; exit 1; }
@@ -216,13 +220,16 @@ vt-mix: $(FLOW_RESULTS)/6_final.gds
 # The layout from synthesis on, the project's own checks of it, then the sign-off command; then the
 # release 1.2 ECO on that layout and its own sign-off (tools/eco.mk); then the 1.2 GHz grade from
 # synthesis on and its sign-off (tools/grade.mk), after which the 1.1 and 1.2 final DEFs must still
-# equal their releases'.
+# equal their releases'. A release run gives SIGNOFF_ARGS=--record, which renews each configuration's
+# rows of runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) -f tools/flow.mk --no-print-directory check-layout
 	$(MAKE) -f tools/flow.mk --no-print-directory clock-report RIM_STAGE=6_final RIM_EXTRACT=1
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def --check
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
-	signoff run signoff/rim.toml -j $(THREADS) --out build/signoff/rim
+	signoff run signoff/rim.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory releases-check

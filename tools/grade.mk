@@ -81,7 +81,7 @@ grade-signoff: grade-final
 	python3 scripts/vt_mix.py $(GRADE_RESULTS)/6_final.def --check | tee $(GRADE_BUILD)/vt_mix.txt
 	$(GRADE_MAKE) scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory grade-xcheck
-	signoff run $(GRADE_SIGNOFF) -j $(THREADS) --out build/signoff/rim_1200
+	signoff run $(GRADE_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim_1200
 
 # RELEASED LAYOUTS
 # The final DEFs of release 1.1 and of the release 1.2 ECO, as their release runs wrote them

@@ -4,7 +4,7 @@ FLOW_RESULTS ?= $(FLOW_BUILD)/results/asap7/rim/base
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LAYPNR ?= $(shell command -v laypnr)
 
-VIEWS_BUILD := build/views
+VIEWS_BUILD ?= build/views
 VIEWS_STAMPS := $(VIEWS_BUILD)/stamps
 VIEWS_WORK := $(VIEWS_BUILD)/work
 VIEWS_LOGS := $(VIEWS_BUILD)/logs
@@ -13,12 +13,18 @@ VIEWS_MODES := func shift
 VIEWS_MEMORIES := fakeram_256x64 fakeregfile_128x64
 
 # The views read the final layout as it stands and never rebuild it. From release 1.2 on that is
-# the ECO's layout (make eco-layout), judged by its own sign-off configuration.
+# the ECO's layout (make eco-layout), judged by its own sign-off configuration and limits, with the
+# constraints of its modes. grade-views below gives the 1.2 GHz grade's.
 VIEWS_RESULTS ?= $(FLOW_BUILD)/results/asap7/rim/eco1
 VIEWS_CONFIG ?= signoff/rim_eco1.toml
+VIEWS_LIMITS ?= signoff/rim.limits.toml
+VIEWS_FUNC_SDC ?= constraints/rim_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/rim_shift.sdc
+VIEWS_SDC_func = $(VIEWS_FUNC_SDC)
+VIEWS_SDC_shift = $(VIEWS_SHIFT_SDC)
 VIEWS_LAYOUT := $(VIEWS_RESULTS)/6_final.odb
 VIEWS_DEF := $(VIEWS_RESULTS)/6_final.def
-VIEWS_PLAN := $(FLOW_BUILD)/floorplan/plan.tcl
+VIEWS_PLAN ?= $(FLOW_BUILD)/floorplan/plan.tcl
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEWS_TECH_LEF := $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 VIEWS_LEFS := $(VIEWS_TECH_LEF) $(foreach vt,L R SL,$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -36,7 +42,7 @@ VIEWS_SEQ_DIR := $(VIEWS_WORK)/liberty
 VIEWS_SEQ_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach tag,SS TT FF,$(VIEWS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
 
 # Sign-off's own figures for the comparison of the hand-off SDC
-VIEWS_SIGNOFF := build/signoff/views-slack
+VIEWS_SIGNOFF ?= build/signoff/views-slack
 VIEWS_SIGNOFF_REPORT := $(VIEWS_SIGNOFF)/report.json
 
 # Ports that the RTL leaves unread or drives with a constant, as the sign-off configuration lists them
@@ -52,9 +58,12 @@ VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/rim_$(mode).sdc)
 
 # CONTENT STAMPS
 # $(VIEWS_STAMPS)/NAME.sha changes only when the listed files change. Files of the layout flow are
-# read, not made: a missing one stops the views.
+# read, not made: a missing one stops the views. The views' own files are made, also when
+# VIEWS_BUILD lies inside the flow's work tree.
+VIEWS_MADE = $(filter-out $(filter-out $(VIEWS_BUILD)/%,$(filter $(FLOW_BUILD)/%,$(1))),$(1))
+
 define views_stamp
-$(VIEWS_STAMPS)/$(1).sha: $(filter-out $(FLOW_BUILD)/%,$(2)) FORCE
+$(VIEWS_STAMPS)/$(1).sha: $(call VIEWS_MADE,$(2)) FORCE
 	@mkdir -p $(VIEWS_STAMPS)
 	@sha256sum $(2) > $$@.new || { rm -f $$@.new; echo "views: an input is missing; the views read the final layout (make final)"; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -65,14 +74,14 @@ $(eval $(call views_stamp,lef,$(VIEWS_LAYOUT) $(VIEWS_PLAN) flow/views_lef.tcl))
 $(eval $(call views_stamp,netlist,$(VIEWS_LAYOUT) flow/views_netlist.tcl))
 $(eval $(call views_stamp,ports,$(RTL_FILES) $(VIEWS_MODELS)))
 $(eval $(call views_stamp,icg,$(VIEWS_SEQ_LIBS) scripts/views_icg_liberty.py))
-$(eval $(call views_stamp,signoff,$(VIEWS_DEF) constraints/rim_func.sdc constraints/rim_shift.sdc $(VIEWS_CONFIG) signoff/rim.limits.toml))
+$(eval $(call views_stamp,signoff,$(VIEWS_DEF) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_CONFIG) $(VIEWS_LIMITS)))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,spef_$(corner),$(VIEWS_DEF) $(VIEWS_RULES) $(VIEWS_RC) flow/views_spef.tcl)))
-$(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,edge_$(mode),constraints/rim_$(mode).sdc flow/views_sdc.tcl)))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,edge_$(mode),$(VIEWS_SDC_$(mode)) flow/views_sdc.tcl)))
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,latency_$(mode),$(VIEWS_WORK)/rim_$(mode)_edge.sdc $(VIEWS_BUILD)/rim.v \
   $(VIEWS_SPEFS) $(VIEWS_WORK)/liberty/done flow/views_latency.tcl flow/views_corner.tcl)))
-$(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,sdc_$(mode),constraints/rim_$(mode).sdc flow/views_sdc.tcl \
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,sdc_$(mode),$(VIEWS_SDC_$(mode)) flow/views_sdc.tcl \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$(mode)_$(corner).tsv))))
-$(eval $(call views_stamp,model_sdc,constraints/rim_func.sdc flow/views_sdc.tcl \
+$(eval $(call views_stamp,model_sdc,$(VIEWS_FUNC_SDC) flow/views_sdc.tcl \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_func_$(corner).tsv)))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,lib_$(corner),$(VIEWS_LAYOUT) $(VIEWS_BUILD)/rim_$(corner).spef \
   $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_corner.tcl)))
@@ -122,7 +131,7 @@ $(VIEWS_WORK)/liberty/done: $(VIEWS_STAMPS)/icg.sha
 # then give each clock its reference register.
 $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/rim_$(mode)_edge.sdc): $(VIEWS_WORK)/rim_%_edge.sdc: $(VIEWS_STAMPS)/edge_%.sha
 	@mkdir -p $(VIEWS_WORK)
-	env -u RIM_SCAN_EN_FREE RIM_SDC=constraints/rim_$*.sdc RIM_OUT=$@ tclsh flow/views_sdc.tcl
+	env -u RIM_SCAN_EN_FREE RIM_SDC=$(VIEWS_SDC_$*) RIM_OUT=$@ tclsh flow/views_sdc.tcl
 
 define views_latency
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$(1)_$(corner).tsv) &: $(VIEWS_STAMPS)/latency_$(1).sha
@@ -142,7 +151,7 @@ endef
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_latency,$(mode))))
 
 $(VIEWS_SDCS): $(VIEWS_BUILD)/rim_%.sdc: $(VIEWS_STAMPS)/sdc_%.sha
-	env -u RIM_SCAN_EN_FREE RIM_SDC=constraints/rim_$*.sdc RIM_OUT=$@ \
+	env -u RIM_SCAN_EN_FREE RIM_SDC=$(VIEWS_SDC_$*) RIM_OUT=$@ \
 	  RIM_LATENCY="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_$*_$(corner).tsv)" tclsh flow/views_sdc.tcl
 
 # TIMING MODELS
@@ -150,7 +159,7 @@ $(VIEWS_SDCS): $(VIEWS_BUILD)/rim_%.sdc: $(VIEWS_STAMPS)/sdc_%.sha
 # without set_driving_cell. scan_en stays free, as in the flow, so that the scan ports keep their
 # arcs.
 $(VIEWS_MODEL_SDC): $(VIEWS_STAMPS)/model_sdc.sha
-	RIM_SCAN_EN_FREE=1 RIM_SDC=constraints/rim_func.sdc RIM_OUT=$@.free \
+	RIM_SCAN_EN_FREE=1 RIM_SDC=$(VIEWS_FUNC_SDC) RIM_OUT=$@.free \
 	  RIM_LATENCY="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/latency_func_$(corner).tsv)" tclsh flow/views_sdc.tcl
 	grep -q '^set_driving_cell' $@.free
 	! grep -q 'set_case_analysis' $@.free
@@ -258,15 +267,17 @@ views-check-sdc: views $(VIEWS_SIGNOFF_REPORT) $(VIEWS_WORK)/liberty/done
 	  status=$$?; cat $(VIEWS_CHECK_OUT)/sdc.log; exit $$status
 
 # FAULTS
-# Each fault is planted in a copy of the views under build/views-dev/faults and must make its check
-# fail with the line that names it.
-VIEWS_FAULT_DIR := build/views-dev/faults
+# Each fault is planted in a copy of the views under VIEWS_FAULT_DIR and must make its check fail
+# with the line that names it.
+VIEWS_FAULT_DIR ?= build/views-dev/faults
+VIEWS_FAULTS = python3 scripts/views_faults.py --good $(VIEWS_BUILD) --out $(VIEWS_FAULT_DIR) \
+  --func-sdc $(VIEWS_FUNC_SDC) --report $(VIEWS_SIGNOFF_REPORT)
 
 views-check-faults: views
-	python3 scripts/views_faults.py --good $(VIEWS_BUILD) --out $(VIEWS_FAULT_DIR) --make "$(MAKE) --no-print-directory THREADS=$(THREADS)"
+	$(VIEWS_FAULTS) --make "$(MAKE) --no-print-directory THREADS=$(THREADS)"
 
 views-fault-%: views
-	python3 scripts/views_faults.py --good $(VIEWS_BUILD) --out $(VIEWS_FAULT_DIR) --make "$(MAKE) --no-print-directory THREADS=$(THREADS)" $*
+	$(VIEWS_FAULTS) --make "$(MAKE) --no-print-directory THREADS=$(THREADS)" $*
 
 # HOLD ESTIMATES AGAINST THE EXTRACTED LAYOUT
 # Hold slack of every endpoint of the final layout as the repair after the tree and after global
@@ -278,16 +289,16 @@ HOLD_GAP_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config
 .PHONY: hold-gap
 hold-gap: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_BUILD)/rim_slow.spef $(VIEWS_BUILD)/rim_fast.spef
 	mkdir -p $(HOLD_GAP_BUILD)
-	RIM_ESTIMATE=placement RIM_ODB=$(VIEWS_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc \
+	RIM_ESTIMATE=placement RIM_ODB=$(VIEWS_RESULTS)/6_final.odb RIM_SDC=$(VIEWS_FUNC_SDC) \
 	  RIM_OUT=$(HOLD_GAP_BUILD)/placement $(LAYPNR) -threads $(THREADS) -exit flow/hold_gap.tcl \
 	  > $(HOLD_GAP_BUILD)/placement.log 2>&1 || { tail -20 $(HOLD_GAP_BUILD)/placement.log; exit 1; }
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 RIM_ESTIMATE=global_route \
-	  RIM_ODB=$(VIEWS_RESULTS)/6_final.odb RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(HOLD_GAP_BUILD)/global_route \
+	  RIM_ODB=$(VIEWS_RESULTS)/6_final.odb RIM_SDC=$(VIEWS_FUNC_SDC) RIM_OUT=$(HOLD_GAP_BUILD)/global_route \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/hold_gap.tcl \
 	  > $(HOLD_GAP_BUILD)/global_route.log 2>&1 || { tail -20 $(HOLD_GAP_BUILD)/global_route.log; exit 1; }
 	for corner in slow fast; do \
 	  RIM_ESTIMATE=extracted RIM_CORNER=$$corner RIM_LEFS="$(VIEWS_LEFS)" RIM_DEF=$(VIEWS_RESULTS)/6_final.def \
-	  RIM_SPEF=$(VIEWS_BUILD)/rim_$$corner.spef RIM_SDC=constraints/rim_func.sdc RIM_OUT=$(HOLD_GAP_BUILD)/extracted \
+	  RIM_SPEF=$(VIEWS_BUILD)/rim_$$corner.spef RIM_SDC=$(VIEWS_FUNC_SDC) RIM_OUT=$(HOLD_GAP_BUILD)/extracted \
 	  openroad -threads $(THREADS) -exit flow/hold_gap.tcl > $(HOLD_GAP_BUILD)/extracted_$$corner.log 2>&1 \
 	  || { tail -20 $(HOLD_GAP_BUILD)/extracted_$$corner.log; exit 1; }; \
 	done
@@ -297,3 +308,17 @@ hold-gap: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_BUILD)/rim_slow.spef $(VIEWS_BUIL
 	    placement=$(HOLD_GAP_BUILD)/placement_$$corner.rpt global_route=$(HOLD_GAP_BUILD)/global_route_$$corner.rpt \
 	    || exit 1; \
 	done | tee $(HOLD_GAP_BUILD)/summary.txt
+
+# THE 1.2 GHZ GRADE
+# The views and their checks for the grade's final layout, with its constraints, sign-off
+# configuration and limits and its own floorplan plan, into the grade's work tree. The ports are
+# read from the frozen RTL, whose ports the grade keeps.
+.PHONY: grade-views
+
+grade-views:
+	$(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD=build/g1200 \
+	  VIEWS_BUILD=build/g1200/views VIEWS_RESULTS=build/g1200/results/asap7/rim/g1200 \
+	  VIEWS_CONFIG=signoff/rim_1200.toml VIEWS_LIMITS=signoff/rim_1200.limits.toml \
+	  VIEWS_FUNC_SDC=constraints/rim_1200_func.sdc VIEWS_SHIFT_SDC=constraints/rim_shift.sdc \
+	  VIEWS_PLAN=build/g1200/floorplan/plan.tcl VIEWS_SIGNOFF=build/signoff/g1200-views-slack \
+	  VIEWS_FAULT_DIR=build/g1200/views/faults views views-check
