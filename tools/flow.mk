@@ -187,6 +187,7 @@ picture-route: $(FLOW_RESULTS)/6_final.gds
 # The final layout as it stands, with the cells coloured by unit, the memories, the keep-out and
 # the pins, and no routing. A missing database fails here rather than rebuilding the layout.
 PICTURE_BUILD ?= build/picture
+PICTURE_OUT ?= runs/rim_layout.png
 
 .PHONY: picture-floorplan
 picture-floorplan: $(FLOW_RESULTS)/6_final.odb
@@ -196,7 +197,7 @@ picture-floorplan: $(FLOW_RESULTS)/6_final.odb
 	grep "floorplan picture" $(PICTURE_BUILD)/layout.log
 	$(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) \
 	  flow/floorplan_picture.py $(PICTURE_BUILD)/layout.tsv $(PICTURE_BUILD)/rim_layout.png
-	cp $(PICTURE_BUILD)/rim_layout.png runs/rim_layout.png
+	cp $(PICTURE_BUILD)/rim_layout.png $(PICTURE_OUT)
 
 # LAYOUT CHECK
 # The floorplan and scan checks on the routed layout, read before the final stage drops the

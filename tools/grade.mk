@@ -37,6 +37,12 @@ grade-place grade-early grade-check-floorplan grade-timing grade-picture grade-c
   grade-final grade-check-layout: grade-%: eco-src $(GRADE_FOOTPRINT)
 	$(GRADE_MAKE) $*
 
+# LAYOUT PICTURE
+# The grade's final layout drawn as the 1.125 GHz one is, into runs/rim_1200_layout.png.
+.PHONY: grade-picture-floorplan
+grade-picture-floorplan: eco-src $(GRADE_FOOTPRINT)
+	$(GRADE_MAKE) picture-floorplan PICTURE_BUILD=$(GRADE_BUILD)/picture PICTURE_OUT=runs/rim_1200_layout.png
+
 # EQUIVALENCE OF THE PLACED NETLIST
 # The project's proof of the placed, stitched and repaired netlist against the patched RTL, with
 # the grade's synthesis stages as hints, and the same proof failing on a netlist with one gate's
