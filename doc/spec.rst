@@ -496,3 +496,119 @@ clock: chain 13 for ``clk`` and chain 15 for ``axil_clk`` in the 1.1 chain
 record. These two chains become 285 flops long, so each gets an inverting
 end driver in place of its buffer. The 16 chains are then 14 of 285 flops
 and 2 of 284, and every chain still passes its input unchanged.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.2 GHz grade of the macro for SoCs whose baseband
+clock runs at that rate. The 1.125 GHz macro of releases 1.1 and 1.2 stays
+as it is, and an SoC takes either grade in the same slot. The grade has
+its own constraints (``constraints/rim_1200_func.sdc``), flow settings
+(``flow/g1200.mk``), design description and sign-off configuration
+(``signoff/rim_1200.toml``). What the grade adds to the flow scripts that
+both grades use is off unless the grade's settings turn it on, because
+the 1.1 layout and the 1.2 ECO layout must still rebuild byte for byte.
+
+Function
+~~~~~~~~
+
+The grade's function is that of release 1.2, cycle for cycle. It is the
+same RTL (the frozen RTL with ``eco/rtl.patch``), synthesized by the same
+script with the grade's constraints and laid out anew from synthesis on.
+No pipeline stage is added, so every latency in cycles, the throughput (a
+window of 35,072 beats in at most 35,136 cycles) and the interface are
+those of release 1.2, and the release 1.2 testbench applies unchanged.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+* ``clk`` has a period of 833.3 ps (1.2 GHz). Setup is met at SS, 0.63 V,
+  100 C with 5% OCV, and hold at FF.
+* ``axil_clk`` has a period of 1,666.6 ps (600 MHz). It is divided by two
+  from ``clk`` and synchronous to it.
+* Uncertainty is 27 ps for setup and 8 ps for hold, and scan shift runs at
+  200 MHz, as at 1.125 GHz.
+
+``axil_clk`` is exactly twice ``clk``, so every second ``clk`` edge meets
+an ``axil_clk`` edge and the paths between the clocks are timed as at
+1.125 GHz. A period of 1,666.7 ps would let the edges drift 0.1 ps a cycle
+apart and leave those paths a window of 0.1 ps (design review, G3).
+
+The port budgets keep their values in picoseconds, because the delays of
+the neighbouring blocks do not shrink with the macro's clock: 450 ps for the
+sample-pair stream, 350 ps for the PRB power stream, 400 ps for the report
+stream and ``irq``, and 800 ps for AXI4-Lite against ``axil_clk``. ``rst_n``
+and the scan ports keep 400 ps.
+
+Footprint and power
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the 1.125 GHz footprint. The die of 166.914 x 111.51 um,
+the core, the keep-out, the pin sites and their order along each edge, and
+the M9 straps with the bump map behind them are taken from the 1.125 GHz
+floorplan (Floorplan) and not derived again. The 1.125 GHz generator sizes
+the outline from the netlist, so a grade netlist only a little larger would
+add a site column, take the die past its 18,613 um2 limit and move
+``clk``, the south-edge pins and the straps (design review, G1).
+
+Only the memory sites are generated, by ``flow/floorplan_grade.py`` with
+the rules of ``flow/floorplan.py``. In the unchanged core these rules put
+the memories where 1.1 has them. Moving a memory moves no pin. The
+generator stops if a memory would stand in front of a pin site, or if the
+netlist's ports differ from the footprint's pins. The utilization is not a
+sizing input here, since it follows from the grade's netlist in the fixed
+core. The grade's sign-off configuration holds ports, pins, pin order and
+outline to the 1.1 final layout.
+
+The power grid is that of the 1.125 GHz macro, with the same M9 straps
+and so the same bump map. The static IR drop limit stays at 3% per rail.
+The memories' assumed power scales with the clock from 2 and 3 mW to
+2.14 mW for each single-port macro and 3.2 mW for the two-port macro.
+
+Memory clock taps
+~~~~~~~~~~~~~~~~~
+
+The trees are built as in Clocking above, with two changes to the choice
+of the memories' taps:
+
+* A tap must leave the memory's inputs 45 ps of setup at the tree, not
+  30 ps. The hold buffers and wires that follow the tree take some of it,
+  and at 833.3 ps a floor of 30 ps left the bin banks' address inputs
+  short after global routing.
+* A level is taken only if every port register of ``clk`` stays within
+  20 ps of the registers' mean latency. A tap high in the tree loads a net
+  that can also clock port registers and so moves them away from the mean.
+
+The 1.125 GHz flow keeps the 30 ps floor and has no bound on the port
+registers. In both grades the port registers must arrive within 30 ps of
+their clock's mean.
+
+The repair after placement can leave inverters and buffers that drive
+nothing. In the grade the clock-tree stage removes them before the taps
+are chosen, repeatedly until none is left, since removing one can leave
+the buffer before it without a load. The 1.125 GHz flow leaves them in
+place.
+
+Scan chains
+~~~~~~~~~~~
+
+The grade has the 4,558 scan flops of release 1.2 in 16 chains that differ
+by at most one flop. The chains are stitched anew in the grade's own
+layout by the rules of Scan above, and are not taken from the 1.2 chain
+record. Since 4,558 is 16 x 284 + 14, the first 14 chains take one flop
+more, so chains 0 to 13 hold 285 flops and chains 14 and 15 hold 284. In
+release 1.2 the chains of 284 flops are 12 and 14, so the grade's test
+patterns must come from its own chain record.
+
+Vt mix
+~~~~~~
+
+Closure uses LVT and SLVT cells from synthesis on, and RVT cells only
+after routing, as at 1.125 GHz. On the routed, timing-closed database the
+Vt recovery (``flow/vt_recovery.tcl``, the 1.125 GHz flow's script) brings
+the standard cells to at most 32% SLVT and at least 30% RVT, with setup
+and hold still met. Fill, tap and decap cells are not counted. TT leakage
+is reported before and after the recovery.
+
+The grade's measured figures (timing, Vt mix, leakage) are kept in the run
+record (The 1.2 GHz grade).

@@ -14,6 +14,7 @@ export RIM_TAP_SETUP_FLOOR = 45
 export RIM_TAP_PORT_GAP = 20
 
 # UNLOADED BUFFERS
-# The repair after placement at 833.3 ps left 37 inverters and buffers that drive nothing, mostly on
-# the AXI4-Lite output nets (1.1: one); the clock tree stage removes them.
+# The grade's routed layout held 37 inverters and buffers that drive nothing, mostly on the
+# AXI4-Lite output nets (1.2: one); the 34 that the repair after placement left are removed at the
+# clock tree stage, and the 3 made later remain.
 export RIM_DROP_UNLOADED = 1

@@ -192,9 +192,7 @@ the mean. The clock report passed. The tree stage's repair ended at
 Detailed routing, antenna check and the Vt recovery followed. Sign-off's
 checks of the routed layout (``--only slack,electrical,clocks``): setup
 +11.7 ps at SS, hold +8.2 ps at FF, shift setup +3,580 ps, electrical and
-clocks passed (skew 48.9 ps, port registers within 13.0 ps). The clock gate
-enable that the repairs could not close at global route met once routed and
-extracted.
+clocks passed (skew 48.9 ps, port registers within 13.0 ps).
 
 The hand-off views' SPEF check on this layout listed 37 inverters and
 buffers named ``rebuffer*`` that drive nothing (1.2: one). They came from
@@ -250,9 +248,30 @@ leaks 55.2 uW in its standard cells (``make eco-leakage``), so the grade's
 standard cells leak 20% more than 1.2's.
 
 Sign-off's ``slack``, ``electrical`` and ``clocks`` checks on the routed
-layout: setup +9.3 ps at SS, hold +9.5 ps at FF, all passed. No endpoint
-failed after routing, so the grade needed no ECO stage on the routed
-database.
+layout: setup +9.3 ps at SS, hold +9.5 ps at FF, all passed. The worst
+setup endpoints of ``clk`` at SS in the sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Slack (ps)
+   * - port ``m_rpt_tready`` (400 ps budget)
+     - enable of ``u_seq.u_config_gate``
+     - +9.3
+   * - ``u_corr.beat_q``
+     - ``u_corr.qi_q``, ``qq_q`` (lane products)
+     - +13.2, +13.9
+   * - ``u_corr.qq_q``, ``iq_q``
+     - ``u_corr.pair_re_q``, ``pair_im_q``
+     - +13.6, +14.0
+
+The enable of ``u_peak.u_best_gate``, the repairs' worst endpoint at the
+tree and at global route, and the memory stages are not among them, so
+each has more than 14 ps. Of ``axil_clk`` the worst is +181.9 ps, from
+``scan_in[15]``. No endpoint failed after routing, so the grade needed no
+ECO stage on the routed database.
 
 Commit 46f9afd holds this flow; ``make grade-final`` rebuilds the layout
 from it (final DEF sha256 2849924361...).

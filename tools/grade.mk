@@ -21,7 +21,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BU
   CHECKS_BUILD=$(GRADE_BUILD)/checks
 
 .PHONY: grade-synth grade-floorplan grade-place grade-early grade-check-floorplan grade-timing grade-picture \
-  grade-cts grade-grt grade-route grade-vt grade-final grade-check-layout grade-clock-report grade-leakage \
+  grade-cts grade-grt grade-route grade-vt grade-final grade-check-layout grade-leakage \
   grade-xcheck grade-signoff grade-eqcheck grade-eqcheck-fault
 
 # The footprint is the 1.125 GHz floorplan's plan, which its floorplan stage writes.
