@@ -397,3 +397,109 @@ layout, Release 1.2).
        notes
      - closed: ``axil`` passes at 2f90c3a, and in the release run's bench
        and gate-level runs
+
+Review of the speed grade plan (release 1.3)
+--------------------------------------------
+
+These cases were found by reading the plan of the 1.2 GHz grade
+(specification, Release 1.3) against the requirements, the 1.x flow and
+the 1.1 layout. Each state below names the run that shows it; the release
+run is ``make signoff`` from a clean checkout of the release 1.3 commit
+(run record, Sign-off of the routed layout, Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - G1
+     - The 1.125 GHz floorplan generator cannot keep the 1.x die. It sizes
+       the core from the synthesized netlist and rounds up to whole sites,
+       and 1.1's die is 0.42 um2 under the 18,613 um2 limit. A grade
+       netlist 3.2 um2 larger adds a site column (18,618.6 um2), fails the
+       die goal and moves ``clk``, the south-edge pins and the M9 straps;
+       moving the ramp pair moves every ``s_prb_*`` pin.
+     - high
+     - The grade's floorplan (``flow/floorplan_grade.py``) takes the die,
+       core, keep-out, pin sites and M9 straps from the 1.125 GHz plan and
+       generates only the memory sites. It stops if the ports differ from
+       the footprint's pins or a memory stands in front of a pin site. The
+       grade's configuration holds ports, pins, pin order and outline to
+       the 1.1 final layout.
+     - the grade's ``frozen`` check against the 1.1 final DEF and its
+       ``goals`` check (die area); the floorplan and scan check
+     - closed: in the grade's whole sign-off (run record, The 1.2 GHz grade)
+       the frozen check passed (ports, pins, pin order and outline equal to
+       the 1.1 final DEF's) and the die goal (18,612.6 um2); the LEF
+       abstracts of both grades have the same outline, 614 signal pins and
+       supply pins
+   * - G2
+     - A flow variant in the shared work tree overwrites 1.1's floorplan
+       plan and chain records, so the 1.1 layout check reads the grade's
+       plan and the ECO's stamp reruns it on the grade's chain order.
+     - high
+     - The grade runs in a work tree of its own (``build/g1200``), with its
+       own synthesis, plan, chain records and stamps. ``make signoff``
+       compares the 1.1 and 1.2 final DEFs with their releases' after the
+       grade is built (``make releases-check``, which fails on a changed
+       copy: ``make releases-check-fault``).
+     - the comparison at the end of ``make signoff``
+     - closed in the development build: after every grade build there the
+       1.1 and 1.2 final DEFs still matched the release runs' checksums;
+       the changed copy fails (``make releases-check-fault``). The release
+       run's comparison is in the run record (Sign-off of the routed
+       layout, Release 1.3)
+   * - G3
+     - The locked ``axil_clk`` period was not twice the ``clk`` period
+       (1.6667 against 2 x 0.8333 ns): the edges drift 0.1 ps a cycle, and
+       every path between the clocks gets a 0.1 ps window, about -47 ps
+       after the crossing uncertainty.
+     - high
+     - The lock sets 1.6666 ns; the grade's constraints use 833.3 and
+       1,666.6 ps.
+     - the grade's ``sdc`` and ``slack`` checks
+     - closed: the grade's sdc check passed (21 of 21) in the early
+       sign-off of the first placement and in the whole sign-off, with the
+       periods 0.8333 and 1.6666 ns, and slack passed (36 of 36)
+   * - G4
+     - The SLVT room was overstated: the 1.1 flow reached 23.4% SLVT before
+       its recovery, not 21%, so the room up to 32% is about 2,400 cells.
+     - low
+     - The plan states 23.4% and about 2,400 cells. The grade's Vt mix is
+       measured before and after its recovery.
+     - the grade's Vt mix before and after the recovery (run record, The
+       1.2 GHz grade)
+     - closed: the grade reached 26.2% SLVT before its recovery and 14.5%
+       after it, with 31.0% RVT (run record, The 1.2 GHz grade)
+   * - G5
+     - The memory stages have fixed ends (240 ps clock-to-output with the
+       derate, 50 ps setup) and were expected to start up to 19 ps short;
+       the memory taps' 30 ps setup floor would then be met at no tap.
+     - high
+     - The memory stages are read at the grade's first placement and
+       closed by the taps: the grade sets the taps' floor again from its
+       first run (45 ps) and keeps the port registers within 20 ps of the
+       mean.
+     - the grade's placement record by stage and its ``slack`` check
+     - closed: no memory stage started short at the first placement
+       (history read +39.2 ps, bin banks' inputs +60.7 to +76.9 ps); at
+       the 30 ps floor the bin banks' address inputs ended at -2.0 ps after
+       global routing, and with the floor at 45 ps the routed grade passes
+       slack, the memory stages above +14 ps
+   * - G6
+     - The lock now holds the grade's limits and the 1.2 bench patch, so
+       ``make signoff`` at the release commits of 1.0, 1.1 and 1.2
+       (cacfeb3, 119262c, bb29e64) fails its lock check.
+     - medium
+     - The release notes say so for each earlier release; ``make signoff``
+       at the grade's release rebuilds and signs off the 1.1 and 1.2
+       layouts.
+     - the release notes and the release run
+     - the release notes say so (Release 1.3); the release run's rebuild
+       and sign-off of 1.1 and 1.2 are in the run record (Sign-off of the
+       routed layout, Release 1.3)

@@ -315,3 +315,75 @@ the views' run record lists them.
   ``axil_clk``, because those chain ends are AXI4-Lite registers. Their SDC
   budget counts from ``clk``, which is edge-aligned with it.
 * The netlist leaves out tap, fill and decap cells.
+
+The 1.2 GHz grade
+-----------------
+
+From release 1.3 the macro also comes as a 1.2 GHz grade, for SoCs whose
+baseband clock runs at that rate. It has release 1.2's function, ports,
+registers and run rules, cycle for cycle, and the same footprint, so an
+SoC takes either grade in the same slot. Only what differs from the notes
+above is listed here; the figures come from the grade's sign-off (run
+record, The 1.2 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz (release 1.2)
+     - 1.2 GHz grade (release 1.3)
+   * - ``clk`` in func
+     - 888.9 ps
+     - 833.3 ps
+   * - ``axil_clk`` in func
+     - 1,777.8 ps
+     - 1,666.6 ps, exactly twice ``clk``, edge-aligned with every second
+       ``clk`` edge
+   * - Shift, uncertainty, clock-pin skew, port budgets, reset length
+     - as above
+     - the same; port budgets in ps, not in shares of the period
+   * - Registers of ``clk`` behind the pin at SS, extracted
+     - 186.7 to 207.3 ps (mean 195.9 ps)
+     - 203.7 to 250.7 ps (mean 216.5 ps); the 11 registers over 230 ps
+       share a leaf with bin banks 0 and 1
+   * - Registers of ``axil_clk`` behind the pin at SS, extracted
+     - 184.6 to 188.8 ps (mean 186.3 ps)
+     - 183.3 to 187.0 ps (mean 185.3 ps)
+   * - Die, core, keep-out, pins and their order, layers, M9 supply pins
+     - as in Physical
+     - the same; the LEF abstracts of the two grades have the same
+       outline, signal pins and supply pins
+   * - Memory power assumed for the IR drop
+     - 2.0 mW each ``fakeram_256x64``, 3.0 mW the ``fakeregfile_128x64``
+     - 2.14 mW and 3.2 mW
+   * - Static IR drop, VDD / VSS
+     - 2.62% / 2.38%
+     - 2.80% / 2.54% (estimates, on the same assumed bump map)
+   * - Power at TT, total (standard cells)
+     - 52.60 mW (7.31 mW)
+     - 56.19 mW (7.89 mW)
+   * - Leakage at TT, standard cells / total with the memories
+     - 69.9 uW / 1.101 mW
+     - 84.3 uW / 1.115 mW
+   * - Standard-cell area
+     - 4,619.8 um2
+     - 4,780.7 um2
+   * - Cells in RVT / LVT / SLVT
+     - 30.9% / 57.0% / 12.2%
+     - 31.0% / 54.5% / 14.5%
+   * - Scan chains
+     - 14 of 285 flops, 2 of 284 (chains 12 and 14)
+     - 14 of 285 flops, 2 of 284 (chains 14 and 15), other flops in another
+       order
+
+* ``make grade-views`` writes the grade's hand-off views into
+  ``build/g1200/views/`` and checks them as ``make views-check`` does:
+  the same files as in Hand-off views, with the grade's clocks in the
+  timing models and the SDC. The notes on the views above hold for them.
+* A top that swaps one grade for the other keeps its floorplan, pins and
+  supply connections; it needs the grade's timing models, SDC and netlist,
+  and the test program needs the grade's chain record
+  (``build/g1200/scan_chains.tsv``).
+* The grade's memory timing, like the 1.125 GHz macro's, rests on the
+  memories' typical-only views with twice the cells' derate, and its IR
+  drop on the assumed bump map and memory powers.

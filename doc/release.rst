@@ -1,6 +1,118 @@
 Hohoe-RIM releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.2 GHz grade of the macro for SoCs whose baseband
+clock runs at that rate: release 1.2's function, synthesized and laid out
+anew at 833.3 ps, in the 1.125 GHz footprint, so that an SoC takes either
+grade in the same slot. The 1.125 GHz macro of release 1.2 is unchanged
+and stays a release. Its release commit and the ``make signoff`` run
+that signed it off are named in the README and in the run record (Sign-off
+of the routed layout, Release 1.3). The grade's own record is the run
+record The 1.2 GHz grade.
+
+What changed, and why:
+
+* A grade of its own, not a new release of the 1.125 GHz layout: the RTL
+  is release 1.2's, with no change, and the 1.2 bench passes on it
+  unchanged. The grade has its own constraints (833.3 and 1,666.6 ps, the
+  port budgets kept in ps), design description, flow settings and
+  sign-off configuration (``rim_1200``), and runs the flow in a work tree
+  of its own, so that the 1.1 and 1.2 layouts rebuild byte for byte
+  beside it.
+* The same footprint: die, core, keep-out, pin sites and order, and the
+  M9 supply straps are taken from the 1.125 GHz floorplan, and only the
+  memory sites are generated (they land where 1.1's are). The sign-off
+  holds ports, pins, pin order and outline to the 1.1 layout, and the LEF
+  abstracts of both grades have the same outline, signal pins and supply
+  pins.
+* Two changes in the choice of the memories' clock taps, set for the grade
+  only: 45 ps of input setup at the tree in place of 30 ps, and the port
+  registers of ``clk`` held within 20 ps of the mean. At 30 ps the bin
+  banks' address inputs ended 2 ps short after global routing, and one tap
+  put the stream port registers 42 ps off the mean.
+* Inverters and buffers that the repair after placement left without load
+  are removed at the clock tree in the grade (34).
+* The stages of the flow that read a database rather than its DEF now
+  rerun after the stage that writes it, and ``make signoff`` compares the
+  1.1 and 1.2 final DEFs with their releases' after the grade is built.
+
+Figures of the grade against release 1.2, from the sign-off of each
+layout (the grade's from its whole sign-off at commit 971eb9f, run record,
+The 1.2 GHz grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (1.125 GHz)
+     - 1.3 grade (1.2 GHz)
+   * - Period of ``clk``, ``axil_clk``
+     - 888.9 ps, 1,777.8 ps
+     - 833.3 ps, 1,666.6 ps
+   * - Setup slack, func, SS
+     - +18.2 ps
+     - +9.3 ps
+   * - Hold slack, func and shift, FF
+     - +8.8 ps
+     - +9.5 ps
+   * - Setup slack, shift, SS
+     - +3,553 ps
+     - +3,576 ps
+   * - Synthesized cells, registers
+     - 26,810, 4,558
+     - 27,456, 4,558
+   * - Standard-cell area
+     - 4,619.8 um2
+     - 4,780.7 um2
+   * - Power at TT, total (standard cells)
+     - 52.60 mW (7.31 mW)
+     - 56.19 mW (7.89 mW)
+   * - Leakage at TT, standard cells, sign-off's workload run
+     - 69.9 uW
+     - 84.3 uW
+   * - Leakage at TT, standard cells, no activity (before and after the Vt
+       recovery)
+     - 55.2 uW (after)
+     - 99.6 uW before, 66.1 uW after
+   * - Vt mix, RVT / LVT / SLVT
+     - 30.9% / 57.0% / 12.2%
+     - 31.0% / 54.5% / 14.5% (SLVT 26.2% before the recovery)
+   * - Static IR drop, VDD / VSS
+     - 2.62% / 2.38%
+     - 2.80% / 2.54%
+   * - Clock skew of ``clk`` at SS, port registers from the mean
+     - 21.5 ps, within 11.2 ps
+     - 48.3 ps, within 13.7 ps
+   * - Scan chains
+     - 14 of 285, 2 of 284
+     - 14 of 285, 2 of 284 (other flops, other order)
+
+The grade's hand-off views are built by ``make grade-views`` into
+``build/g1200/views/``, from the grade's layout and with its clocks; the
+LEF abstract is the 1.2 one's in outline and pins. The grade's chains hold
+other flops in another order than 1.2's, and the chains of 284 flops are
+14 and 15 (1.2: 12 and 14), so the test program needs the grade's chain
+record, which ``make signoff`` writes to ``build/g1200/scan_chains.tsv``.
+
+Earlier releases: the lock of the specification's limits now also holds
+the grade's limits and the 1.2 bench patch and design description, which
+the release commits of 1.0 (cacfeb3), 1.1 (119262c) and 1.2 (bb29e64) lack.
+``make signoff`` at any of those commits therefore fails its lock check
+(design review, G6); their layouts still build there. ``make signoff`` at
+this release rebuilds the 1.1 layout and the 1.2 ECO layout and signs
+both off, and their final DEFs are compared with the 1.1 and 1.2 release
+runs' (``signoff/releases.sha256``). Release 1.0's layout was not rebuilt
+for this release.
+
+What was not run for 1.3: the grade needed no ECO stage after routing,
+since no endpoint failed, so its ECO stage was not written. Denser M5-M6
+straps were not needed for the IR drop. The memories' powers at 1.2 GHz
+are the specification's scaled assumptions, and their timing views are
+still typical only. No timing of an SoC with the grade in place was run.
+
 Release 1.2
 -----------
 

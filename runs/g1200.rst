@@ -267,6 +267,13 @@ setup endpoints of ``clk`` at SS in the sign-off's report:
      - ``u_corr.pair_re_q``, ``pair_im_q``
      - +13.6, +14.0
 
+The sign-off reads 48.3 ps of skew on ``clk`` (1.2: 21.5 ps). The
+extracted clock report (``make grade-signoff``) shows where: 11 registers
+of ``u_bins`` on the leaf net that also feeds the clock buffers of bin
+banks 0 and 1 arrive up to 250.7 ps after the edge, against a mean of
+216.5 ps; every other register of ``clk`` lies within 13 ps of the mean,
+and the port registers within 12.4 ps.
+
 The enable of ``u_peak.u_best_gate``, the repairs' worst endpoint at the
 tree and at global route, and the memory stages are not among them, so
 each has more than 14 ps. Of ``axil_clk`` the worst is +181.9 ps, from
@@ -275,6 +282,35 @@ ECO stage on the routed database.
 
 Commit 46f9afd holds this flow; ``make grade-final`` rebuilds the layout
 from it (final DEF sha256 2849924361...).
+
+Whole sign-off of the grade's layout
+------------------------------------
+
+``signoff run signoff/rim_1200.toml --record`` on the layout of run 3
+(development build, flow of commit 46f9afd, eight threads), 47 minutes::
+
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Among its figures: synthesized cells 27,448 (the sign-off's count), placed
+cells 32,614, standard-cell area 4,780.7 um2, utilization 57.7%, wire
+length 185,902 um, power at TT 56.19 mW of which 7.89 mW in the standard
+cells, leakage at TT 84.3 uW in the standard cells and 1.115 mW with the
+memories, static IR drop 2.80% on VDD and 2.54% on VSS, DRC 0 markers
+beyond the stock ones, LVS passed, frozen passed against the 1.1 final
+DEF, die 18,612.6 um2, coverage 100% of lines and branches, mutants 29 of
+30 and 20 of 20, bench window 35,087 cycles. The proof against the RTL
+passed in 2,617 s. The record check was not applicable: the run wrote
+the grade's 15 figures into ``runs/signoff.csv``, which had none. The
+release run's sign-off is in the run record (Sign-off of the routed
+layout, Release 1.3).
+
+The project's own checks on the same layout passed: floorplan and scan
+(16 chains of 284 and 285 flops traced against ``scan_chains.tsv``), the
+extracted clock report (port registers within 12.4 ps of the mean at SS),
+the Vt mix, the scan flush through the 16 chains, and the four-state
+reset check. The hand-off views (``make grade-views``) were built and
+checked on the layout of run 2; their run on the final layout is in the
+release run.
 
 What was not tried
 ------------------

@@ -19,3 +19,12 @@ release-1.1,make signoff at 119262c,extracted,18.2,0,8.9,0,0,4612.7,56.7,signoff
 release-1.0,make signoff at cacfeb3 after release 1.1,extracted,27.0,0,7.7,0,0,4749.4,57.5,signoff.rst
 eco-1,ECO round 1 on the 1.1 layout (development at fe0af52),extracted,18.2,0,8.8,0,0,4619.9,56.8,eco.rst
 release-1.2,make signoff at bb29e64 (ECO layout),extracted,18.2,0,8.8,0,0,4619.8,56.8,signoff.rst
+g1200-1,placement,placement estimate; ideal clocks,30.7,0,1.3,,,,54.4,g1200.rst
+g1200-1,clock tree,placement estimate,-1.9,,8.2,,,,,g1200.rst
+g1200-1,global route,global-route estimate,-4.6,,,0,,,,g1200.rst
+g1200-2,clock tree,placement estimate,-1.0,,8.2,,,,,g1200.rst
+g1200-2,global route,global-route estimate,-1.2,,,0,,,,g1200.rst
+g1200-2,sign-off slack only,extracted,11.7,0,8.2,,,,,g1200.rst
+g1200-3,clock tree,placement estimate,-1.3,,8.2,,,,,g1200.rst
+g1200-3,global route,global-route estimate,-2.8,,,0,,,,g1200.rst
+g1200-3,sign-off,extracted,9.3,0,9.5,0,0,4780.7,57.7,g1200.rst

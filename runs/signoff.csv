@@ -14,6 +14,21 @@ rim,synth_cells,26873
 rim,timed_endpoints,19902
 rim,window_cycles_at_8_lanes,35087
 rim,wire_length_um,181003
+rim_1200,bench_lanes,8
+rim_1200,bench_window_cycles,35087
+rim_1200,cell_area_um2,4780.69
+rim_1200,core_area_um2,17428.5
+rim_1200,die_area_um2,18612.6
+rim_1200,excepted_endpoints,0
+rim_1200,exceptions,2
+rim_1200,hold_slack_ns,0.00951
+rim_1200,period_ns,0.8333
+rim_1200,power_mw,56.1922
+rim_1200,setup_slack_ns,0.009312
+rim_1200,synth_cells,27448
+rim_1200,timed_endpoints,19910
+rim_1200,window_cycles_at_8_lanes,35087
+rim_1200,wire_length_um,185902
 rim_eco1,bench_lanes,8
 rim_eco1,bench_window_cycles,35087
 rim_eco1,cell_area_um2,4619.85

@@ -78,7 +78,7 @@ eco-cones: $(ECO_BUILD)/cones/patch.tcl
 
 $(ECO_BUILD)/cones/patch.tcl: $(ECO_BUILD)/stamps/cones.sha
 	mkdir -p $(ECO_BUILD)/cones
-	python3 scripts/eco_cones.py $(FLOW_BUILD)/synth/rim.v $(ECO_BUILD)/synth/rim.v --lib $(ECO_LIBS) \
+	set -o pipefail; python3 scripts/eco_cones.py $(FLOW_BUILD)/synth/rim.v $(ECO_BUILD)/synth/rim.v --lib $(ECO_LIBS) \
 	  --threads $(THREADS) --tcl $@.new --json $(ECO_BUILD)/cones/summary.json | tee $(ECO_BUILD)/cones/summary.txt
 	mv $@.new $@
 
@@ -174,7 +174,7 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def --def $(ECO_RESULTS)/6_1_fill.def --lef $(FLOOR_LEFS)
 	$(MAKE) -f tools/flow.mk --no-print-directory clock-report FLOW_BUILD=$(ECO_BUILD) FLOW_RESULTS=$(ECO_RESULTS) \
 	  RIM_STAGE=6_final RIM_EXTRACT=1
-	python3 scripts/vt_mix.py $(ECO_RESULTS)/6_final.def --check | tee $(ECO_BUILD)/vt_mix.txt
+	set -o pipefail; python3 scripts/vt_mix.py $(ECO_RESULTS)/6_final.def --check | tee $(ECO_BUILD)/vt_mix.txt
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_RECORD=$(ECO_RECORD)
 	$(MAKE) --no-print-directory eco-xcheck
 	signoff run signoff/rim_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim_eco1

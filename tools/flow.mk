@@ -57,7 +57,7 @@ synth: $(FLOW_BUILD)/synth/rim.v
 
 $(FLOW_BUILD)/synth/rim.v: $(FLOW_STAMPS)/synth.sha
 	mkdir -p $(FLOW_BUILD)/synth
-	gatesyn tools/synth.tcl rim $(FLOW_BUILD)/synth $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
+	set -o pipefail; gatesyn tools/synth.tcl rim $(FLOW_BUILD)/synth $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
 	  2>&1 | tee $(FLOW_BUILD)/synth/synth.log
 	test -s $@
 	python3 scripts/triage.py cells $@ | tee $(FLOW_BUILD)/synth/units.txt
@@ -174,7 +174,7 @@ clock-report:
 	  RIM_OUT=$(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_$$corner.tsv \
 	  $(LAYPNR) -exit tools/clock_latency.tcl > $(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_$$corner.log || exit 1; \
 	done
-	python3 scripts/clock_report.py $(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_*.tsv | tee $(FLOW_BUILD)/clocks/$(RIM_STAGE)/summary.txt
+	set -o pipefail; python3 scripts/clock_report.py $(FLOW_BUILD)/clocks/$(RIM_STAGE)/latency_*.tsv | tee $(FLOW_BUILD)/clocks/$(RIM_STAGE)/summary.txt
 
 # ROUTED PICTURE
 # Drawn small by the save step itself, so the committed picture stays under 150 KB.
@@ -246,7 +246,7 @@ REPAIR_LEFS := $(FLOOR_LEFS)
 .PHONY: repair-buffers repair-buffers-fault
 repair-buffers: $(REPAIR_NETLIST) $(REPAIR_RECORD)
 	mkdir -p $(REPAIR_BUILD)
-	python3 scripts/repair_buffers.py $(REPAIR_NETLIST) --lef $(REPAIR_LEFS) --record $(REPAIR_RECORD) \
+	set -o pipefail; python3 scripts/repair_buffers.py $(REPAIR_NETLIST) --lef $(REPAIR_LEFS) --record $(REPAIR_RECORD) \
 	  --tsv $(REPAIR_BUILD)/classes.tsv --pairs $(REPAIR_BUILD)/shift_paths.tsv | tee $(REPAIR_BUILD)/classes.txt
 
 # A copy of the netlist with chain 5 cut must fail the chain check.

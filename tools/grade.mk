@@ -84,7 +84,7 @@ grade-xcheck: grade-final
 grade-signoff: grade-final
 	$(GRADE_MAKE) check-layout
 	$(GRADE_MAKE) clock-report RIM_STAGE=6_final RIM_EXTRACT=1
-	python3 scripts/vt_mix.py $(GRADE_RESULTS)/6_final.def --check | tee $(GRADE_BUILD)/vt_mix.txt
+	set -o pipefail; python3 scripts/vt_mix.py $(GRADE_RESULTS)/6_final.def --check | tee $(GRADE_BUILD)/vt_mix.txt
 	$(GRADE_MAKE) scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory grade-xcheck
 	signoff run $(GRADE_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim_1200

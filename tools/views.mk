@@ -302,7 +302,7 @@ hold-gap: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_BUILD)/rim_slow.spef $(VIEWS_BUIL
 	  openroad -threads $(THREADS) -exit flow/hold_gap.tcl > $(HOLD_GAP_BUILD)/extracted_$$corner.log 2>&1 \
 	  || { tail -20 $(HOLD_GAP_BUILD)/extracted_$$corner.log; exit 1; }; \
 	done
-	for corner in slow fast; do \
+	set -o pipefail; for corner in slow fast; do \
 	  echo "$$corner corner"; \
 	  python3 scripts/hold_gap.py --margin $(HOLD_GAP_MARGIN) --extracted $(HOLD_GAP_BUILD)/extracted_$$corner.rpt \
 	    placement=$(HOLD_GAP_BUILD)/placement_$$corner.rpt global_route=$(HOLD_GAP_BUILD)/global_route_$$corner.rpt \

@@ -7,118 +7,102 @@ cyclic-prefix correlation in 1,096 sample-offset bins and the per-PRB
 interference power over a run of slots, and reports the delay of a distant
 gNB's downlink (whole symbols and samples) and its distance on a 128-bit
 report stream with an interrupt. It is built for ASAP7 at 1.125 GHz with eight
-SRAM macros.
+SRAM macros, and from release 1.3 also as a 1.2 GHz grade in the same
+footprint.
 
 ![Final layout: standard cells coloured by unit, the eight memories, the keep-out and the pins](runs/rim_layout.png)
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2 (Hohoe-RIM releases, `doc/release.rst`). It adds
-STATUS.DETECTED and bit 3 of IRQ_ENABLE, so that software can take an
-interrupt only for a report that detects a remote interferer (interface,
-Register map). Software that ran on 1.1 must now write 0 to unused
-IRQ_ENABLE bits and clear STATUS by writing back the bits that it read.
-The change is a functional ECO on the signed-off 1.1 layout: the frozen
-RTL, bench, cases and flow stay as they are, and `eco/` holds the bench
-and RTL patches and the ECO's design description. The ECO stage copies the
-changed cones from the patched RTL's synthesis into the routed 1.1
-database, adds the two new registers as scan flops, repairs and routes the
-new paths, and leaves every cell of 1.1 in place (run record, Functional ECO of release
-1.2).
+This is release 1.3 (Hohoe-RIM releases, `doc/release.rst`). It adds a
+1.2 GHz grade of the macro, `rim_1200`, for SoCs whose baseband clock runs
+at that rate: release 1.2's function, with no RTL change, synthesized and
+laid out anew at 833.3 ps in the 1.125 GHz footprint (the same die, pins,
+pin order and M9 supply pins), so that an SoC takes either grade in the
+same slot. The 1.125 GHz macro stays as released in 1.2. The grade runs
+the flow in a work tree of its own (`tools/grade.mk`, `build/g1200`); its
+record is the run record The 1.2 GHz grade.
 
-`make signoff` from a clean checkout of commit bb29e64 rebuilds
-1.1 from synthesis, signs it off, runs the ECO on it and signs that off:
-SIGNOFF PASS for both `rim` (1.1: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults) and `rim_eco1` (1.2: 30 passed, the
-frozen check and the ECO's goals among them; not applicable: antenna,
-rebuilt, levels, faults), with the project's own layout checks passing on
-both, and `make views views-check` passes on the ECO layout. Later commits
-change only documents and run records. The figures below come from that
-run (run record, Sign-off of the routed layout, Release 1.2; 70 minutes
-with six threads).
+`make signoff` rebuilds and signs off three layouts: `rim` (1.1), `rim_eco1`
+(1.2) and `rim_1200` (the grade), each with the project's own layout checks,
+and then compares the 1.1 and 1.2 final DEFs with their releases'. The
+grade's figures below come from its whole sign-off in development (SIGNOFF
+PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record), the 1.2 figures from the release 1.2 run; the release run of 1.3
+is in the run record (Sign-off of the routed layout, Release 1.3).
+
 Figures for the memories rest on their typical-only views and the IR drop
-rests on an assumed bump map, so both are estimates.
+on an assumed bump map and memory powers, so both are estimates.
 
-| Target | Requirement | 1.2 measured (ECO) | 1.1 measured |
+| Target | Requirement | 1.2 GHz grade (1.3) | 1.125 GHz (1.2) |
 |---|---|---|---|
-| Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV | setup +18.2 ps (func, SS) | +18.2 ps |
-| Hold | met at FF | +8.8 ps (func and shift, FF) | +8.9 ps |
-| AXI4-Lite clock | 1,777.8 ps, synchronous to `clk` | timed with `clk`; 20 ps clock-pin skew added between the clocks | same |
+| Core clock | 833.3 ps (grade) or 888.9 ps at SS, 0.63 V, 100 C, 5% OCV | setup +9.3 ps (func, SS) | +18.2 ps |
+| Hold | met at FF | +9.5 ps (func and shift, FF) | +8.8 ps |
+| AXI4-Lite clock | 1,666.6 ps (twice `clk`) or 1,777.8 ps, synchronous | timed with `clk`; 20 ps clock-pin skew added between the clocks | same |
 | Clock uncertainty | setup 27 ps, hold 8 ps | as required, 47 ps and 28 ps between the clocks | same |
-| Port budgets | 450, 350, 400 and 800 ps | met; port registers within 11.2 ps of the mean arrival | same |
-| Scan shift | 200 MHz | setup +3,553 ps (SS), hold +8.8 ps (FF) | +3,553 ps, +8.9 ps |
-| Scan | full scan, 16 balanced chains | 4,558 flops in 14 chains of 285 and 2 of 284; flush passes | 4,556 in 12 of 285 and 4 of 284 |
-| ECO | every 1.1 cell in place | 107 cells added, 14 removed, 2 resized, 0 moved, 229 nets rerouted | |
-| Clock gating | throughout | 62 clock gates; `clk` skew 20.6 ps, `axil_clk` 4.2 ps at SS | 20.6 ps, 5.0 ps |
-| Outline | 3:2, longer east-west, die at most 18,613 um2 | die 166.914 x 111.51 um (18,613 um2), core 162.594 x 107.19 um; 56.8% routed | 56.7% routed |
-| Keep-out | 25 x 25 um north-east, no cells, no M1-M4 | met | met |
-| Pin edges | streams west; report, `irq`, AXI4-Lite south | met | met |
-| Layers | signals M1-M7, power M8-M9 | met | met |
-| Static IR drop | 3% per rail | VDD 2.62%, VSS 2.38% (estimate) | same |
-| Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 12.2%, RVT 30.9%, LVT 57.0% | 12.2%, 31.0%, 56.8% |
-| Power, TT | (not specified) | 52.60 mW | 52.59 mW |
-| TT leakage | after the Vt recovery | 1.1011 mW | 1.1010 mW |
-| Throughput | 35,072 beats in at most 35,136 cycles | 35,087 cycles (`FIGURE window_cycles`, 8 lanes) | same |
-| Size | about 50,000 cells (estimate) | 26,810 cells synthesized from the patched RTL, 31,168 placed with taps; standard cells 4,619.8 um2 | 26,873; 31,075; 4,612.7 um2 |
+| Port budgets | 450, 350, 400 and 800 ps in both grades | met; port registers within 13.7 ps of the mean arrival | within 11.2 ps |
+| Scan shift | 200 MHz | setup +3,576 ps (SS), hold +9.5 ps (FF) | +3,553 ps, +8.8 ps |
+| Scan | full scan, 16 chains within one flop | 4,558 flops in 14 chains of 285 and 2 of 284; flush passes | same counts, other order |
+| Clock gating | throughout | 62 clock gates; `clk` skew 48.3 ps at SS | 21.5 ps |
+| Outline | 3:2, die at most 18,613 um2 | die 166.914 x 111.51 um (18,612.6 um2), pins and outline held to 1.1 | same |
+| Keep-out, pin edges, layers | 25 x 25 um north-east; streams west, the rest south; M1-M7 signals, M8-M9 power | met | met |
+| Static IR drop | 3% per rail (memories 2.14 and 3.2 mW in the grade) | VDD 2.80%, VSS 2.54% (estimate) | 2.62%, 2.38% |
+| Vt mix | SLVT at most 32%, RVT at least 30%, after routing | SLVT 14.5%, RVT 31.0%, LVT 54.5% (SLVT 26.2% before the recovery) | 12.2%, 30.9%, 57.0% |
+| Power, TT | (not specified) | 56.19 mW | 52.60 mW |
+| TT leakage | before and after the Vt recovery | standard cells 99.6 uW before, 66.1 uW after (no activity); 84.3 uW after in the sign-off's workload run, 1.115 mW with the memories | 55.2 uW after; 69.9 uW, 1.101 mW |
+| Throughput | 35,072 beats in at most 35,136 cycles | 35,087 cycles (8 lanes) | same |
+| Size | about 50,000 cells (estimate) | 27,456 cells synthesized, 32,614 placed with taps; standard cells 4,780.7 um2, 57.7% of the core | 26,810; 31,168; 4,619.8 um2 |
 | DRC, LVS | no error beyond a stock block's | 0 markers; LVS passes | same |
-| Coverage | 90% of lines and branches | 100% and 100% (patched RTL and bench) | same |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | same |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built from the ECO layout and checked (`make views-check`); SDC slacks within 0.03 ps of sign-off in both modes | within 0.28 ps |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | same |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked by `make grade-views` (development, on the layout of run 2); SDC slacks within 0.17 ps of sign-off | within 0.03 ps |
 
 What is open:
 
-- The sign-off's proof against the RTL takes 41 minutes on the ECO
-  layout within a whole sign-off, and is not a full proof: 610 of 14,511
-  compare points rest on 64 random runs of 20,000 cycles (1.1: 1,199 of
-  14,505). With less time it fell back to a reading that cannot pair the
-  registers of two-dimensional arrays and failed, so both configurations
-  give their tools six times their time (run record, Functional ECO of
-  release 1.2).
-- The ECO stage's second round, which repairs endpoints that fail after
-  routing, was not needed for this change. It repairs hold only, and was
-  run once by hand with a wider margin to force repairs (387 buffers,
-  no cell moved, routed clean), on a layout that was not signed off.
-- 110 restructured cones of the evaluator's products were compared by
-  random simulation only when the changed cones were chosen; the
-  sign-off's proof of the whole ECO netlist against the patched synthesis
-  covers them.
-- The bump map behind the IR-drop figure and the memories' power are
-  assumptions of the specification and the flow, not SoC data, and the
-  memories have typical timing views only.
-- Hold at FF has 8.8 ps of margin inside the macro, and setup at SS
-  18.2 ps (27.0 ps in 1.0), since the Vt recovery spends slack on leakage.
-- The hold buffers between the sample and PRB data ports and their
-  registers (1,143) are the largest class of hold buffers and were not
-  addressed.
-- The repairs after the clock tree run without pin swaps, because the
-  sign-off's proof against the RTL could not pair registers in the logic
-  that they rebuilt.
-- The memories' clock taps keep 30 ps of input setup only until the hold
-  repair that follows them (design review, C1).
-- The block is about half the estimated size at the largest lane count
-  (`LANES` = 8): the correlation bank synthesized to 9,580 cells against
-  the plan's 22,000. Nothing was added to reach a size. `LANES` = 4 was
-  run once outside the bench and CI.
-- Three mutants survive and change no output: one in the default draw and
-  two in the review draw (verification plan, Coverage and mutants). No
-  mutant of the 1.2 draw fell in the new logic.
-- The bench turns the RTL's assertions off for the first 8 cycles of the
-  first reset, because a random start can leave a domain's reset register
-  at 0 before the reset pin is seen.
-- Shift timing of the hand-off views in OpenSTA needs run-time copies of
-  the kit's clock-gate views (integration notes, Hand-off views).
+- The grade's memory power (2.14 and 3.2 mW) is the specification's
+  1.125 GHz assumption scaled with the clock; the IR drop of 2.80% on VDD
+  leaves 0.2 points to the limit on that assumption and the assumed bump
+  map. Denser M5-M6 straps were not needed and not tried.
+- The grade's `clk` tree has 48.3 ps of skew at SS (1.2: 21.5 ps): 11
+  registers of the bin accumulator share a leaf with the clock buffers of
+  bin banks 0 and 1 and arrive up to 34 ps after the mean. The sign-off's
+  clock checks pass.
+- The grade's standard cells leak 20% more than 1.2's (84.3 against
+  69.9 uW in the sign-off's workload run), from more SLVT cells (14.5%
+  against 12.2%) and 161 um2 more cell area.
+- Three inverters that drive nothing remain in the grade's layout; they
+  are made after the clock tree stage that removes the other 34.
+- The sign-off's proof against the RTL is not a full proof: on the grade
+  605 of 14,511 compare points rest on 64 random runs of 20,000 cycles
+  (1.2: 610). It took 44 minutes on the grade and 41 on the 1.2 layout,
+  so the configurations give their tools six times their time.
+- The ECO stage's second round (release 1.2), which repairs endpoints
+  that fail after routing, repairs hold only and has never been needed.
+  The grade needed no ECO after routing, so none was written for it.
+- Still open from 1.1 and 1.2: the memories have typical timing views
+  only; 1,143 hold buffers sit between the stream data ports and their
+  registers; the repairs after the tree run without pin swaps; the block
+  is about half the estimated size (`LANES` = 8; `LANES` = 4 was run once
+  outside the bench and CI); three mutants survive and change no output;
+  the bench turns the RTL's assertions off for the first 8 cycles of the
+  first reset; shift timing of the views in OpenSTA needs run-time copies
+  of the kit's clock-gate views (integration notes, Hand-off views).
 
-Earlier releases stay buildable. Release 1.1 is commit 119262c: `git
-checkout 119262c && make signoff` rebuilds and signs off its layout, and
-`make signoff` at this release rebuilds the same layout, byte for byte, as
-the base of the ECO (`build/flow/results/asap7/rim/base`). Release 1.0 is
-commit cacfeb3, rebuilt the same way with `git checkout cacfeb3 && make
-signoff`, which was done after the 1.1 release with the same result.
+Earlier releases. The lock of the specification's limits now also holds
+the grade's limits and the release 1.2 bench patch and design description,
+which the release commits of 1.0 (cacfeb3), 1.1 (119262c) and 1.2
+(bb29e64) lack, so `make signoff` at those commits fails its lock check
+(design review, G6); their build targets do not read the lock. `make signoff` at this release rebuilds and signs
+off the 1.1 layout (`build/flow/results/asap7/rim/base`) and the 1.2 ECO
+layout (`.../eco1`) and compares their final DEFs with the 1.1 and 1.2
+release runs' (`signoff/releases.sha256`); `make views views-check` builds
+1.2's hand-off views. Release 1.0's layout was not rebuilt for this
+release.
 
 RTL freeze: the RTL is frozen at commit 576cd62, with the outline above.
 From here an RTL change needs a reason from a report, a review or a failing
-test. Releases 1.0 and 1.1 change no RTL; release 1.2 changes it only by
-the patch in `eco/`, for the interrupt that software asked for.
+test. Releases 1.0, 1.1 and 1.3 change no RTL; release 1.2 changes it only
+by the patch in `eco/`, for the interrupt that software asked for, and the
+grade is built from that patched RTL.
 
 ## Build and test
 
@@ -134,7 +118,9 @@ design, the equivalence of the placed netlist with the RTL, and the scan
 flush through all sixteen chains, and the classes of the placed netlist's
 repair buffers with its chain check. Beside these it applies the release
 1.2 patches and runs the ECO configuration's lock, design, bench, coverage
-and mutant checks. Other targets:
+and mutant checks, and the 1.2 GHz grade's lock and design checks,
+synthesis and placement, floorplan and scan check, early sign-off and
+equivalence of its placed netlist. Other targets:
 
 | Target | Result |
 |---|---|
@@ -142,10 +128,12 @@ and mutant checks. Other targets:
 | `make bench-ones` | every bench run on the RTL from all ones and from random starts |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `vt`, `final` | the layout stages under `build/flow/`, each rerun only when its inputs change |
-| `make signoff` | the 1.1 layout from synthesis to GDS, its own layout checks and full sign-off; then the release 1.2 ECO on it, its layout checks and its full sign-off |
+| `make signoff` | the 1.1 layout from synthesis to GDS, its own layout checks and full sign-off; then the release 1.2 ECO on it, its layout checks and its full sign-off; then the 1.2 GHz grade from synthesis, its layout checks and its full sign-off; then the 1.1 and 1.2 final DEFs against their releases'. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make grade-place`, `grade-cts`, `grade-final`, `grade-signoff` and the other `grade-` targets | the 1.2 GHz grade's stages and checks in `build/g1200` (variant `g1200`) |
+| `make grade-views` | the grade's hand-off views under `build/g1200/views/`, checked as `make views-check` does |
 | `make eco-src`, `eco-bench`, `eco-synth`, `eco-layout` | the patched copy under `build/eco/src`, its bench runs, its synthesis, and the ECO layout (variant `eco1`) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO layout, checked by `make views-check`; `make views-check-faults` shows each check failing on a bad copy |
-| `make picture-floorplan` | the layout picture above |
+| `make picture-floorplan` | the layout picture above (1.1 and 1.2); `make grade-picture-floorplan` draws the grade's into `runs/rim_1200_layout.png` |
 | `make repair-buffers` | the buffers that timing repair inserted in the final netlist, by class, and the chains traced against their record |
 | `make hold-gap` | every endpoint's hold as the repair estimates it against the extracted final layout |
 
