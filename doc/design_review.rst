@@ -449,11 +449,10 @@ run is ``make signoff`` from a clean checkout of the release 1.3 commit
        grade is built (``make releases-check``, which fails on a changed
        copy: ``make releases-check-fault``).
      - the comparison at the end of ``make signoff``
-     - closed in the development build: after every grade build there the
-       1.1 and 1.2 final DEFs still matched the release runs' checksums;
-       the changed copy fails (``make releases-check-fault``). The release
-       run's comparison is in the run record (Sign-off of the routed
-       layout, Release 1.3)
+     - closed: in the release run the 1.1 and 1.2 final DEFs matched the
+       release runs' checksums after the grade was built (MD5 55b432ac...
+       and 65f82fe7...), as after every grade build in development; a
+       changed copy fails (``make releases-check-fault``)
    * - G3
      - The locked ``axil_clk`` period was not twice the ``clk`` period
        (1.6667 against 2 x 0.8333 ns): the edges drift 0.1 ps a cycle, and
@@ -500,6 +499,6 @@ run is ``make signoff`` from a clean checkout of the release 1.3 commit
        at the grade's release rebuilds and signs off the 1.1 and 1.2
        layouts.
      - the release notes and the release run
-     - the release notes say so (Release 1.3); the release run's rebuild
-       and sign-off of 1.1 and 1.2 are in the run record (Sign-off of the
-       routed layout, Release 1.3)
+     - closed: the release notes and the README say so for each earlier
+       release; the release run rebuilt the 1.1 and 1.2 layouts byte for
+       byte and signed both off (SIGNOFF PASS ``rim`` and ``rim_eco1``)

@@ -40,8 +40,8 @@ What changed, and why:
   1.1 and 1.2 final DEFs with their releases' after the grade is built.
 
 Figures of the grade against release 1.2, from the sign-off of each
-layout (the grade's from its whole sign-off at commit 971eb9f, run record,
-The 1.2 GHz grade):
+layout (the release run; the grade's figures equal those of its sign-off
+in development, run record, The 1.2 GHz grade):
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ Earlier releases: the lock of the specification's limits now also holds
 the grade's limits and the 1.2 bench patch and design description, which
 the release commits of 1.0 (cacfeb3), 1.1 (119262c) and 1.2 (bb29e64) lack.
 ``make signoff`` at any of those commits therefore fails its lock check
-(design review, G6); their layouts still build there. ``make signoff`` at
+(design review, G6); their build targets do not read the lock. ``make signoff`` at
 this release rebuilds the 1.1 layout and the 1.2 ECO layout and signs
 both off, and their final DEFs are compared with the 1.1 and 1.2 release
 runs' (``signoff/releases.sha256``). Release 1.0's layout was not rebuilt

@@ -29,9 +29,11 @@ writes nothing where the 1.1 and 1.2 layouts are read.
 straps with their bump feed points from the 1.125 GHz floorplan's plan and
 places only the memories, by the 1.125 GHz rules (which put them where 1.1
 has them). It stops if the grade's netlist has other ports than the
-footprint's pins, or if a memory would stand in front of a pin site. The
-sign-off configuration holds ports, pins, pin order and outline to the 1.1
-final layout (``[frozen]``).
+footprint's pins, or if a memory would stand in front of a pin site; ``make
+grade-floorplan-fault`` shows both stops, on a footprint without the
+``irq`` pin and on one with ``s_prb_tdata[0]`` moved in front of the ramp
+memories. The sign-off configuration holds ports, pins, pin order and
+outline to the 1.1 final layout (``[frozen]``).
 
 Run 1: synthesis and placement at 833.3 ps
 ------------------------------------------
@@ -309,8 +311,8 @@ The project's own checks on the same layout passed: floorplan and scan
 extracted clock report (port registers within 12.4 ps of the mean at SS),
 the Vt mix, the scan flush through the 16 chains, and the four-state
 reset check. The hand-off views (``make grade-views``) were built and
-checked on the layout of run 2; their run on the final layout is in the
-release run.
+checked on the layout of run 2 in development, and passed again on this
+layout in the release run.
 
 What was not tried
 ------------------

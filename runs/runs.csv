@@ -28,3 +28,5 @@ g1200-2,sign-off slack only,extracted,11.7,0,8.2,,,,,g1200.rst
 g1200-3,clock tree,placement estimate,-1.3,,8.2,,,,,g1200.rst
 g1200-3,global route,global-route estimate,-2.8,,,0,,,,g1200.rst
 g1200-3,sign-off,extracted,9.3,0,9.5,0,0,4780.7,57.7,g1200.rst
+release-1.3,make signoff at 6aebbfb (grade layout),extracted,9.3,0,9.5,0,0,4780.7,57.7,signoff.rst
+release-1.3,make signoff at 6aebbfb (1.2 ECO layout),extracted,18.2,0,8.8,0,0,4619.8,56.8,signoff.rst

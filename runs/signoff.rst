@@ -1,6 +1,163 @@
 Sign-off of the routed layout
 =============================
 
+Release 1.3
+-----------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` was run from a clean
+checkout of commit 6aebbfb (release 1.3) with an empty build folder, in
+2 h 11 min 34 s, with CI running beside it for its first 12 minutes. It
+rebuilt the 1.1 layout from synthesis to GDS and signed it off, ran the
+release 1.2 ECO on it and signed that off, then built the 1.2 GHz grade
+from synthesis in its own work tree (``build/g1200``) and signed it off,
+each after the project's own layout checks (floorplan, keep-out, pins,
+memories, layers, scan and 16 chains, the extracted clock report, the Vt
+mix, the scan flush through the chains against their record, and for 1.2
+and the grade the four-state reset check). The three summary lines::
+
+  SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+With ``--record`` the record check writes each configuration's figures
+into ``runs/signoff.csv`` instead of comparing them, so it stands as not
+applicable in all three. The file came out unchanged: every figure of the
+three runs equals the row that was there, the ``rim_eco1`` rows included,
+which the development sign-off at fe0af52 had written.
+
+After the grade, the comparison of the released DEFs (``make
+releases-check``)::
+
+  build/flow/results/asap7/rim/base/6_final.def: OK
+  build/flow/results/asap7/rim/eco1/6_final.def: OK
+
+The final DEFs are, by MD5, 55b432ac... (1.1, as its release), 65f82fe7...
+(1.2, as its release) and 69c68cf8... for the grade, the same file as the
+development build's (run record, The 1.2 GHz grade). The grade's summary,
+notes left out::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 24 s
+  PASS  grid         7 of 7 items passed, 32 s
+  PASS  size         2 of 2 items passed, 57 s
+  PASS  structure    7 of 7 items passed, 63 s
+  PASS  frozen       4 of 4 items passed, 83 s
+  PASS  design       14 of 14 items passed, 87 s
+  PASS  equiv        6 of 6 items passed, 98 s
+  PASS  parasitics   3 of 3 items passed, 118 s
+  PASS  electrical   13 of 13 items passed, 121 s
+  PASS  slack        36 of 36 items passed, 124 s
+  PASS  corners      11 of 11 items passed, 131 s
+  PASS  crossings    2 of 2 items passed, 135 s
+  PASS  lvs          7 of 7 items passed, 168 s
+  PASS  routing      6 of 6 items passed, 315 s
+  PASS  macros       11 of 11 items passed, 379 s
+  PASS  power        4 of 4 items passed, 529 s
+  PASS  coverage     7 of 7 items passed, 565 s
+  PASS  bench        16 of 16 items passed, 573 s
+  PASS  exceptions   3 of 3 items passed, 609 s
+  PASS  clocks       16 of 16 items passed, 609 s
+  PASS  constrained  19 of 19 items passed, 610 s
+  PASS  sdc          21 of 21 items passed, 610 s
+  PASS  ir           2 of 2 items passed, 666 s
+  PASS  drc          3 of 3 items passed, 1146 s
+  PASS  gatesim      24 of 24 items passed, 1350 s
+  PASS  mutants      2 of 2 items passed, 1496 s
+  PASS  rtl          7 of 7 items passed, 2958 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures of the three layouts from this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rim`` (1.1)
+     - ``rim_eco1`` (1.2)
+     - ``rim_1200`` (grade)
+   * - Period of ``clk``
+     - 888.9 ps
+     - 888.9 ps
+     - 833.3 ps
+   * - Setup, func, SS
+     - +18.162 ps
+     - +18.160 ps
+     - +9.312 ps
+   * - Hold, func and shift, FF
+     - +8.866 ps
+     - +8.799 ps
+     - +9.510 ps
+   * - Setup, shift, SS
+     - +3,552.982 ps
+     - +3,553.035 ps
+     - +3,576.011 ps
+   * - Skew of ``clk``; port registers from the mean
+     - 21.6 ps; 11.2 ps
+     - 21.5 ps; 11.2 ps
+     - 48.3 ps; 13.7 ps
+   * - Power at TT; leakage at TT
+     - 52.594 mW; 1.1010 mW
+     - 52.598 mW; 1.1011 mW
+     - 56.192 mW; 1.1155 mW
+   * - Static IR drop, worst rail
+     - 2.62%
+     - 2.62%
+     - 2.80%
+   * - Synthesized cells (sign-off's count), placed cells
+     - 26,873; 31,075
+     - 26,810; 31,168
+     - 27,448; 32,614
+   * - Standard-cell area; utilization
+     - 4,612.7 um2; 56.7%
+     - 4,619.8 um2; 56.8%
+     - 4,780.7 um2; 57.7%
+   * - Proof against the RTL: time; compare points on random runs
+     - 1,071 s; 607 of 14,505
+     - 2,803 s; 610 of 14,511
+     - 2,958 s; 605 of 14,511
+
+The grade's frozen check found its ports, pins, pin order and outline
+equal to the 1.1 final DEF's, and its goals held (die 18,612.6 um2, at
+most 18,613; 35,087 cycles for the window, at most 35,136).
+
+On the same build ``make views views-check`` passed in 5 min 12 s with the
+views written from the 1.2 ECO layout, and ``make grade-views`` in
+5 min 29 s with the grade's, its constraints and its sign-off
+configuration. The hand-off SDC in OpenSTA read the sign-off's slacks::
+
+  grade  mode   corner check    views (ps)     sign-off  gap (ps)
+  1.2    func   slow  setup        18.160       18.160     0.000
+  1.2    func   fast  hold          8.799        8.799     0.000
+  1.2    shift  slow  setup      3553.061     3553.035     0.026
+  1.2    shift  fast  hold          8.799        8.799     0.000
+  1.3    func   slow  setup         9.293        9.312    -0.019
+  1.3    func   fast  hold          9.510        9.510    -0.000
+  1.3    shift  slow  setup      3575.993     3576.011    -0.018
+  1.3    shift  fast  hold          9.510        9.510    -0.000
+
+The two LEF abstracts have the same size (166.914 x 111.51 um) and the
+same 616 pins, signal and supply, shape for shape.
+
+Leakage at TT on the same build, standard cells and memories, with no
+activity (``make grade-leakage``, ``make eco-leakage``): the grade
+1.1308 mW before its Vt recovery and 1.0973 mW after it (standard cells
+99.6 and 66.1 uW), 1.2 1.0864 mW (55.2 uW). The sign-off's workload run
+gives 1.1155 mW for the grade (84.3 uW in the standard cells) and
+1.1011 mW for 1.2 (69.9 uW).
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on 6aebbfb,
+beside the release run: 13 passed, 0 failed in 12 min 25 s, with the
+grade's step (lock and design checks, synthesis and placement, floorplan
+and scan check, early sign-off and proof of the placed netlist) in 185 s
+beside the rest. In that clone the lock check stood as not applicable,
+since the clone has no copy of the lock beside it.
+
 Release 1.2
 -----------
 

@@ -37,6 +37,30 @@ grade-place grade-early grade-check-floorplan grade-timing grade-picture grade-c
   grade-final grade-check-layout: grade-%: eco-src $(GRADE_FOOTPRINT)
 	$(GRADE_MAKE) $*
 
+# FLOORPLAN FAULTS
+# The grade's floorplan must stop on a footprint that lacks a port's pin, and on one with a PRB pin
+# moved in front of the ramp memories.
+GRADE_FLOORPLAN_FAULT := $(GRADE_BUILD)/checks/floorplan_fault
+GRADE_FLOORPLAN_RUN = python3 flow/floorplan_grade.py --netlist $(GRADE_BUILD)/synth/rim.v --lef $(FLOOR_LEFS)
+
+.PHONY: grade-floorplan-fault
+grade-floorplan-fault: grade-synth $(GRADE_FOOTPRINT)
+	rm -rf $(GRADE_FLOORPLAN_FAULT)
+	mkdir -p $(GRADE_FLOORPLAN_FAULT)
+	python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
+	  plan["pins"] = [p for p in plan["pins"] if p["name"] != "irq"]; \
+	  json.dump(plan, open(sys.argv[2], "w"))' $(GRADE_FOOTPRINT) $(GRADE_FLOORPLAN_FAULT)/no_pin.json
+	! $(GRADE_FLOORPLAN_RUN) --footprint $(GRADE_FLOORPLAN_FAULT)/no_pin.json --out $(GRADE_FLOORPLAN_FAULT)/no_pin \
+	  > $(GRADE_FLOORPLAN_FAULT)/no_pin.log 2>&1
+	grep "ports differ from the footprint: without a site irq" $(GRADE_FLOORPLAN_FAULT)/no_pin.log
+	python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
+	  ramp = min(m["y"] for m in plan["macros"] if m["pattern"].startswith("u_ramp")); \
+	  pin = [p for p in plan["pins"] if p["name"] == "s_prb_tdata[0]"][0]; pin["y"] = ramp + 10.0; \
+	  json.dump(plan, open(sys.argv[2], "w"))' $(GRADE_FOOTPRINT) $(GRADE_FLOORPLAN_FAULT)/pin_moved.json
+	! $(GRADE_FLOORPLAN_RUN) --footprint $(GRADE_FLOORPLAN_FAULT)/pin_moved.json --out $(GRADE_FLOORPLAN_FAULT)/pin_moved \
+	  > $(GRADE_FLOORPLAN_FAULT)/pin_moved.log 2>&1
+	grep "u_ramp.u_even stands in front of pin s_prb_tdata\[0\]" $(GRADE_FLOORPLAN_FAULT)/pin_moved.log
+
 # LAYOUT PICTURE
 # The grade's final layout drawn as the 1.125 GHz one is, into runs/rim_1200_layout.png.
 .PHONY: grade-picture-floorplan

@@ -21,15 +21,24 @@ laid out anew at 833.3 ps in the 1.125 GHz footprint (the same die, pins,
 pin order and M9 supply pins), so that an SoC takes either grade in the
 same slot. The 1.125 GHz macro stays as released in 1.2. The grade runs
 the flow in a work tree of its own (`tools/grade.mk`, `build/g1200`); its
-record is the run record The 1.2 GHz grade.
+record is the run record The 1.2 GHz grade, and its layout picture
+`runs/rim_1200_layout.png` (the picture above is the 1.125 GHz layout).
 
-`make signoff` rebuilds and signs off three layouts: `rim` (1.1), `rim_eco1`
-(1.2) and `rim_1200` (the grade), each with the project's own layout checks,
-and then compares the 1.1 and 1.2 final DEFs with their releases'. The
-grade's figures below come from its whole sign-off in development (SIGNOFF
-PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults,
-record), the 1.2 figures from the release 1.2 run; the release run of 1.3
-is in the run record (Sign-off of the routed layout, Release 1.3).
+`make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of
+commit 6aebbfb (the release commit) with an empty build folder rebuilt and signed off three layouts, each after the project's own
+layout checks, and found the 1.1 and 1.2 final DEFs equal to their
+releases' after the grade was built (2 h 12 min with six threads):
+
+    SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(record stands as not applicable because the run renewed
+`runs/signoff.csv` with `--record`; no figure changed.) On the same build
+`make views views-check` (1.2) and `make grade-views` (the grade) passed.
+Later commits change only documents, run records and one fault target.
+The figures below come from that run (run record, Sign-off of the routed
+layout, Release 1.3).
 
 Figures for the memories rest on their typical-only views and the IR drop
 on an assumed bump map and memory powers, so both are estimates.
@@ -54,7 +63,7 @@ on an assumed bump map and memory powers, so both are estimates.
 | Size | about 50,000 cells (estimate) | 27,456 cells synthesized, 32,614 placed with taps; standard cells 4,780.7 um2, 57.7% of the core | 26,810; 31,168; 4,619.8 um2 |
 | DRC, LVS | no error beyond a stock block's | 0 markers; LVS passes | same |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | same |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked by `make grade-views` (development, on the layout of run 2); SDC slacks within 0.17 ps of sign-off | within 0.03 ps |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built from the grade's layout and checked (`make grade-views`); the same LEF outline and 616 pins as 1.2; SDC slacks within 0.02 ps of sign-off | within 0.03 ps |
 
 What is open:
 
@@ -73,8 +82,9 @@ What is open:
   are made after the clock tree stage that removes the other 34.
 - The sign-off's proof against the RTL is not a full proof: on the grade
   605 of 14,511 compare points rest on 64 random runs of 20,000 cycles
-  (1.2: 610). It took 44 minutes on the grade and 41 on the 1.2 layout,
-  so the configurations give their tools six times their time.
+  (1.2: 610, 1.1: 607). In the release run it took 49 minutes on the
+  grade, 47 on the 1.2 layout and 18 on the 1.1 layout, so the
+  configurations give their tools six times their time.
 - The ECO stage's second round (release 1.2), which repairs endpoints
   that fail after routing, repairs hold only and has never been needed.
   The grade needed no ECO after routing, so none was written for it.
