@@ -112,3 +112,5 @@ include tools/simulation.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/portrait.mk
+include tools/portrait_checks.mk

@@ -1,7 +1,5 @@
-# The 1.2 GHz grade: the 1.125 GHz constraints with both clocks faster. axil_clk is exactly twice
-# the clk period, so that every second clk edge meets an axil_clk edge; the port budgets keep their
-# values in picoseconds.
 # CLOCKS
+# axil_clk has exactly twice the period of clk, so every second clk edge meets an axil_clk edge.
 create_clock -name clk -period 833.3 -waveform {0 416.65} [get_ports clk]
 create_clock -name axil_clk -period 1666.6 -waveform {0 833.3} [get_ports axil_clk]
 

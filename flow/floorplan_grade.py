@@ -1,11 +1,3 @@
-"""Floorplan of the 1.2 GHz grade in the 1.125 GHz macro's footprint.
-
-The die, the core, the keep-out, the pin sites and the M9 straps with their bump feed points are
-read from the 1.125 GHz floorplan's plan (flow/floorplan.py), so that either grade fits the same
-slot. Only the macro sites, and what depends on them inside the core, are generated here, by the
-same rules as the 1.125 GHz floorplan. Moving a macro moves no pin: a macro that would stand in
-front of a pin site stops the script.
-"""
 import argparse
 import json
 import sys

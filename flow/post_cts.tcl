@@ -3,42 +3,10 @@ set block [ord::get_db_block]
 
 # UNLOADED BUFFERS
 # Where RIM_DROP_UNLOADED is set, buffers and inverters that the repair after placement left
-# driving nothing are removed, over and over until none is left, since removing one can leave the
-# buffer before it unloaded.
-proc unloaded_buffers {block} {
-  set found {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
+# driving nothing are removed.
 if {[info exists ::env(RIM_DROP_UNLOADED)]} {
-  set dropped 0
-  while {[llength [set unloaded [unloaded_buffers $block]]]} {
-    foreach inst $unloaded {
-      set output_net ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-          set output_net [$iterm getNet]
-        }
-      }
-      odb::dbInst_destroy $inst
-      if {$output_net ne ""} {
-        odb::dbNet_destroy $output_net
-      }
-      incr dropped
-    }
-  }
-  puts "unloaded buffers: $dropped removed"
+  source [file dirname [info script]]/unloaded_buffers.tcl
+  puts "unloaded buffers: [drop_unloaded_buffers $block] removed"
 }
 
 # MEMORY CLOCK PINS
@@ -48,6 +16,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set memory_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set memory_pins {}
+set memory_sites {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin root
   dict lappend memory_pins $inst_name [list $pin $root]
@@ -87,6 +56,7 @@ dict for {inst_name pins} $memory_pins {
   set buffer [odb::dbInst_create $block $memory_buffer_master ${base}_clock_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  dict set memory_sites $inst_name [list $x $y]
   set memory_net [odb::dbNet_create $block ${base}_clock]
   $memory_net setSigType CLOCK
   [$buffer findITerm A] connect $best
@@ -230,20 +200,87 @@ proc port_register_gap {port_registers} {
   return $gap
 }
 
+# Where RIM_TAP_REGISTER_SHIFT is set, a level is taken only if no register of clk moves by more
+# than that many ps from its latency with the memory untapped, and a memory with no such level
+# stops the stage. Without it, a register leaf may take the memory's buffer and the registers on
+# that leaf arrive late, and the level with the most input setup is taken when none qualifies.
+set register_shift_limit ""
+if {[info exists ::env(RIM_TAP_REGISTER_SHIFT)]} {
+  set register_shift_limit $::env(RIM_TAP_REGISTER_SHIFT)
+}
+
+# Where RIM_TAP_BUFFER_AT_NET is set, each trial also moves the memory's clock buffer to the cell of
+# the tapped net nearest the memory, so that the tapped net gets a short stub and the buffer drives
+# the wire to the memory. With the buffer beside the memory, a bank on the north edge put 89 um of
+# wire on a register leaf and moved its registers by 37 ps.
+set buffer_at_net [info exists ::env(RIM_TAP_BUFFER_AT_NET)]
+
+proc place_tap_buffer {buffer net site} {
+  lassign $site x y
+  set best ""
+  set best_distance 1e12
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $buffer} continue
+    lassign [$inst getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $cell_x $cell_y]
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $buffer setLocation {*}$best
+  }
+}
+
+proc register_latencies {} {
+  set latencies {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    dict set latencies [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $latencies
+}
+
+proc register_shift {untapped} {
+  set shift 0.0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $untapped $name]} continue
+    set shift [expr {max($shift, abs([get_property $pin arrival_max_rise] - [dict get $untapped $name]))}]
+  }
+  return $shift
+}
+
 dict for {inst_name pins} $memory_pins {
   set base [string map {. _ [ _ ] _ \\ {}} $inst_name]
   set input [[$block findInst ${base}_clock_buffer] findITerm A]
   set name [string map {\\ {}} $inst_name]
   set leaf [$input getNet]
 
+  if {$register_shift_limit ne ""} {
+    $input disconnect
+    estimate_parasitics -placement
+    set untapped [register_latencies]
+  }
+
   set trials {}
   set net $leaf
   for {set level 0} {$level < 10 && $net ne ""} {incr level} {
     $input disconnect
     $input connect $net
+    if {$buffer_at_net} {
+      place_tap_buffer [$input getInst] $net [dict get $memory_sites $inst_name]
+    }
     estimate_parasitics -placement
     set gap [expr {$port_gap_limit eq "" ? 0.0 : [port_register_gap $port_registers]}]
     lappend trials [list $level $net [total_negative_slack -min] [memory_input_setup $name] $gap]
+    if {$register_shift_limit ne ""} {
+      set shift [register_shift $untapped]
+      lset trials end [concat [lindex $trials end] $shift]
+      puts [format "memory clock trial: %s level %d on %s, hold violation %.0f ps, input setup %.1f ps, port registers within %.1f ps, registers moved up to %.1f ps" \
+        $inst_name $level [$net getName] [total_negative_slack -min] [lindex $trials end 3] $gap $shift]
+    }
     set parent ""
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT" && [clock_tree_cell [$iterm getInst]]} {
@@ -255,12 +292,16 @@ dict for {inst_name pins} $memory_pins {
 
   set choice ""
   foreach trial $trials {
-    lassign $trial level net violation setup gap
+    lassign $trial level net violation setup gap shift
     if {$setup < $setup_floor} continue
     if {$port_gap_limit ne "" && $gap > $port_gap_limit} continue
+    if {$register_shift_limit ne "" && $shift > $register_shift_limit} continue
     if {$choice eq "" || $violation > [lindex $choice 2]} {
       set choice $trial
     }
+  }
+  if {$choice eq "" && $register_shift_limit ne ""} {
+    error "memory clock level: no level for $inst_name keeps $setup_floor ps of input setup, the port registers within $port_gap_limit ps and every register within $register_shift_limit ps"
   }
   if {$choice eq ""} {
     set choice [lindex [lsort -real -decreasing -index 3 $trials] 0]
@@ -268,6 +309,9 @@ dict for {inst_name pins} $memory_pins {
   lassign $choice level net violation setup gap
   $input disconnect
   $input connect $net
+  if {$buffer_at_net} {
+    place_tap_buffer [$input getInst] $net [dict get $memory_sites $inst_name]
+  }
   estimate_parasitics -placement
   puts [format "memory clock level: %s from %s, %d levels above %s, hold violation %.0f ps in all, input setup %.1f ps%s" \
     $inst_name [$net getName] $level [$leaf getName] $violation $setup \

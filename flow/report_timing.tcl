@@ -33,3 +33,26 @@ close $summary
 
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/setup_$corner.rpt
 report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/hold_$corner.rpt
+
+# MEMORY STAGES
+# Worst slack into each memory's address, enable and data pins, and from its read data.
+set memories [open $reports/memories_$corner.txt w]
+foreach cell [get_cells -hierarchical -filter "is_memory == 1 || ref_name =~ fake*"] {
+  set classes {}
+  foreach pin [get_pins -of_objects $cell] {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^[rw]?clk$} $name]} continue
+    regsub {_in$|\[.*$} $name {} class
+    set slack [get_property $pin [expr {[get_property $pin direction] eq "input" ? "slack_max" : "slack_max"}]]
+    if {![string is double -strict $slack]} continue
+    if {![dict exists $classes $class] || $slack < [dict get $classes $class]} {
+      dict set classes $class $slack
+    }
+  }
+  set line [get_full_name $cell]
+  dict for {class slack} $classes {
+    append line [format "  %s %.1f" $class $slack]
+  }
+  puts $memories $line
+}
+close $memories

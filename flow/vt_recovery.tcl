@@ -33,6 +33,15 @@ set hold_guard 0.0
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Where RIM_VT_SLEW_GUARD is set, a batch that adds a slew violation is taken back as well. In the
+# portrait derivative, hold buffers moved to RVT on long wires broke the 320 ps limit on five pins.
+set ::slew_guard [info exists ::env(RIM_VT_SLEW_GUARD)]
+set ::slew_floor 0
+if {$::slew_guard} {
+  set ::slew_floor [sta::max_slew_violation_count]
+  puts "vt recovery: $::slew_floor slew violations before"
+}
+
 proc cell_flavor {master_name} {
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> flavor]} {
     return $flavor
@@ -125,7 +134,7 @@ proc recover {flavors target wanted setup_floor hold_floor} {
       }
       set setup [worst_slack -max]
       set hold [worst_slack -min]
-      if {$setup < $setup_floor || $hold < $hold_floor} {
+      if {$setup < $setup_floor || $hold < $hold_floor || ($::slew_guard && [sta::max_slew_violation_count] > $::slew_floor)} {
         foreach entry $chosen {
           lassign $entry inst original
           $inst swapMaster [$db findMaster $original]

@@ -161,9 +161,9 @@ What did not work at first
   (18 s, 543 s, about 13 min and 9 min) and passed in 1,993 s, with 610 of
   14,511 compare points resting on 64 random runs of 20,000 cycles. The
   1.1 layout's check passed alone at twice the time in 381 s. Both
-  configurations now set ``patience = 6``. Before that, eqcheck had proved
-  the routed ECO netlist equal to the patched RTL after a 16-cycle reset
-  (with ``scan_en`` at 0).
+  configurations now set ``patience = 6``. Before that, the equivalence
+  checker had proved the routed ECO netlist equal to the patched RTL after
+  a 16-cycle reset (with ``scan_en`` at 0).
 
 Sign-off of the ECO layout
 --------------------------

@@ -138,7 +138,7 @@ decided at the clock tree by the memories' taps.
 The early sign-off of the placed layout (lock, placement, sdc,
 constrained, exceptions) passed in both modes (sdc 21 of 21 items). The
 proof of the placed netlist against the patched RTL (``make
-grade-eqcheck``) answered EQUIVALENT in 27 s.
+grade-equivalence``) answered EQUIVALENT in 27 s.
 
 Run 1: clock tree and global route
 ----------------------------------

@@ -17,6 +17,98 @@ PIN_MIDDLE_REACH = 15.0
 CHAINS = 16
 # The router's macro placement moves a macro by less than a track pitch to put its pins on tracks.
 MACRO_SNAP = 0.1
+PIN_SIDE = {"N": "west", "FN": "east"}
+EDGES = ("north", "south", "east", "west")
+
+# TARGETS
+# The 1.125 GHz layouts' rules, in the form of a targets file. A derivative in another outline
+# gives its own with --targets.
+TARGETS_1X = {
+    "outline": {"aspect": "3:2", "tolerance": ASPECT_TOLERANCE, "longer": "east-west"},
+    "clock": {"x": "middle", "tolerance": 1.0, "reach": PIN_MIDDLE_REACH},
+    "macros": {"pair": [
+        {"name": "ramp", "west": "u_ramp.u_even", "east": "u_ramp.u_odd", "edge": "north", "westmost": True},
+        {"west": "u_bins.u_bank[0]", "east": "u_bins.u_bank[1]", "edge": "north"},
+        {"west": "u_bins.u_bank[2]", "east": "u_bins.u_bank[3]", "edge": "north"},
+    ]},
+}
+
+# Required keys of each table with their types, and optional keys with their types and defaults
+TARGET_KEYS = {
+    "outline": ({"aspect": str, "tolerance": float, "longer": str}, {}),
+    "clock": ({"x": (float, str), "tolerance": float, "reach": float}, {}),
+    "pins": ({}, {"south_end_before_macros": (bool, False)}),
+    "macros.pair": ({"west": str, "east": str, "edge": str},
+                    {"name": (str, ""), "westmost": (bool, False), "corner": (str, ""),
+                     "channel": (float, 2 * floorplan.HALO)}),
+    "macros.edge": ({"macro": str, "edge": str, "pins": str}, {"back_to_back": (str, "")}),
+    "macros.column": ({"macros": list, "edge": str, "pins": str}, {}),
+    "macros.facing": ({"macro": str, "faces": list},
+                      {"channel": (float, 2 * floorplan.HALO), "interior_above": (float, None)}),
+}
+KIND_NAMES = {str: "a string", float: "a number", bool: "true or false", list: "a list"}
+CHOICES = {
+    "longer": ("east-west", "north-south"),
+    "edge": EDGES,
+    "pins": ("east", "west"),
+    "corner": ("", "east", "west"),
+}
+
+
+def read_targets(targets, source):
+    """The targets checked against their keys and types, with the defaults filled in."""
+
+    def fail(message):
+        raise SystemExit("check_floorplan: %s: %s" % (source, message))
+
+    def table(name, value):
+        required, optional = TARGET_KEYS[name]
+        if not isinstance(value, dict):
+            fail("[%s] is not a table" % name)
+        unknown = sorted(set(value) - set(required) - set(optional))
+        missing = sorted(set(required) - set(value))
+        if unknown or missing:
+            fail("[%s] %s" % (name, ", ".join(["unknown key %s" % k for k in unknown] + ["no key %s" % k for k in missing])))
+        entry = {key: default for key, (_, default) in optional.items()}
+        entry.update(value)
+        for key, item in entry.items():
+            if key not in value:
+                continue
+            kinds = required[key] if key in required else optional[key][0]
+            kinds = kinds if isinstance(kinds, tuple) else (kinds,)
+            if float in kinds and type(item) is int:
+                item = entry[key] = float(item)
+            if type(item) not in kinds:
+                fail("[%s] %s = %r is not %s" % (name, key, item, " or ".join(KIND_NAMES[k] for k in kinds)))
+            if key in CHOICES and item not in CHOICES[key]:
+                fail("[%s] %s = %r is none of %s" % (name, key, item, ", ".join(c for c in CHOICES[key] if c)))
+            if isinstance(item, list) and (not item or not all(isinstance(v, str) for v in item)):
+                fail("[%s] %s is not a list of macro names" % (name, key))
+        return entry
+
+    unknown = sorted(set(targets) - {"outline", "clock", "pins", "macros"})
+    if unknown:
+        fail("unknown tables %s" % " ".join(unknown))
+    for name in ("outline", "clock"):
+        if name not in targets:
+            fail("no [%s] table" % name)
+    result = {"outline": table("outline", targets["outline"]), "clock": table("clock", targets["clock"]),
+              "pins": table("pins", targets.get("pins", {}))}
+    if not re.fullmatch(r"[1-9]\d*:[1-9]\d*", result["outline"]["aspect"]):
+        fail("[outline] aspect is not written as width:height")
+    if isinstance(result["clock"]["x"], str) and result["clock"]["x"] != "middle":
+        fail("[clock] x is neither a position in um nor \"middle\"")
+    macros = targets.get("macros", {})
+    kinds = ("pair", "edge", "column", "facing")
+    if not isinstance(macros, dict) or set(macros) - set(kinds):
+        fail("[macros] holds only the lists %s" % ", ".join(kinds))
+    result["macros"] = {}
+    for kind in kinds:
+        rules = macros.get(kind, [])
+        if not isinstance(rules, list):
+            fail("macros.%s is not a list of tables" % kind)
+        result["macros"][kind] = [table("macros." + kind, rule) for rule in rules]
+    return result
 
 
 class Def:
@@ -91,11 +183,14 @@ def std_area(design, sizes):
     return area
 
 
-def check_outline(report, plan, floor, placed, sizes):
+def check_outline(report, plan, floor, placed, sizes, outline):
     die = placed.die
     width, height = die[2] - die[0], die[3] - die[1]
-    report.rule("outline", abs(width / height - floorplan.ASPECT) <= ASPECT_TOLERANCE and width > height,
-                "die %.2f x %.2f um, aspect %.3f (3:2, longer east-west)" % (width, height, width / height))
+    across, along = (int(v) for v in outline["aspect"].split(":"))
+    longer = width > height if outline["longer"] == "east-west" else height > width
+    report.rule("outline", abs(width / height - across / along) <= outline["tolerance"] and longer,
+                "die %.2f x %.2f um, aspect %.3f (%s, longer %s)"
+                % (width, height, width / height, outline["aspect"], outline["longer"]))
     report.rule("outline", [round(v, 3) for v in die] == [round(v, 3) for v in plan["die"]],
                 "die matches the plan")
     core = plan["core"]
@@ -151,7 +246,7 @@ def check_keepout(report, plan, placed, sizes):
     report.rule("keep-out", signal == 0, "%d signal wire points on M1-M4 in it" % signal)
 
 
-def check_pins(report, placed):
+def check_pins(report, placed, clock):
     pins = placed.pins
     width, height = placed.die[2], placed.die[3]
 
@@ -180,12 +275,16 @@ def check_pins(report, placed):
     lanes = sorted(group(r"s_smp_tdata"), key=bit_index)
     ordered = all(pins[a][2] < pins[b][2] for a, b in zip(lanes, lanes[1:]))
     report.rule("pins", lanes and ordered, "s_smp_tdata in lane order from south to north")
-    middle = width / 2
-    clock_ok = "clk" in pins and edge("clk") == "south" and abs(pins["clk"][1] - middle) <= 1.0
-    report.rule("pins", clock_ok, "clk at the middle of the south edge")
+    clock_x = width / 2 if clock["x"] == "middle" else clock["x"]
+    clock_ok = "clk" in pins and edge("clk") == "south" and abs(pins["clk"][1] - clock_x) <= clock["tolerance"]
+    if clock["x"] == "middle":
+        report.rule("pins", clock_ok, "clk at the middle of the south edge")
+    else:
+        report.rule("pins", clock_ok, "clk on the south edge at %s um (%.2f um within %.2f um)"
+                    % ("%.2f" % pins["clk"][1] if "clk" in pins else "no", clock_x, clock["tolerance"]))
     beside = ["axil_clk", "rst_n"] + group(r"scan_\w+")
-    report.rule("pins", all(n in pins and edge(n) == "south" and abs(pins[n][1] - middle) <= PIN_MIDDLE_REACH for n in beside),
-                "axil_clk, rst_n and scan pins within %.0f um of clk" % PIN_MIDDLE_REACH)
+    report.rule("pins", all(n in pins and edge(n) == "south" and abs(pins[n][1] - clock_x) <= clock["reach"] for n in beside),
+                "axil_clk, rst_n and scan pins within %.0f um of clk" % clock["reach"])
     report_x = [pins[n][1] for n in group(r"m_rpt_\w+") + group(r"irq")]
     axil_x = [pins[n][1] for n in group(r"s_axil_\w+")]
     report.rule("pins", report_x and axil_x and min(report_x) > pins.get("clk", ("", 1e9, 0))[1] and min(axil_x) > max(report_x),
@@ -194,35 +293,149 @@ def check_pins(report, placed):
     report.rule("pins", not unplaced, "%d pins on the north or east edge" % len(unplaced))
 
 
-def check_macros(report, plan, placed, sizes):
+def check_macros(report, plan, placed, sizes, rules):
     by_name = {name: value for name, value in placed.components.items() if sizes[value[0]][1] > 10 * floorplan.ROW_H}
-    pin_edge = {"N": "west", "FN": "east"}
     for entry in plan["macros"]:
         found = [n for n, v in by_name.items() if n.startswith(entry["pattern"]) and v[0] == entry["master"]]
         if len(found) != 1:
             report.rule("macros", False, "%d macros match %s" % (len(found), entry["pattern"]))
             continue
         master, x, y, orient = by_name[found[0]]
-        report.rule("macros", orient in pin_edge and pin_edge[orient] == entry["pins"]
+        report.rule("macros", orient in PIN_SIDE and PIN_SIDE[orient] == entry["pins"]
                     and abs(x - entry["x"]) < MACRO_SNAP and abs(y - entry["y"]) < MACRO_SNAP,
-                    "%s at %.3f %.3f, %s, pins %s" % (entry["pattern"], x, y, orient, pin_edge.get(orient, "on no vertical edge")))
+                    "%s at %.3f %.3f, %s, pins %s" % (entry["pattern"], x, y, orient, PIN_SIDE.get(orient, "on no vertical edge")))
     row = [e for e in plan["macros"] if e["pattern"] != "u_rsum.u_hist"]
-    row_top = plan["core"][3]
-    pairs = [("u_ramp.u_even", "u_ramp.u_odd"), ("u_bins.u_bank[0]", "u_bins.u_bank[1]"), ("u_bins.u_bank[2]", "u_bins.u_bank[3]")]
-    for left, right in pairs:
-        first = next((by_name[n] for n in by_name if n.startswith(left)), None)
-        second = next((by_name[n] for n in by_name if n.startswith(right)), None)
-        if not first or not second:
-            report.rule("macros", False, "pair %s and %s not found" % (left, right))
+    core = plan["core"]
+
+    def find(pattern):
+        return next((by_name[n] for n in by_name if n.startswith(pattern)), None)
+
+    def box(macro, halo=0.0):
+        master, x, y, _ = macro
+        width, height = sizes[master]
+        return [x - halo, y - halo, x + width + halo, y + height + halo]
+
+    def on_edge(macro, edge):
+        side = {"west": 0, "south": 1, "east": 2, "north": 3}[edge]
+        return abs(box(macro)[side] - core[side]) < floorplan.ROW_H
+
+    def gap(west, east):
+        return box(east)[0] - box(west)[2]
+
+    # FACE TO FACE PAIRS
+    for pair in rules["pair"]:
+        west, east = find(pair["west"]), find(pair["east"])
+        if not west or not east:
+            report.rule("macros", False, "pair %s and %s not found" % (pair["west"], pair["east"]))
             continue
-        gap = second[1] - (first[1] + sizes[first[0]][0])
-        facing = first[3] == "FN" and second[3] == "N"
-        north = all(abs(m[2] + sizes[m[0]][1] - row_top) < floorplan.ROW_H for m in (first, second))
-        report.rule("macros", facing and north and gap >= 2 * floorplan.HALO,
-                    "%s and %s face each other on the north edge across %.2f um" % (left, right, gap))
-    ramp_x = min(by_name[n][1] for n in by_name if n.startswith("u_ramp"))
-    report.rule("macros", all(ramp_x <= by_name[n][1] for n in by_name), "the ramp pair is the westmost")
+        facing = west[3] == "FN" and east[3] == "N"
+        edge = on_edge(west, pair["edge"]) and on_edge(east, pair["edge"])
+        report.rule("macros", facing and edge and gap(west, east) >= pair["channel"],
+                    "%s and %s face each other on the %s edge across %.2f um"
+                    % (pair["west"], pair["east"], pair["edge"], gap(west, east)))
+    for pair in rules["pair"]:
+        both = [m for m in (find(pair["west"]), find(pair["east"])) if m]
+        name = pair["name"] or "%s and %s" % (pair["west"], pair["east"])
+        if pair["westmost"]:
+            report.rule("macros", len(both) == 2 and all(min(m[1] for m in both) <= m[1] for m in by_name.values()),
+                        "the %s pair is the westmost" % name)
+        if pair["corner"]:
+            report.rule("macros", len(both) == 2 and on_edge(find(pair[pair["corner"]]), pair["corner"]),
+                        "the %s pair stands in the %s-%s corner" % (name, pair["edge"], pair["corner"]))
+
+    # MACROS ON AN EDGE
+    for rule in rules["edge"]:
+        macro = find(rule["macro"])
+        if not macro:
+            report.rule("macros", False, "%s not found" % rule["macro"])
+            continue
+        side = PIN_SIDE.get(macro[3], "on no vertical edge")
+        ok = on_edge(macro, rule["edge"]) and side == rule["pins"]
+        text = "%s on the %s edge, pins %s" % (rule["macro"], rule["edge"], side)
+        if rule["back_to_back"]:
+            other = find(rule["back_to_back"])
+            if other:
+                west, east = sorted([macro, other], key=lambda m: m[1])
+                ok = ok and (west[3], east[3]) == ("N", "FN") and gap(west, east) >= 2 * floorplan.HALO
+                text += ", back to back with %s across %.2f um" % (rule["back_to_back"], gap(west, east))
+            else:
+                ok = False
+                text += ", and %s not found" % rule["back_to_back"]
+        report.rule("macros", ok, text)
+
+    # COLUMNS
+    # Listed from south to north. A column starts on the core's south edge and stays below the keep-out.
+    for rule in rules["column"]:
+        column = [find(pattern) for pattern in rule["macros"]]
+        name = "%s to %s" % (rule["macros"][0], rule["macros"][-1])
+        if not all(column):
+            report.rule("macros", False, "column %s: %d of %d macros not found" % (name, column.count(None), len(column)))
+            continue
+        sides = sorted({PIN_SIDE.get(m[3], "on no vertical edge") for m in column})
+        report.rule("macros", all(on_edge(m, rule["edge"]) for m in column) and sides == [rule["pins"]],
+                    "column %s on the %s edge, pins %s" % (name, rule["edge"], " and ".join(sides)))
+        gaps = [box(upper)[1] - box(lower)[3] for lower, upper in zip(column, column[1:])]
+        report.rule("macros", on_edge(column[0], "south") and all(g >= 2 * floorplan.HALO for g in gaps),
+                    "column %s rises from %.2f um on the core's south edge, gaps %s um (at least %.2f um)"
+                    % (name, column[0][2], " ".join("%.2f" % g for g in gaps) or "none", 2 * floorplan.HALO))
+        top = max(box(m, floorplan.HALO)[3] for m in column)
+        report.rule("macros", top <= plan["keepout"][1],
+                    "column %s ends at %.2f um with its halo, below the keep-out at %.2f um" % (name, top, plan["keepout"][1]))
+
+    # FACING MACROS
+    # A macro faces one of the named ones across the pin channel, or stands in the interior high
+    # enough above the core's south edge.
+    for rule in rules["facing"]:
+        macro = find(rule["macro"])
+        partners = [(pattern, find(pattern)) for pattern in rule["faces"]]
+        missing = [pattern for pattern, other in partners if not other]
+        if not macro or missing:
+            report.rule("macros", False, "%s not found" % " ".join(([] if macro else [rule["macro"]]) + missing))
+            continue
+        faced = []
+        for pattern, other in partners:
+            if PIN_SIDE.get(other[3]) == "west":
+                apart, turned = gap(macro, other), macro[3] == "FN"
+            elif PIN_SIDE.get(other[3]) == "east":
+                apart, turned = gap(other, macro), macro[3] == "N"
+            else:
+                continue
+            if turned and abs(macro[2] - other[2]) < floorplan.ROW_H and apart >= rule["channel"]:
+                faced.append((pattern, apart))
+        above = macro[2] - core[1]
+        interior = rule["interior_above"] is not None and above >= rule["interior_above"]
+        if faced:
+            text = "%s faces %s across %.2f um" % (rule["macro"], faced[0][0], faced[0][1])
+        elif interior:
+            text = "%s stands in the interior %.2f um above the core's south edge (at least %.2f um)" % (
+                rule["macro"], above, rule["interior_above"])
+        else:
+            text = "%s faces none of %s across %.2f um%s" % (
+                rule["macro"], " ".join(rule["faces"]), rule["channel"],
+                "" if rule["interior_above"] is None else ", and stands %.2f um above the core's south edge (at least %.2f um)"
+                % (above, rule["interior_above"]))
+        report.rule("macros", bool(faced) or interior, text)
     report.rule("macros", len(row) == 7, "seven single-port macros in the plan")
+
+
+def check_south_end(report, plan, placed, sizes):
+    """The south-edge pins end west of the halo of the first macro within the pins' reach."""
+    core = plan["core"]
+    reach = core[1] + floorplan.HALO + floorplan.PIN_CHANNEL
+    south = [x for layer, x, y in placed.pins.values() if abs(y - placed.die[1]) < 0.5 and abs(x - placed.die[0]) >= 0.5]
+    blocking = []
+    for name, (master, x, y, orient) in placed.components.items():
+        width, height = sizes[master]
+        if height > 10 * floorplan.ROW_H and y - floorplan.HALO <= reach:
+            blocking.append((x - floorplan.HALO, name))
+    if not south:
+        report.rule("pins", False, "no pins on the south edge")
+    elif not blocking:
+        report.rule("pins", True, "south-edge pins end at %.2f um, with no macro on the south edge" % max(south))
+    else:
+        edge, name = min(blocking)
+        report.rule("pins", max(south) < edge,
+                    "south-edge pins end at %.2f um, west of %s and its halo at %.2f um" % (max(south), name, edge))
 
 
 def check_layers(report, placed, config):
@@ -374,7 +587,16 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--signoff", default="signoff/rim.toml")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--targets", help="the layout's own targets (TOML); the 1.125 GHz ones without it")
     args = parser.parse_args()
+
+    if args.targets:
+        try:
+            targets = read_targets(tomllib.loads(Path(args.targets).read_text()), args.targets)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            raise SystemExit("check_floorplan: cannot read the targets %s: %s" % (args.targets, error))
+    else:
+        targets = read_targets(TARGETS_1X, "the 1.125 GHz targets")
 
     plan = json.loads(Path(args.plan).read_text())
     sizes = floorplan.lef_sizes(args.lef)
@@ -385,10 +607,12 @@ def main():
         raise SystemExit("check_floorplan: no LEF size for %s" % " ".join(missing[:5]))
 
     report = Report()
-    check_outline(report, plan, floor, placed, sizes)
+    check_outline(report, plan, floor, placed, sizes, targets["outline"])
     check_keepout(report, plan, placed, sizes)
-    check_pins(report, placed)
-    check_macros(report, plan, placed, sizes)
+    check_pins(report, placed, targets["clock"])
+    check_macros(report, plan, placed, sizes, targets["macros"])
+    if targets["pins"]["south_end_before_macros"]:
+        check_south_end(report, plan, placed, sizes)
     check_layers(report, placed, args.config)
     check_scan(report, placed, placed.nets)
     check_power_sources(report, plan, args.signoff)

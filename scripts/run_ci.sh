@@ -48,9 +48,23 @@ grade_start=$SECONDS
   make --no-print-directory grade-place THREADS=4 && \
   make --no-print-directory grade-check-floorplan THREADS=4 && \
   make --no-print-directory grade-early THREADS=4 && \
-  make --no-print-directory grade-eqcheck THREADS=4; \
+  make --no-print-directory grade-equivalence THREADS=4; \
 } > "$grade_log" 2>&1 &
 grade_pid=$!
+
+# RELEASE 1.4 PORTRAIT DERIVATIVE
+# The derivative's lock and design checks, its synthesis and placement in its own work tree on the
+# 2:3 floorplan, the floorplan and scan check against its own targets, the early sign-off and the
+# proof of its placed netlist, beside the rest, collected at the end.
+portrait_log=build/ci_portrait.log
+portrait_start=$SECONDS
+{ signoff run signoff/rim_portrait.toml -j 2 --only lock,design --out build/signoff/portrait_design && \
+  make --no-print-directory portrait-place THREADS=4 && \
+  make --no-print-directory portrait-check-floorplan THREADS=4 && \
+  make --no-print-directory portrait-early THREADS=4 && \
+  make --no-print-directory portrait-equivalence THREADS=4; \
+} > "$portrait_log" 2>&1 &
+portrait_pid=$!
 step floorplan make check-floorplan
 step early make early
 step equivalence make equivalence
@@ -70,7 +84,7 @@ else
     echo "=== eco-bench FAILED in $((SECONDS - eco_start)) s"
 fi
 
-echo "=== grade: signoff --only lock,design; make grade-place grade-check-floorplan grade-early grade-eqcheck"
+echo "=== grade: signoff --only lock,design; make grade-place grade-check-floorplan grade-early grade-equivalence"
 if wait "$grade_pid"; then
     passed=$((passed + 1))
     grep -E "^(PASS|FAIL)  (lock|design|sdc|constrained|exceptions)|^SIGNOFF|^check_floorplan:|Verdict:" "$grade_log"
@@ -80,6 +94,18 @@ else
     failures+=("grade")
     tail -40 "$grade_log"
     echo "=== grade FAILED in $((SECONDS - grade_start)) s"
+fi
+
+echo "=== portrait: signoff --only lock,design; make portrait-place portrait-check-floorplan portrait-early portrait-equivalence"
+if wait "$portrait_pid"; then
+    passed=$((passed + 1))
+    grep -E "^(PASS|FAIL)  (lock|design|sdc|constrained|exceptions)|^SIGNOFF|^check_floorplan:|Verdict:" "$portrait_log"
+    echo "=== portrait passed in $((SECONDS - portrait_start)) s"
+else
+    failed=$((failed + 1))
+    failures+=("portrait")
+    tail -40 "$portrait_log"
+    echo "=== portrait FAILED in $((SECONDS - portrait_start)) s"
 fi
 
 for name in "${failures[@]}"; do

@@ -1,7 +1,8 @@
 THREADS ?= 4
 FLOW_BUILD ?= build/flow
-# The 1.125 GHz layout by default; the 1.2 GHz grade (tools/grade.mk) names its own work tree,
-# variant, constraints, configuration and floorplan script.
+# The 1.125 GHz layout by default; the 1.2 GHz grade (tools/grade.mk) and the portrait derivative
+# (tools/portrait.mk) name their own work tree, variant, constraints, configuration and floorplan
+# script.
 FLOW_VARIANT ?= base
 FLOW_SDC ?= constraints/rim_func.sdc
 FLOW_CONFIG ?= flow/config.mk
@@ -10,6 +11,10 @@ FLOW_LIMITS ?= signoff/rim.limits.toml
 FLOORPLAN_SCRIPT ?= flow/floorplan.py
 FLOORPLAN_INPUTS ?=
 FLOORPLAN_ARGS ?=
+GRT_INPUTS ?=
+CHECK_FLOORPLAN_ARGS ?=
+VT_ENV ?=
+VT_INPUTS ?=
 FLOW_CONFIGS := $(sort $(FLOW_CONFIG) flow/config.mk)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/rim/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/rim/$(FLOW_VARIANT)
@@ -44,10 +49,10 @@ $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/rim.v $(FLOW_SDC) $(FL
   $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/dont_use.tcl))
 $(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def $(FLOW_CONFIGS) flow/dont_use.tcl flow/scan_stitch.tcl))
 $(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def $(FLOW_SDC) $(FLOW_CONFIGS) flow/scan_order.tcl \
-  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl))
-$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def $(FLOW_CONFIGS) tools/pre_route.tcl flow/clock_nets.tcl))
+  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl flow/unloaded_buffers.tcl))
+$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def $(FLOW_CONFIGS) tools/pre_route.tcl flow/clock_nets.tcl $(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.def $(FLOW_CONFIGS)))
-$(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def $(FLOW_SDC) flow/vt_recovery.tcl))
+$(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def $(FLOW_SDC) flow/vt_recovery.tcl $(VT_INPUTS)))
 $(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_4_vt.def $(FLOW_CONFIGS) flow/final_report.tcl))
 $(eval $(call content_stamp,early,$(FLOW_RESULTS)/3_place.def $(FLOW_SDC) constraints/rim_shift.sdc \
   $(FLOW_SIGNOFF) $(FLOW_LIMITS)))
@@ -93,7 +98,7 @@ $(FLOW_BUILD)/early/report.json: $(FLOW_STAMPS)/early.sha
 # CHECKS AND REPORTS
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --plan $(FLOW_BUILD)/floorplan/plan.json \
-	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def --def $(FLOW_RESULTS)/3_place.def --lef $(FLOOR_LEFS)
+	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def --def $(FLOW_RESULTS)/3_place.def --lef $(FLOOR_LEFS) $(CHECK_FLOORPLAN_ARGS)
 
 # Setup at the slow corner and hold at the fast one, with the sign-off view of the func mode.
 timing: $(FLOW_RESULTS)/3_place.def
@@ -148,7 +153,7 @@ vt: $(FLOW_RESULTS)/5_4_vt.def
 
 $(FLOW_RESULTS)/5_4_vt.def: $(FLOW_STAMPS)/vt.sha
 	rm -f $(FLOW_STAMPS)/final.sha
-	RIM_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb RIM_SDC=$(FLOW_SDC) RIM_SCAN_EN_FREE=1 \
+	$(VT_ENV) RIM_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb RIM_SDC=$(FLOW_SDC) RIM_SCAN_EN_FREE=1 \
 	  RIM_OUT=$(FLOW_RESULTS)/5_4_vt.odb $(LAYPNR) -threads $(THREADS) -exit flow/vt_recovery.tcl \
 	  > $(FLOW_LOGS)/5_4_vt.log || { tail -20 $(FLOW_LOGS)/5_4_vt.log; exit 1; }
 	grep "vt recovery" $(FLOW_LOGS)/5_4_vt.log
@@ -204,7 +209,7 @@ picture-floorplan: $(FLOW_RESULTS)/6_final.odb
 # routing blockages from its DEF.
 check-layout: $(FLOW_RESULTS)/5_route.def
 	python3 scripts/check_floorplan.py --plan $(FLOW_BUILD)/floorplan/plan.json \
-	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def --def $(FLOW_RESULTS)/5_route.def --lef $(FLOOR_LEFS)
+	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def --def $(FLOW_RESULTS)/5_route.def --lef $(FLOOR_LEFS) $(CHECK_FLOORPLAN_ARGS)
 
 # LEAKAGE AT THE TYPICAL CORNER
 leakage: $(FLOW_RESULTS)/6_final.gds
@@ -218,22 +223,34 @@ vt-mix: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def | tee $(FLOW_BUILD)/vt_mix.txt
 
 # SIGN-OFF
-# The layout from synthesis on, the project's own checks of it, then the sign-off command; then the
-# release 1.2 ECO on that layout and its own sign-off (tools/eco.mk); then the 1.2 GHz grade from
-# synthesis on and its sign-off (tools/grade.mk), after which the 1.1 and 1.2 final DEFs must still
-# equal their releases'. A release run gives SIGNOFF_ARGS=--record, which renews each configuration's
-# rows of runs/signoff.csv.
+# The 1.1 layout from synthesis on, its own checks and the sign-off command; then the release 1.2
+# ECO on that layout, the 1.2 GHz grade and the portrait derivative, each with its own layout
+# checks and sign-off; then the 1.1, 1.2 and 1.3 final DEFs must still equal their releases'. The
+# other three layouts are built one after another beside the 1.1 sign-off, at the same thread count,
+# and the sign-off runs follow one at a time. A release run gives SIGNOFF_ARGS=--record, which
+# renews each configuration's rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_LAYOUTS_LOG := build/signoff_layouts.log
 
 signoff: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p build
+	{ $(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory grade-final && \
+	  $(MAKE) --no-print-directory portrait-final; } > $(SIGNOFF_LAYOUTS_LOG) 2>&1 & layouts=$$!; \
+	$(MAKE) --no-print-directory rim-signoff; status=$$?; \
+	wait $$layouts || { tail -30 $(SIGNOFF_LAYOUTS_LOG); exit 1; }; \
+	exit $$status
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory portrait-signoff
+	$(MAKE) --no-print-directory releases-check
+
+.PHONY: rim-signoff
+rim-signoff: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) -f tools/flow.mk --no-print-directory check-layout
 	$(MAKE) -f tools/flow.mk --no-print-directory clock-report RIM_STAGE=6_final RIM_EXTRACT=1
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def --check
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	signoff run signoff/rim.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory releases-check
 
 # REPAIR BUFFERS
 # The buffers that repair inserted, by class, and the chains traced against their record.

@@ -22,7 +22,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BU
 
 .PHONY: grade-synth grade-floorplan grade-place grade-early grade-check-floorplan grade-timing grade-picture \
   grade-cts grade-grt grade-route grade-vt grade-final grade-check-layout grade-leakage \
-  grade-xcheck grade-signoff grade-eqcheck grade-eqcheck-fault
+  grade-xcheck grade-signoff grade-equivalence grade-equivalence-fault
 
 # The footprint is the 1.125 GHz floorplan's plan, which its floorplan stage writes.
 $(GRADE_FOOTPRINT): build/flow/results/asap7/rim/base/2_floorplan.def ;
@@ -71,7 +71,7 @@ grade-picture-floorplan: eco-src $(GRADE_FOOTPRINT)
 # The project's proof of the placed, stitched and repaired netlist against the patched RTL, with
 # the grade's synthesis stages as hints, and the same proof failing on a netlist with one gate's
 # inputs swapped.
-grade-eqcheck grade-eqcheck-fault: grade-%: eco-src $(GRADE_FOOTPRINT)
+grade-equivalence grade-equivalence-fault: grade-%: eco-src $(GRADE_FOOTPRINT)
 	$(GRADE_MAKE) $*
 
 # LEAKAGE AT THE TYPICAL CORNER
@@ -114,12 +114,14 @@ grade-signoff: grade-final
 	signoff run $(GRADE_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim_1200
 
 # RELEASED LAYOUTS
-# The final DEFs of release 1.1 and of the release 1.2 ECO, as their release runs wrote them
-# (signoff/releases.sha256). make signoff compares them once the grade is built, so a grade build
-# that wrote where they are read would show here. The fault target changes one line of a copy and
-# must see the comparison fail.
+# The final DEFs of release 1.1, of the release 1.2 ECO and of the release 1.3 grade, as their
+# release runs wrote them (signoff/releases.sha256). make signoff compares them once the grade and
+# the portrait derivative are built, so a later build that wrote where they are read would show
+# here. The fault target changes one line of a copy of the 1.1 and of the 1.3 DEF and must see the
+# comparison fail on each.
 RELEASES_SUMS := signoff/releases.sha256
 RELEASES_FAULT := build/checks/releases_fault
+RELEASES_FAULT_DEFS := build/flow/results/asap7/rim/base/6_final.def build/g1200/results/asap7/rim/g1200/6_final.def
 
 .PHONY: releases-check releases-check-fault
 releases-check:
@@ -128,9 +130,15 @@ releases-check:
 releases-check-fault:
 	rm -rf $(RELEASES_FAULT)
 	mkdir -p $(RELEASES_FAULT)
-	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN rim_changed ;/' build/flow/results/asap7/rim/base/6_final.def > $(RELEASES_FAULT)/6_final.def
-	! cmp -s build/flow/results/asap7/rim/base/6_final.def $(RELEASES_FAULT)/6_final.def
-	sed 's#build/flow/results/asap7/rim/base/6_final.def#$(RELEASES_FAULT)/6_final.def#' $(RELEASES_SUMS) > $(RELEASES_FAULT)/sums
+	cp $(RELEASES_SUMS) $(RELEASES_FAULT)/sums
+	for def in $(RELEASES_FAULT_DEFS); do \
+	  copy=$(RELEASES_FAULT)/$$(echo $$def | tr / _); \
+	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN rim_changed ;/' $$def > $$copy; \
+	  ! cmp -s $$def $$copy || exit 1; \
+	  sed -i "s#  $$def\$$#  $$copy#" $(RELEASES_FAULT)/sums; \
+	done
 	! sha256sum --strict -c $(RELEASES_FAULT)/sums > $(RELEASES_FAULT)/check.log 2>&1
-	grep -q "$(RELEASES_FAULT)/6_final.def: FAILED" $(RELEASES_FAULT)/check.log
+	for def in $(RELEASES_FAULT_DEFS); do \
+	  grep -q "$(RELEASES_FAULT)/$$(echo $$def | tr / _): FAILED" $(RELEASES_FAULT)/check.log || exit 1; \
+	done
 	cat $(RELEASES_FAULT)/check.log

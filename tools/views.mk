@@ -322,3 +322,28 @@ grade-views:
 	  VIEWS_FUNC_SDC=constraints/rim_1200_func.sdc VIEWS_SHIFT_SDC=constraints/rim_shift.sdc \
 	  VIEWS_PLAN=build/g1200/floorplan/plan.tcl VIEWS_SIGNOFF=build/signoff/g1200-views-slack \
 	  VIEWS_FAULT_DIR=build/g1200/views/faults views views-check
+
+# THE PORTRAIT DERIVATIVE
+# The views and their checks for the derivative's final layout, with the 1.125 GHz constraints, its
+# own sign-off configuration, limits and floorplan plan, into its work tree. Its LEF must then hold
+# the pins of the 1.2 LEF in the same order along each edge, and a copy with two sample pins
+# swapped must fail that comparison.
+PORTRAIT_VIEWS := build/portrait/views
+
+.PHONY: portrait-views
+
+portrait-views: $(VIEWS_BUILD)/rim.lef
+	$(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD=build/portrait \
+	  VIEWS_BUILD=build/portrait/views VIEWS_RESULTS=build/portrait/results/asap7/rim/portrait \
+	  VIEWS_CONFIG=signoff/rim_portrait.toml VIEWS_LIMITS=signoff/rim_portrait.limits.toml \
+	  VIEWS_FUNC_SDC=constraints/rim_func.sdc VIEWS_SHIFT_SDC=constraints/rim_shift.sdc \
+	  VIEWS_PLAN=build/portrait/floorplan/plan.tcl VIEWS_SIGNOFF=build/signoff/portrait-views-slack \
+	  VIEWS_FAULT_DIR=build/portrait/views/faults views views-check
+	set -o pipefail; python3 scripts/views_pin_order.py --reference $(VIEWS_BUILD)/rim.lef --lef $(PORTRAIT_VIEWS)/rim.lef \
+	  | tee $(PORTRAIT_VIEWS)/pin_order.txt
+	mkdir -p $(PORTRAIT_VIEWS)/faults
+	sed -e 's/s_smp_tdata\[0\]$$/SWAPPED/' -e 's/s_smp_tdata\[1\]$$/s_smp_tdata[0]/' -e 's/SWAPPED$$/s_smp_tdata[1]/' \
+	  $(PORTRAIT_VIEWS)/rim.lef > $(PORTRAIT_VIEWS)/faults/pins_swapped.lef
+	! python3 scripts/views_pin_order.py --reference $(VIEWS_BUILD)/rim.lef --lef $(PORTRAIT_VIEWS)/faults/pins_swapped.lef \
+	  > $(PORTRAIT_VIEWS)/faults/pin_order.txt
+	grep "^FAIL  west" $(PORTRAIT_VIEWS)/faults/pin_order.txt
