@@ -26,3 +26,7 @@ export RIM_TAP_BUFFER_AT_NET = 1
 export RIM_DROP_UNLOADED = 1
 export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
 
+# VT RECOVERY
+# The first recovery moved hold buffers on long wires to RVT and broke the slew limit on five pins
+# in sign-off's electrical check, so batches that add a slew violation are taken back.
+export RIM_VT_SLEW_GUARD = 1

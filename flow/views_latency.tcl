@@ -7,7 +7,8 @@ read_sdc $::env(RIM_SDC)
 # CLOCK ARRIVAL AT EACH REGISTER
 # Port budgets count from the mean clock arrival at the registers: the rising-edge flip-flops of
 # each clock, without the memories and the clock gates. A register's arrival is midway between its
-# early and late arrival, counted from the clock edge that launches it.
+# early and late arrival, counted from the clock edge that launches it. The rising edge's early and
+# late arrivals follow.
 proc arrivals {pin clock edges} {
   sta::redirect_string_begin
   report_arrival -digits 6 $pin
@@ -48,7 +49,8 @@ foreach clock [all_clocks] {
     set times [concat {*}[dict values $found]]
     set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
     lassign [dict get $found ^] early late
-    puts $out [format "register\t%s\t%s\t%.6f\t%.6f" $name [get_full_name $pin] $middle [expr {($early + $late) / 2.0}]]
+    puts $out [format "register\t%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f" $name [get_full_name $pin] $middle \
+      [expr {($early + $late) / 2.0}] $early $late]
     incr count
   }
   if {!$count} {

@@ -3,15 +3,22 @@ set out_path $::env(RIM_OUT)
 set latency_files [expr {[info exists ::env(RIM_LATENCY)] ? $::env(RIM_LATENCY) : {}}]
 
 # REFERENCE REGISTERS
-# For each clock, the mean arrival at each corner and the register whose arrival is nearest to it
-# at every corner: the least of its largest distance, ties by name.
+# For each clock, the mean arrival at each corner and the register whose early and late arrivals
+# are nearest to the means of the early and late arrivals at every corner: the least of its largest
+# distance, ties by name. Ranked by the midpoint alone, a register behind a clock gate, whose early
+# and late arrivals lie further apart, took the portrait derivative's shift budgets 1.1 ps later
+# than sign-off's reference at the slow corner.
 set means {}
+set early_means {}
+set late_means {}
 set arrivals {}
 set corners {}
 foreach path $latency_files {
   set file [open $path]
   set corner ""
   set sums {}
+  set early_sums {}
+  set late_sums {}
   foreach line [split [read $file] "\n"] {
     set fields [split $line "\t"]
     switch -- [lindex $fields 0] {
@@ -20,9 +27,14 @@ foreach path $latency_files {
         lappend corners $corner
       }
       register {
-        lassign $fields - clock pin middle rising
-        dict set arrivals $clock $pin $corner $rising
+        if {[llength $fields] != 7} {
+          error "sdc: unread line in $path: $line"
+        }
+        lassign $fields - clock pin middle rising early late
+        dict set arrivals $clock $pin $corner [list $early $late]
         dict lappend sums $clock $middle
+        dict lappend early_sums $clock $early
+        dict lappend late_sums $clock $late
       }
       "" {}
       default {
@@ -37,6 +49,12 @@ foreach path $latency_files {
   dict for {clock values} $sums {
     dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
+  dict for {clock values} $early_sums {
+    dict set early_means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  dict for {clock values} $late_sums {
+    dict set late_means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
 }
 
 set references {}
@@ -46,7 +64,9 @@ dict for {clock pins} $arrivals {
     if {[dict size $times] != [llength $corners]} continue
     set distance 0.0
     dict for {corner time} $times {
-      set distance [expr {max($distance, abs($time - [dict get $means $clock $corner]))}]
+      lassign $time early late
+      set distance [expr {max($distance, abs($early - [dict get $early_means $clock $corner]),
+        abs($late - [dict get $late_means $clock $corner]))}]
     }
     lappend ranked [list $distance $pin]
   }

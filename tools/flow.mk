@@ -13,8 +13,6 @@ FLOORPLAN_INPUTS ?=
 FLOORPLAN_ARGS ?=
 GRT_INPUTS ?=
 CHECK_FLOORPLAN_ARGS ?=
-VT_ENV ?=
-VT_INPUTS ?=
 FLOW_CONFIGS := $(sort $(FLOW_CONFIG) flow/config.mk)
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/rim/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/rim/$(FLOW_VARIANT)
@@ -52,7 +50,7 @@ $(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def $(FLOW_SDC) $(FLOW_C
   flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl flow/unloaded_buffers.tcl))
 $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def $(FLOW_CONFIGS) tools/pre_route.tcl flow/clock_nets.tcl $(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.def $(FLOW_CONFIGS)))
-$(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def $(FLOW_SDC) flow/vt_recovery.tcl $(VT_INPUTS)))
+$(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def $(FLOW_SDC) $(FLOW_CONFIGS) flow/vt_recovery.tcl))
 $(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_4_vt.def $(FLOW_CONFIGS) flow/final_report.tcl))
 $(eval $(call content_stamp,early,$(FLOW_RESULTS)/3_place.def $(FLOW_SDC) constraints/rim_shift.sdc \
   $(FLOW_SIGNOFF) $(FLOW_LIMITS)))
@@ -147,9 +145,11 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_STAMPS)/route.sha
 
 # VT RECOVERY
 # Logic cells with slack move to RVT on the routed database, footprint for footprint, so no wire
-# changes. The result takes the place of 5_route.odb, which the final stage reads; the router's
+# changes. The recovery runs outside the flow, so it takes its RIM_VT settings from the
+# configuration's own lines. The result takes the place of 5_route.odb, which the final stage reads; the router's
 # own database stays as 5_3_fillcell.odb and its DEF as 5_route.def.
 vt: $(FLOW_RESULTS)/5_4_vt.def
+VT_ENV := $(shell sed -n 's/^export \(RIM_VT_[A-Z_]*\) *= *\(.*\)$$/\1=\2/p' $(FLOW_CONFIG))
 
 $(FLOW_RESULTS)/5_4_vt.def: $(FLOW_STAMPS)/vt.sha
 	rm -f $(FLOW_STAMPS)/final.sha

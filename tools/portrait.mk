@@ -11,10 +11,6 @@ PORTRAIT_RESULTS := $(PORTRAIT_BUILD)/results/asap7/rim/$(PORTRAIT_VARIANT)
 PORTRAIT_FOOTPRINT := build/flow/floorplan/plan.json
 PORTRAIT_TARGETS := flow/portrait_targets.toml
 
-# The first Vt recovery moved hold buffers on long wires to RVT and broke the slew limit on five
-# pins in sign-off's electrical check, so batches that add a slew violation are taken back.
-PORTRAIT_VT_ENV := RIM_VT_SLEW_GUARD=1
-
 PORTRAIT_MAKE = $(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD=$(PORTRAIT_BUILD) \
   FLOW_VARIANT=$(PORTRAIT_VARIANT) FLOW_SDC=$(PORTRAIT_SDC) FLOW_CONFIG=flow/portrait.mk \
   FLOW_SIGNOFF=$(PORTRAIT_SIGNOFF) FLOW_LIMITS=signoff/rim_portrait.limits.toml \
@@ -22,7 +18,6 @@ PORTRAIT_MAKE = $(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW
   FLOORPLAN_INPUTS="$(PORTRAIT_FOOTPRINT) flow/floorplan.py flow/floorplan_grade.py" \
   GRT_INPUTS="flow/post_grt.tcl flow/unloaded_buffers.tcl" \
   CHECK_FLOORPLAN_ARGS="--signoff $(PORTRAIT_SIGNOFF) --targets $(PORTRAIT_TARGETS)" \
-  VT_ENV="$(PORTRAIT_VT_ENV)" VT_INPUTS=tools/portrait.mk \
   RTL_FILES="$(GRADE_RTL_FILES)" CHECKS_BUILD=$(PORTRAIT_BUILD)/checks
 
 .PHONY: portrait-synth portrait-floorplan portrait-place portrait-early portrait-check-floorplan portrait-timing \
