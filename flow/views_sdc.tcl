@@ -3,22 +3,21 @@ set out_path $::env(RIM_OUT)
 set latency_files [expr {[info exists ::env(RIM_LATENCY)] ? $::env(RIM_LATENCY) : {}}]
 
 # REFERENCE REGISTERS
-# For each clock, the mean arrival at each corner and the register whose early and late arrivals
-# are nearest to the means of the early and late arrivals at every corner: the least of its largest
-# distance, ties by name. Ranked by the midpoint alone, a register behind a clock gate, whose early
-# and late arrivals lie further apart, took the portrait derivative's shift budgets 1.1 ps later
-# than sign-off's reference at the slow corner.
+# The sign-off command counts port budgets at each corner from the register whose arrival lies
+# nearest the mean at that corner. One SDC serves every corner, so it names the register whose late
+# arrival at the slow corner and early arrival at the fast corner, where setup and hold are signed
+# off, lie nearest those of the sign-off's registers: the least of the larger distance, ties by
+# name. Ranked by the distance of its own midpoint to the mean at every corner, a register behind a
+# clock gate, whose early and late arrivals lie further apart, took the portrait derivative's shift
+# budgets 1.1 ps later than sign-off's at the slow corner.
 set means {}
-set early_means {}
-set late_means {}
+set middles {}
 set arrivals {}
 set corners {}
 foreach path $latency_files {
   set file [open $path]
   set corner ""
   set sums {}
-  set early_sums {}
-  set late_sums {}
   foreach line [split [read $file] "\n"] {
     set fields [split $line "\t"]
     switch -- [lindex $fields 0] {
@@ -32,9 +31,8 @@ foreach path $latency_files {
         }
         lassign $fields - clock pin middle rising early late
         dict set arrivals $clock $pin $corner [list $early $late]
+        dict set middles $clock $corner $pin $middle
         dict lappend sums $clock $middle
-        dict lappend early_sums $clock $early
-        dict lappend late_sums $clock $late
       }
       "" {}
       default {
@@ -49,11 +47,15 @@ foreach path $latency_files {
   dict for {clock values} $sums {
     dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  dict for {clock values} $early_sums {
-    dict set early_means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  dict for {clock values} $late_sums {
-    dict set late_means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set targets {}
+dict for {clock by_corner} $middles {
+  dict for {corner pins} $by_corner {
+    set mean [dict get $means $clock $corner]
+    set ranked [lmap {pin middle} $pins { list [expr {abs($middle - $mean)}] $pin }]
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    dict set targets $clock $corner [dict get $arrivals $clock $nearest $corner]
   }
 }
 
@@ -65,8 +67,11 @@ dict for {clock pins} $arrivals {
     set distance 0.0
     dict for {corner time} $times {
       lassign $time early late
-      set distance [expr {max($distance, abs($early - [dict get $early_means $clock $corner]),
-        abs($late - [dict get $late_means $clock $corner]))}]
+      lassign [dict get $targets $clock $corner] target_early target_late
+      switch -- $corner {
+        slow { set distance [expr {max($distance, abs($late - $target_late))}] }
+        fast { set distance [expr {max($distance, abs($early - $target_early))}] }
+      }
     }
     lappend ranked [list $distance $pin]
   }
@@ -137,7 +142,8 @@ proc mean_arrival {clock} {
   lassign [dict get $references $clock] pin distance
   set figures [join [lmap corner $corners { format "%.1f ps %s" [dict get $means $clock $corner] $corner }] ", "]
   emit "# $clock: port budgets count from the clock's arrival at $pin,"
-  emit "# the register nearest the mean arrival at every corner ($figures), within [format %.3f $distance] ps."
+  emit "# whose late arrival at the slow corner and early arrival at the fast corner lie within"
+  emit "# [format %.3f $distance] ps of those of the register nearest the mean arrival ($figures)."
   return [list -clock $clock -reference_pin [query get_pins $pin]]
 }
 

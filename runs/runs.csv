@@ -30,3 +30,10 @@ g1200-3,global route,global-route estimate,-2.8,,,0,,,,g1200.rst
 g1200-3,sign-off,extracted,9.3,0,9.5,0,0,4780.7,57.7,g1200.rst
 release-1.3,make signoff at 6aebbfb (grade layout),extracted,9.3,0,9.5,0,0,4780.7,57.7,signoff.rst
 release-1.3,make signoff at 6aebbfb (1.2 ECO layout),extracted,18.2,0,8.8,0,0,4619.8,56.8,signoff.rst
+portrait-1,placement,placement estimate; ideal clocks,22.2,0,1.4,,,,,portrait.rst
+portrait-2a,clock tree (stopped at bin bank 0: registers moved 37 ps),placement estimate,,,,,,,,portrait.rst
+portrait-2b,clock tree (stopped at bin bank 4: port registers 20.0 ps),placement estimate,,,,,,,,portrait.rst
+portrait-2c,clock tree,placement estimate,1.7,,8.2,,,,,portrait.rst
+portrait-3,global route,global-route estimate,15.4,0,8.8,0,,,,portrait.rst
+portrait-4a,sign-off slack and electrical (first Vt recovery: 5 slew violations),extracted,12.5,0,9.6,,,,,portrait.rst
+portrait-4b,sign-off slack and electrical,extracted,16.2,0,9.6,,,,,portrait.rst
