@@ -387,3 +387,146 @@ record, The 1.2 GHz grade).
 * The grade's memory timing, like the 1.125 GHz macro's, rests on the
   memories' typical-only views with twice the cells' derate, and its IR
   drop on the assumed bump map and memory powers.
+
+The portrait derivative
+-----------------------
+
+From release 1.4 the 1.125 GHz macro also comes as a derivative for a
+slot of aspect 2:3, longer north-south, for SoCs that place it in a
+column. It has release 1.2's function, ports, registers, run rules,
+clocks, port budgets and modes, cycle for cycle. Only the footprint
+differs, so a top takes it in a slot of its own, not in the 1.x slot. What
+differs from the notes above is listed here.
+
+Footprint
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz (release 1.2)
+     - Portrait derivative (release 1.4)
+   * - Die (LEF outline, origin 0 0)
+     - 166.914 x 111.51 um (18,613 um2)
+     - 111.51 x 166.86 um (18,606.6 um2)
+   * - Core
+     - 2.16 to 164.754 um east, 2.16 to 109.35 um north
+     - 2.16 to 109.35 um east, 2.16 to 164.70 um north
+   * - Keep-out (no cells, no M1 to M4 routing)
+     - 141.914 to 166.914 um east, 86.51 to 111.51 um north
+     - 86.51 to 111.51 um east, 141.86 to 166.86 um north
+   * - West edge, M4, 332 pins
+     - 1.1 order
+     - 1.1 order; the 261 ``s_smp_*`` pins from 3.31 to 82.28 um north, the
+       71 ``s_prb_*`` pins from 84.69 to 120.33 um
+   * - South edge, M5, 282 pins
+     - 1.1 order, from 75.68 um (``scan_in[0]``) to 163.61 um; ``clk`` at
+       83.46 um
+     - 1.1 order, from 3.16 um (``scan_in[0]``) to 89.47 um
+       (``s_axil_wvalid``); the clock group at a 0.432 um pitch with
+       ``clk`` at 10.94 um (the nineteenth pin from the west) and
+       ``axil_clk`` at 11.37 um; ``irq``, the report stream and AXI4-Lite
+       from 19.29 um at about 0.286 um
+   * - M9 supply pins, 1.6 um wide at a 10 um pitch, running north-south
+     - VSS at 5.957 + 10k um, VDD at 10.957 + 10k um from the west edge
+     - VSS at 8.255 + 10k um (k = 0 to 10), VDD at 13.255 + 10k um
+       (k = 0 to 9)
+   * - Scan chains
+     - 14 of 285 flops, 2 of 284 (chains 12 and 14)
+     - 14 of 285 flops, 2 of 284 (chains 14 and 15), in the derivative's own
+       order (``build/portrait/scan_chains.tsv``)
+
+The pins along each edge are in the same order as in 1.2, so the SoC's
+buses keep their bit order, but every pin position is new. The
+derivative's sign-off holds its ports and pin order to the 1.1 layout.
+No pin sits on the north or east edge, and none lies in front of a memory.
+
+Power
+~~~~~
+
+The IR-drop figure of the derivative assumes the 1.x bump map laid out
+again over its die: 16 um square pads on a 40 um checkerboard, 2 x 4 pads,
+each fed at the M9 straps of its net that cross it (two straps, three
+points each, 24 feed points a net). The memories are at the
+specification's power (2.0 and 3.0 mW), as in 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad centres (um from the die's south-west corner)
+   * - VDD
+     - (35.755, 23.43), (75.755, 63.43), (35.755, 103.43), (75.755, 143.43)
+   * - VSS
+     - (75.755, 23.43), (35.755, 63.43), (75.755, 103.43), (35.755, 143.43)
+
+Figures
+~~~~~~~
+
+The figures below come from the release run, except those marked as
+development figures. Those come from the development runs from commit
+6dfefdb on, and the release run renews them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz (release 1.2)
+     - Portrait derivative (release 1.4)
+   * - Setup slack, func, SS
+     - +18.2 ps
+     - +16.2 ps
+   * - Hold slack, FF
+     - +8.8 ps
+     - +9.6 ps
+   * - Skew of ``clk`` at SS; port registers from the mean
+     - 21.5 ps; within 11.2 ps (extracted)
+     - 15.4 ps; within 6.5 ps (extracted)
+   * - Routed wire length
+     - 181,514 um
+     - 191,991 um
+   * - Standard-cell area and utilization
+     - 4,619.8 um2, 56.8% of the core
+     - 4,698.8 um2, 57.2% of the core
+   * - Placed cells
+     - 31,168 standard cells and 8 memories
+     - 31,879 standard cells and 8 memories
+   * - Power at TT, total (mW)
+     - 52.60
+     - 52.77 (standard cells 7.48)
+   * - Leakage at TT without activity, total (standard cells), before the
+       Vt recovery
+     - not measured
+     - 1.1269 mW (95.7 uW)
+   * - Leakage at TT without activity, total (standard cells), after the
+       Vt recovery
+     - standard cells 55.2 uW
+     - 1.0888 mW (57.6 uW)
+   * - Cells in RVT / LVT / SLVT
+     - 30.9% / 57.0% / 12.2%
+     - 31.0% / 57.3% / 11.7%
+   * - Static IR drop, VDD / VSS (%)
+     - 2.62 / 2.38
+     - 2.92 / 2.26 (estimates, on the assumed bump map)
+
+The die is 18,606.6 um2. The figures come from the sign-off of each layout
+(run record, The portrait derivative), except leakage without activity,
+which ``make portrait-leakage`` measures on the router's database and on
+the final one.
+
+* The clock pins sit near the west end of the south edge, about 130 um
+  from the centre of the core, so the derivative's insertion delay is
+  longer than 1.2's. The path is common to every register, and the port
+  budgets count from the mean arrival at the registers, as in 1.2, so an
+  SoC that balances to the timing models' clock pins needs no further
+  allowance.
+* ``make portrait-views`` writes the derivative's hand-off views into
+  ``build/portrait/views/``: GDS, LEF, Liberty models (slow, typical and
+  fast), netlist, SPEF and the SDC of func and shift, with the ports and
+  modes of 1.2. It checks them as ``make views-check`` does, and also
+  compares the order of the LEF's pins along each edge with the 1.2 LEF.
+  The notes in Hand-off views hold for them.
+* The memory timing rests on the memories' typical-only views with twice
+  the cells' derate, and the IR drop on the assumed bump map and memory
+  powers, as in 1.2.

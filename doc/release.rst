@@ -1,6 +1,120 @@
 Hohoe-RIM releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a derivative of the 1.125 GHz macro for SoCs that place
+it in a column: release 1.2's function in a 2:3 outline (111.51 x
+166.86 um), with a new floorplan, power grid, placement, clock tree and
+routing. The 1.125 GHz macro of release 1.2 and the 1.2 GHz grade of
+release 1.3 are unchanged and stay releases, in the 3:2 outline. The
+release commit and the ``make signoff`` run that signed the four layouts
+off are named in the README and in the run record (Sign-off of the routed
+layout, Release 1.4). The derivative's own record is the run record The
+portrait derivative.
+
+What changed, and why:
+
+* A derivative of its own: no RTL change, the 1.125 GHz constraints and
+  synthesis (the same 26,818 cells as 1.2's synthesis), the 1.2 bench
+  unchanged, its own flow settings, floorplan script, floorplan targets and
+  sign-off configuration (``rim_portrait``) in its own work tree. The
+  sign-off holds its ports and the order of its pins along each edge to the
+  1.1 layout; the outline and pin positions are new.
+* The outline is the 1.x core turned by a quarter turn, with the height
+  snapped down to 602 rows, since rounding up puts the die over the area
+  limit. The ramp pair and bin bank 0 stand on the north edge, bin banks
+  1 to 3 in a column down the east edge, and bin bank 4 faces the middle
+  one. The floorplan script stops on the two other sites that the plan
+  named for bank 4 (design review, P4 and P5).
+* The floorplan and scan check takes a layout's targets from a file, and
+  keeps the 1.x rules without one (design review, P1).
+* The memories' clock taps in the derivative may not move any register by
+  more than 10 ps, keep the port registers within 22 ps of the mean, and
+  stop the stage when no level qualifies. The tap buffer moves to the
+  tapped net, which on the north-edge bank had carried 89 um of wire
+  (design review, P2).
+* Unloaded buffers are removed again after global routing, and the Vt
+  recovery takes back batches that add a slew violation. Both are the
+  derivative's settings only.
+* The hand-off views' SDC names the reference register for port budgets
+  by sign-off's own choice at SS and FF. The old ranking had put the
+  derivative's shift budgets 1.13 ps from sign-off's. This changes the SDC
+  of the 1.2 and 1.3 views too (slacks now within 0.005 ps of sign-off's).
+* ``make signoff`` builds and signs off four layouts. The ECO, grade and
+  derivative layouts are built beside the 1.1 sign-off, and the sign-off
+  runs follow one at a time. ``make releases-check`` now also compares the
+  1.3 grade's final DEF.
+
+Figures of the derivative against release 1.2, from the sign-off of each
+layout (run record, The portrait derivative):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (3:2)
+     - 1.4 derivative (2:3)
+   * - Setup slack, func, SS
+     - +18.2 ps
+     - +16.2 ps
+   * - Hold slack, func and shift, FF
+     - +8.8 ps
+     - +9.6 ps
+   * - Setup slack, shift, SS
+     - +3,553 ps
+     - +3,566 ps
+   * - Clock skew of ``clk`` at SS, port registers from the mean
+     - 21.5 ps, within 11.2 ps
+     - 15.4 ps, within 6.5 ps
+   * - Vt mix, RVT / LVT / SLVT
+     - 30.9% / 57.0% / 12.2%
+     - 31.0% / 57.3% / 11.7% (SLVT 26.0% before the recovery)
+   * - Leakage at TT, standard cells, sign-off's workload run
+     - 69.9 uW
+     - 72.7 uW
+   * - Leakage at TT, standard cells, no activity (before and after the Vt
+       recovery)
+     - 55.2 uW (after)
+     - 95.7 uW before, 57.6 uW after
+   * - Power at TT, total (standard cells)
+     - 52.60 mW (7.31 mW)
+     - 52.77 mW (7.48 mW)
+   * - Static IR drop, VDD / VSS
+     - 2.62% / 2.38%
+     - 2.92% / 2.26%
+   * - Placed cells, standard-cell area
+     - 31,168, 4,619.8 um2
+     - 31,879, 4,698.8 um2
+   * - Routed wire length
+     - 181,514 um
+     - 191,991 um
+
+The derivative's hand-off views are built by ``make portrait-views`` into
+``build/portrait/views/``. Its LEF has the 2:3 outline and the 1.2 LEF's
+pins in the same order along each edge, which the target checks. Its
+chains hold other flops in another order than 1.2's (chains 14 and 15
+hold 284 flops), so the test program needs its chain record,
+``build/portrait/scan_chains.tsv``.
+
+Earlier releases: the lock of the specification's limits now also holds
+the derivative's limits, which the release commit of 1.3 (6aebbfb) lacks,
+as do those of 1.0 (cacfeb3), 1.1 (119262c) and 1.2 (bb29e64). ``make
+signoff`` at any of those commits therefore fails its lock check (design
+review, P3); their build targets do not read the lock. ``make signoff`` at
+this release rebuilds and signs off the 1.1 layout, the 1.2 ECO layout and
+the 1.3 grade, and compares their final DEFs with their release runs'
+(``signoff/releases.sha256``). Release 1.0's layout was not rebuilt for
+this release.
+
+What was not run for 1.4: no ECO stage after routing was needed or
+written. Denser M5-M6 straps were not tried, because the worst VDD drop
+comes through the M8 and M9 straps from the nearest pads. The sign-off's
+IR check cannot read a global-route database, so the drop was first read
+on the routed layout. No timing of an SoC with the derivative in place was
+run.
+
 Release 1.3
 -----------
 

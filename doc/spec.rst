@@ -612,3 +612,228 @@ is reported before and after the recovery.
 
 The grade's measured figures (timing, Vt mix, leakage) are kept in the run
 record (The 1.2 GHz grade).
+
+Release 1.4
+-----------
+
+Release 1.4 adds a derivative of the 1.125 GHz macro for SoCs that place
+it in a column, in a slot of aspect 2:3, longer north-south. Its function,
+clocks and limits are those of release 1.2. Only the outline differs, and
+with it the floorplan, the power grid, the placement, the clock tree and
+the routing. The 1.125 GHz macro (release 1.2) and the 1.2 GHz grade
+(release 1.3) keep the 3:2 outline of Floorplan above. The 2:3 outline
+below is the derivative's own target and no other layout's (design review,
+P1).
+
+The derivative has its own flow settings (``flow/portrait.mk``),
+floorplan script (``flow/floorplan_portrait.py``), floorplan targets
+(``flow/portrait_targets.toml``) and sign-off configuration
+(``signoff/rim_portrait.toml``), and runs the flow in a work tree of its
+own (``build/portrait``). What it adds to the scripts that every layout
+reads is off unless its settings turn it on, because the 1.1, 1.2 and 1.3
+final DEFs must still rebuild byte for byte (design review, P3).
+
+Function
+~~~~~~~~
+
+The derivative's function is that of release 1.2, cycle for cycle. It is
+the RTL of the 1.2 GHz grade (the frozen RTL with ``eco/rtl.patch``),
+synthesized by the same script with the 1.125 GHz constraints
+(``constraints/rim_func.sdc``) and laid out anew. The clocks, the
+uncertainty, the port budgets, scan shift, the reset length, the
+throughput and the interface are those of release 1.2, and the release 1.2
+testbench applies unchanged.
+
+Outline and boundary
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is the 1.125 GHz core turned by a quarter turn, inside the
+same 2.16 um margin, so the scan netlist and the memories stay at 54% of
+the core.
+
+* The core's width is the 1.x core's height, 107.19 um, which is exactly
+  1,985 sites of 0.054 um.
+* The core's height would be the 1.x core's width, 162.594 um, which is
+  602.2 rows of 0.27 um. It is snapped down to 602 rows (162.54 um).
+  Rounding up, as the 1.125 GHz generator does on its free side, would
+  give 603 rows and a die of 18,636.7 um2, over the 18,613 um2 limit
+  (design review, P4).
+* The die is therefore 111.51 x 166.86 um (18,606.6 um2). The core runs
+  from 2.16 to 109.35 um east and from 2.16 to 164.70 um north.
+
+The rest of the boundary is as in 1.x:
+
+* the 25 x 25 um keep-out at the north-east corner (86.51 to 111.51 um
+  east, 141.86 to 166.86 um north), with no cells, no rows and a routing
+  blockage on M1 to M4;
+* both input streams on the west edge (M4), ``s_smp_*`` on its southern
+  part and ``s_prb_*`` above it;
+* the report stream, ``irq``, AXI4-Lite, the clocks, ``rst_n`` and the scan
+  ports on the south edge (M5);
+* M1 to M7 for signals, M8 and M9 for power.
+
+The order of the pins along each edge is that of the 1.1 layout, so the
+SoC's buses keep their bit order. The sign-off configuration holds the
+ports and the pin order to the 1.1 final layout. The pin positions and the
+outline differ by design.
+
+Floorplan
+~~~~~~~~~
+
+The samples enter on the long west edge, so the correlation bank fills the
+south-west behind its pins, with its lanes in rows. The history macro
+sits near the centre with its pins facing west, toward the bank's output.
+The single-port macros (16.72 x 42.0 um) keep the 2 um halo and the 8 um
+pin channel between facing macros of Floorplan above. Two macros back to
+back stand 4 um apart, the width of their two halos. They are placed as
+follows:
+
+* The north edge west of the keep-out offers 82.35 um inside the core and
+  the keep-out's halo. The ramp pair, face to face at the north-west corner
+  above the PRB pins, and one bin bank back to back with it take 64.2 um
+  (three macros, a pin channel, a back gap and the bank's halo). Two
+  face-to-face pairs would take 86.88 um. Bin bank 0 therefore joins the
+  ramp pair alone, with its pins facing east toward the bin logic.
+* Bin banks 1, 2 and 3 stand in a column at the east edge below the
+  keep-out, from the core's south edge up, with their pins facing west.
+  Three macros of 42 um with 4 um between them take 134 um of the 137.7 um
+  between the core's south edge and the keep-out's halo. A column that
+  stopped above the reach of the south-edge pins (halo and pin channel,
+  10 um) would have only 125.7 um.
+* Bin bank 4 faces the middle bank of the column across the pin channel.
+  Facing the bottom bank, it would stand in front of the south-edge pins,
+  which would then end at 64.9 um and need a pitch of 0.186 um for 246
+  pins. Facing the top bank, it would stand 3.53 um from the pins of bank 0
+  on the north edge, where a pin channel needs 8 um. The floorplan script
+  stops on both (``--fourth-bank bottom`` and ``--fourth-bank top``).
+* The bin logic sits west of the column, between it and bank 0, and the
+  peak search south of it near the report pins. The AXI4-Lite registers
+  are placed near their pins.
+
+No memory may stand in front of a pin site, so the south-edge pins end
+west of the column's halo, which begins at 90.61 um. The pins keep the 1.1
+order along each edge:
+
+* West edge: the 261 ``s_smp_*`` pins from 3.31 to 82.28 um north, bit 0
+  southmost, and the 71 ``s_prb_*`` pins from 84.69 to 120.33 um, below
+  the ramp pair's halo.
+* South edge: ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``axil_clk``
+  and ``scan_out`` from 3.16 um at the 1.x pitch of 0.432 um, so that
+  ``clk``, the nineteenth pin from the west, lands at 10.94 um. ``irq``,
+  the report stream and AXI4-Lite follow from 19.29 to 89.47 um at about
+  0.286 um (0.293 um in 1.x).
+
+The floorplan script stops if the south-edge pins would need a pitch
+below 0.25 um, if two macros stand closer than their channel or gap, or
+if the ports differ from the 1.1 pins.
+
+The floorplan and scan check takes the derivative's targets from
+``flow/portrait_targets.toml``: the 2:3 aspect, ``clk`` at 10.94 um within
+1 um and the clock group within 15 um of it, the ramp pair in its corner,
+bank 0 back to back with it, the column, the fourth bank, and the
+south-edge pins ending before the column. The supply feed points come from
+the derivative's sign-off configuration. Without a targets file the check
+applies the 1.x rules, unchanged.
+
+Power
+~~~~~
+
+The grid is the 1.x grid, built by the same script over the new outline:
+M1 and M2 rails, M5 and M6 straps, an M7 mesh, and M8 and M9 straps of
+1.6 um at a 10 um pitch. The M9 straps, which are the supply pins, run
+north-south. VSS straps stand at 8.255 + 10k um from the die's west edge
+(k = 0 to 10) and VDD straps at 13.255 + 10k um (k = 0 to 9).
+
+The assumed bump map is the 1.x checkerboard of 16 um pads at a 40 um
+pitch, laid out again over the new die. Its 2 x 4 pads are centred at
+35.755 and 75.755 um east and at 23.43, 63.43, 103.43 and 143.43 um
+north, with VDD where the column and row indices add up to an even number.
+Each pad lies midway between a VDD and a VSS strap, so two straps of each
+net cross it. With three feed points on each strap, every net has 24 feed
+points, all clear of the keep-out.
+
+The clock is 1.x's, so the memories' assumed power is too (2 mW for each
+single-port macro, 3 mW for the two-port macro), and the static IR drop
+limit stays 3% per rail. The derivative keeps the 1.x strap pitches on M5
+and M6.
+
+Memory clock taps
+~~~~~~~~~~~~~~~~~
+
+Each memory's clock pin is hung on the register tree through a buffer,
+as in Clocking above. The derivative chooses the level with these
+settings (``flow/portrait.mk``):
+
+* The memory's inputs keep 45 ps of setup at the tree
+  (``RIM_TAP_SETUP_FLOOR``), as in the 1.2 GHz grade.
+* The stream port registers of ``clk`` stay within 22 ps of the mean
+  (``RIM_TAP_PORT_GAP``). The untapped tree already put them 19.4 ps from
+  the mean, so the grade's 20 ps left no level for bin bank 4.
+* No register of ``clk`` moves by more than 10 ps from its latency without
+  the tap (``RIM_TAP_REGISTER_SHIFT``). A register leaf stays a candidate
+  under this bound. When no level meets all three rules, the stage stops
+  instead of taking the level with the most setup (design review, P2).
+* For each trial the buffer moves to the cell of the tapped net nearest
+  the memory (``RIM_TAP_BUFFER_AT_NET``), so the tapped net carries a
+  short stub and the buffer drives the wire to the memory. With the buffer
+  beside bin bank 0 on the north edge, 89 um from its leaf's nearest
+  register, every level moved registers by 12 to 130 ps.
+
+The floor and both bounds were set from the derivative's first trees (run
+record, The portrait derivative). Without these settings the 1.1 and 1.3
+flows choose their taps as before.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins sit near the west end of the south edge, so the path from
+``clk`` to the centre of the core is about 130 um long. It is common to
+every register, and the port budgets count from the mean arrival at the
+registers, so it takes nothing from them. Otherwise the trees are built as
+in Clocking above: trunks on M5 to M7, the ``axil_clk`` tree balanced to
+the mean of the ``clk`` tree, and the port registers within 30 ps of their
+clock's mean.
+
+Inverters and buffers that a repair leaves without load are removed at the
+tree, as in the grade, and again after the repair that follows global
+routing (``RIM_DROP_UNLOADED``, and ``flow/post_grt.tcl`` as the flow's
+``POST_GLOBAL_ROUTE_TCL``).
+
+Scan chains
+~~~~~~~~~~~
+
+The 4,558 scan flops of release 1.2 form 16 chains, stitched anew in the
+derivative's layout by the rules of Scan above. Chains 0 to 13 hold 285
+flops and chains 14 and 15 hold 284, and the order of the flops is the
+derivative's own, so its test patterns come from its own chain record.
+
+Timing
+~~~~~~
+
+The period, the uncertainty and the port budgets are 1.x's. What changes
+is wire length. One ``bank_addr`` drives all five bin banks, whose address
+pins span about 150 um in the derivative against about 109 um in 1.x. The
+memory stages were therefore read first at the derivative's first
+placement, in the development run at commit 6dfefdb (SS, ideal clocks,
+placement parasitics):
+
+* bin bank address and enable inputs 48.0 ps (bank 0's enable) to
+  111.5 ps, against 37 to 75 ps at the 1.0 placement;
+* the history read 49.5 ps (1.0: 45.2 ps);
+* the worst logic stages in ``u_peak`` (``best_metric`` to
+  ``product_best``, 22.2 ps) and ``u_corr`` (25.5 to 28.4 ps), so that
+  setup was +22.2 ps.
+
+The measured figures of each run are kept in the run record (The
+portrait derivative).
+
+Vt mix
+~~~~~~
+
+The Vt recovery of the 1.125 GHz flow brings the routed, timing-closed
+layout to at most 32% SLVT and at least 30% RVT, with setup and hold still
+met, and TT leakage is reported before and after it. In the derivative a
+batch of swaps that adds a slew violation is taken back too
+(``RIM_VT_SLEW_GUARD``). The first recovery moved five hold buffers on
+long wires to RVT and broke the 320 ps slew limit in sign-off's electrical
+check.

@@ -91,6 +91,47 @@ another DEF than the views', or when ``check_setup`` reports anything. It
 also turns on the timer's recovery, removal and gated-clock checks, as
 sign-off does, because those are switches of the timer and not SDC.
 
+Reference register from release 1.4
+-----------------------------------
+
+The portrait derivative's first ``make portrait-views`` failed the SDC
+check on shift setup at SS: the views gave 3,564.491 ps against sign-off's
+3,565.622 ps, 1.131 ps apart. The worst shift path starts at
+``m_rpt_tready`` and counts from the reference register. The views named
+``u_corr.rec_data[57]``, whose middle arrival at SS lay 0.06 ps from the
+mean, and sign-off took ``u_corr.beat_q[35]`` at SS. The two registers'
+middles differ by 0.06 ps, but their late arrivals differ by 1.1 ps, since
+``rec_data[57]`` sits behind a clock gate and its early and late arrivals
+lie further apart. The views had chosen it because ``beat_q[35]`` lies 3 ps
+from the mean at FF.
+
+We compared sign-off's reference register with the register nearest the
+mean by middle arrival, from the views' own latency files, for func and
+shift at all three corners of 1.2, the grade and the derivative: the two
+agree in all 18 cases. ``flow/views_latency.tcl`` now also writes each
+register's early and late arrival, and ``flow/views_sdc.tcl`` names the
+register whose late arrival at SS and early arrival at FF (where setup and
+hold are signed off) lie nearest those of sign-off's register at that
+corner. A first attempt that ranked by the distance of the early and late
+arrivals to their means moved the 1.2 and grade gaps to 0.64 and 0.68 ps,
+and was replaced.
+
+.. list-table:: Largest gap between views and sign-off (ps), same layouts
+   :header-rows: 1
+
+   * - Views
+     - Midpoint ranking (1.3)
+     - Sign-off's register at SS and FF
+   * - 1.2 (``make views views-check``)
+     - 0.026
+     - 0.000
+   * - 1.2 GHz grade (``make grade-views``)
+     - 0.019
+     - 0.005
+   * - portrait derivative (``make portrait-views``)
+     - 1.131 (fails)
+     - 0.029
+
 Shift needs other clock-gate views in OpenSTA
 ---------------------------------------------
 
