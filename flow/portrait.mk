@@ -1,6 +1,3 @@
-# The portrait derivative: the 1.125 GHz flow in the 2:3 outline. Its work tree, variant and
-# floorplan script come from tools/portrait.mk; every setting that differs from the 1.125 GHz flow
-# stands below with its reason.
 include flow/config.mk
 
 # MEMORY CLOCK TAPS

@@ -1,8 +1,6 @@
-# RELEASE 1.4: THE PORTRAIT DERIVATIVE
-# Release 1.2's function (the patched copy under build/eco/src) synthesized at 1.125 GHz and laid
-# out in a 2:3 outline, in a work tree of its own. Its floorplan turns the 1.125 GHz core by a
-# quarter turn, keeps the order of the 1.125 GHz floorplan's pins along each edge and generates the
-# macro sites, pin sites and M9 straps for the new outline.
+# WORK TREE
+# The derivative reads the patched sources under build/eco/src and takes its pin order from the
+# 1.125 GHz floorplan's plan, so both are brought up to date first.
 PORTRAIT_BUILD := build/portrait
 PORTRAIT_VARIANT := portrait
 PORTRAIT_SDC := constraints/rim_func.sdc
