@@ -502,3 +502,132 @@ run is ``make signoff`` from a clean checkout of the release 1.3 commit
      - closed: the release notes and the README say so for each earlier
        release; the release run rebuilt the 1.1 and 1.2 layouts byte for
        byte and signed both off (SIGNOFF PASS ``rim`` and ``rim_eco1``)
+
+Review of the portrait derivative plan (release 1.4)
+----------------------------------------------------
+
+These cases were found by reading the plan of the portrait derivative
+(specification, Release 1.4) against the requirements, the derivative's
+limits and the 1.x floorplan generator, floorplan check, clock-tree stage,
+grid script, flow settings and run records. P5 was not found in that
+reading: the floorplan script's spacing check refuses the case. Each state
+below names the run that shows it. The release run is ``make signoff``
+from a clean checkout of the release 1.4 commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - P1
+     - The derivative's outline is not the requirements' 3:2, and the
+       floorplan and scan check would fail it by construction or pass it
+       against the wrong targets. The check wants an aspect of 1.5 within
+       0.02 (the derivative has 0.668), ``clk`` within 1 um of the south
+       edge's middle (it lands at 10.94 um, the middle is 55.76 um), the
+       clock group within 15 um of the middle and the bin banks in pairs on
+       the north edge. Without its own configuration it reads the 1.x feed
+       points (up to 150.957 um east) against a core that ends at
+       109.35 um.
+     - high
+     - The 1.x macro keeps the 3:2 outline. The derivative's outline is
+       stated as its own in the specification, and no other limit changes.
+       The check reads a layout's targets from a file given with
+       ``--targets`` (aspect, clock pin, macro rules, south-edge pin end)
+       and the feed points from its configuration, and keeps the 1.x rules
+       without one.
+     - ``make portrait-check-floorplan``; ``make check-layout`` and
+       ``make grade-check-layout``, which run without ``--targets``;
+       ``make portrait-floorplan-fault``, which checks the derivative's
+       placed layout against the 1.x targets and a copy with four memories
+       moved against its own, and must see both fail
+     - fixed, shown by the check passing on the derivative's placed and
+       routed layouts, by the same output as before this change on the 1.1
+       and 1.3 routed layouts, and by ``make portrait-floorplan-fault``
+       (outline, clock pins, bank pairs and feed points fail the 1.x
+       targets; the corner, the north bank, the column, the fourth bank
+       and the pin end fail on the moved copy)
+   * - P2
+     - The rule against memory clock buffers on register leaves contradicts
+       the tap stage, which falls back to that leaf. Its first trial is the
+       register leaf itself, and when no level meets the setup floor it
+       takes the trial with the most setup, normally that leaf. In the
+       1.2 GHz grade, 11 registers on such a leaf arrived 34 ps late. One
+       ``bank_addr`` drives all five bin banks, whose address pins span
+       about 150 um in the derivative.
+     - high
+     - A register leaf stays a candidate, but no register of ``clk`` may
+       move by more than 10 ps from its latency without the tap. The port
+       registers stay within 22 ps of the mean, since the untapped tree
+       already put them 19.4 ps away and the grade's 20 ps left no level
+       for bank 4. The memories keep 45 ps of input setup. With no level
+       meeting all three, the stage stops. The tap buffer moves to the
+       tapped net. These are derivative settings only.
+     - the trial lines of the derivative's clock-tree log
+       (``4_1_cts.log``) and the extracted clock report (run record, The
+       portrait derivative); the 1.1 and 1.3 final DEFs byte-identical to
+       their releases' in the release run
+     - fixed, shown by the derivative's tree in development and in the
+       release run (the same final DEF): no memory took a register leaf, no
+       trial moved a register by more than 5.9 ps, and the extracted clock
+       report gives 15.2 ps of ``clk`` skew at SS with the port registers
+       within 6.4 ps (sign-off: 15.4 and 6.5 ps); the 1.1 and 1.3 final
+       DEFs equal their releases' in the release run
+   * - P3
+     - The 1.3 grade's rebuild is not compared, and the derivative's
+       changes would sit in files that every released build reads.
+       ``signoff/releases.sha256`` held the 1.1 and 1.2 final DEFs only,
+       while the macro placement, the tap rule and the strap pitch are read
+       by every variant, so a change there could move the 1.3 DEF unseen.
+       The lock's new file makes ``make signoff`` at the 1.3 release commit
+       fail its lock check.
+     - medium
+     - ``make releases-check`` also compares the 1.3 grade's final DEF,
+       and ``make releases-check-fault`` changes a copy of the 1.1 and of
+       the 1.3 DEF and must see both fail. What only the derivative needs
+       sits behind variables that the other configurations leave unset
+       (``RIM_TAP_REGISTER_SHIFT``, ``RIM_TAP_BUFFER_AT_NET``,
+       ``RIM_VT_SLEW_GUARD``, ``POST_GLOBAL_ROUTE_TCL``) or in its own
+       floorplan script (``flow/floorplan_portrait.py``). The release notes
+       name the lock check at the 1.3 release commit.
+     - ``make releases-check`` in the release run and
+       ``make releases-check-fault``; the release notes
+     - fixed, shown by ``make releases-check`` in the release run (the
+       1.1, 1.2 and 1.3 final DEFs OK after all four layouts were built),
+       by ``make releases-check-fault`` (both changed copies fail) and by
+       the release notes, Release 1.4
+   * - P4
+     - One of the plan's column options cannot be built, and the die must
+       snap down. A column that stops above the south pins' reach has
+       125.7 um for the 134 um it needs. A fourth bank facing the bottom
+       bank leaves 45.7 um for 246 report, interrupt and AXI4-Lite pins
+       (0.186 um pitch, against 0.293 um in 1.x). The core height of
+       162.594 um is 602.2 rows, and rounding up gives 18,636.7 um2, over
+       the goal.
+     - medium
+     - The column runs to the core's south edge, the south-edge pins end
+       at 89.47 um, west of its halo, and the fourth bank faces the middle
+       bank. The core height snaps down to 602 rows (die 111.51 x
+       166.86 um, 18,606.6 um2).
+     - the derivative's floorplan; the die-area goal of its sign-off;
+       ``make portrait-floorplan-pin-fault``, in which the floorplan script
+       must stop with the fourth bank facing the bottom or the top bank
+     - fixed, shown by the floorplan (602 rows, 18,606.6 um2) and by
+       ``make portrait-floorplan-pin-fault`` (the bottom option stops at a
+       0.186 um pitch, the top option at 3.53 um); the die-area goal
+       passed in the release run (``goals``, 18,606.6 um2)
+   * - P5
+     - The plan lets the fourth bank face the top bank of the column. It
+       would then stand 3.53 um east of bin bank 0 on the north edge, whose
+       pins face east, where a pin channel needs 8 um.
+     - low
+     - The fourth bank faces the middle bank, and the specification names
+       only that site. The floorplan script stops on the top option.
+     - ``make portrait-floorplan-pin-fault``
+     - fixed, shown by ``make portrait-floorplan-pin-fault`` (the top
+       option stops with bank 0 and bank 4 3.53 um apart)

@@ -37,3 +37,4 @@ portrait-2c,clock tree,placement estimate,1.7,,8.2,,,,,portrait.rst
 portrait-3,global route,global-route estimate,15.4,0,8.8,0,,,,portrait.rst
 portrait-4a,sign-off slack and electrical (first Vt recovery: 5 slew violations),extracted,12.5,0,9.6,,,,,portrait.rst
 portrait-4b,sign-off slack and electrical,extracted,16.2,0,9.6,,,,,portrait.rst
+release-1.4,make signoff at c71bbc0 (derivative layout),extracted,16.2,0,9.6,0,0,4698.8,57.2,signoff.rst

@@ -44,3 +44,18 @@ rim_eco1,synth_cells,26810
 rim_eco1,timed_endpoints,19910
 rim_eco1,window_cycles_at_8_lanes,35087
 rim_eco1,wire_length_um,181514
+rim_portrait,bench_lanes,8
+rim_portrait,bench_window_cycles,35087
+rim_portrait,cell_area_um2,4698.81
+rim_portrait,core_area_um2,17422.7
+rim_portrait,die_area_um2,18606.6
+rim_portrait,excepted_endpoints,0
+rim_portrait,exceptions,2
+rim_portrait,hold_slack_ns,0.009638
+rim_portrait,period_ns,0.8889
+rim_portrait,power_mw,52.773
+rim_portrait,setup_slack_ns,0.016234
+rim_portrait,synth_cells,26810
+rim_portrait,timed_endpoints,19910
+rim_portrait,window_cycles_at_8_lanes,35087
+rim_portrait,wire_length_um,191991

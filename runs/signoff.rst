@@ -1,6 +1,92 @@
 Sign-off of the routed layout
 =============================
 
+Release 1.4
+-----------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` was run from a clean
+checkout of commit c71bbc0 (release 1.4) with an empty build folder, in
+2 h 59 min 45 s, with a development sign-off and CI running beside it for
+its first 25 minutes. It rebuilt the 1.1 layout from synthesis to GDS and
+signed it off. Beside that sign-off it ran the release 1.2 ECO on the 1.1
+layout and built the 1.2 GHz grade and the portrait derivative from
+synthesis in their own work trees, and then signed off those three one at
+a time, each after the project's own layout checks (floorplan, keep-out,
+pins, memories, layers, scan and 16 chains, against the derivative's own
+targets for the derivative; the extracted clock report; the Vt mix; the
+scan flush through the chains against their record; and for 1.2, the grade
+and the derivative the four-state reset check). The four summary lines::
+
+  SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+With ``--record`` the record check writes each configuration's figures
+into ``runs/signoff.csv`` instead of comparing them, so it stands as not
+applicable in all four. The rows of ``rim``, ``rim_eco1`` and ``rim_1200``
+came out unchanged, and 15 rows of ``rim_portrait`` were added.
+
+After the four layouts, the comparison of the released DEFs (``make
+releases-check``)::
+
+  build/flow/results/asap7/rim/base/6_final.def: OK
+  build/flow/results/asap7/rim/eco1/6_final.def: OK
+  build/g1200/results/asap7/rim/g1200/6_final.def: OK
+
+The derivative's final DEF (MD5 16ab412f...) is the same file as the
+development build's. The derivative's summary, notes left out::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 23 s
+  PASS  grid         7 of 7 items passed, 30 s
+  PASS  size         2 of 2 items passed, 58 s
+  PASS  structure    7 of 7 items passed, 65 s
+  PASS  frozen       2 of 2 items passed, 83 s
+  PASS  design       14 of 14 items passed, 87 s
+  PASS  parasitics   3 of 3 items passed, 124 s
+  PASS  electrical   13 of 13 items passed, 125 s
+  PASS  slack        36 of 36 items passed, 128 s
+  PASS  corners      11 of 11 items passed, 132 s
+  PASS  crossings    2 of 2 items passed, 162 s
+  PASS  lvs          7 of 7 items passed, 168 s
+  PASS  equiv        6 of 6 items passed, 214 s
+  PASS  exceptions   3 of 3 items passed, 470 s
+  PASS  clocks       16 of 16 items passed, 470 s
+  PASS  constrained  19 of 19 items passed, 470 s
+  PASS  sdc          21 of 21 items passed, 471 s
+  PASS  routing      6 of 6 items passed, 499 s
+  PASS  macros       11 of 11 items passed, 562 s
+  PASS  bench        16 of 16 items passed, 592 s
+  PASS  power        4 of 4 items passed, 787 s
+  PASS  coverage     7 of 7 items passed, 797 s
+  PASS  ir           2 of 2 items passed, 946 s
+  PASS  drc          3 of 3 items passed, 1207 s
+  PASS  gatesim      24 of 24 items passed, 1437 s
+  PASS  mutants      2 of 2 items passed, 1581 s
+  PASS  rtl          7 of 7 items passed, 3047 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The derivative's figures from this run equal those of its development
+sign-off (run record, The portrait derivative): setup +16.2 ps at SS, hold
++9.6 ps at FF, shift setup +3,565.6 ps, ``clk`` skew 15.4 ps with the port
+registers within 6.5 ps, IR drop 2.92% on VDD, 52.77 mW at TT, leakage
+1.104 mW, 31,879 placed cells, 4,698.8 um2 of standard cells and
+191,991 um of wire. The extracted clock report of the project gave 15.2 ps
+of skew at SS and 11.6 ps at FF, with the port registers within 6.4 ps.
+
+On the same build, ``make views views-check`` (1.2), ``make grade-views``
+and ``make portrait-views`` passed. Their SDC slacks lay within 0.000,
+0.005 and 0.029 ps of sign-off's. The derivative's LEF abstract is
+111.51 x 166.86 um with the 1.2 LEF's pins in the same order on the west
+(332) and south (282) edges.
+
 Release 1.3
 -----------
 
