@@ -338,8 +338,10 @@ Each stream's ready falls after the last beat of its share of the run. When
 both shares are in and the accumulation pipelines are empty, the block
 evaluates the bins and PRB sums, loads the report into the report stream,
 sets STATUS.REPORT_DONE and increments RUN_COUNT. When the report has been
-taken, the next run opens. The order in which the two streams complete
-their shares is free, and the report does not depend on it.
+taken, the next run opens. From release 1.5 on this holds while CTRL.SINGLE
+is 0. With SINGLE = 1 the block stops itself at the load instead (see Stop
+at a report). The order in which the two streams complete their shares is
+free, and the report does not depend on it.
 
 The first window of a run writes its bins and the first counted symbol of
 a run writes its ramp words, instead of adding to them. No clear pass is
@@ -376,6 +378,54 @@ abandoned. A report already on the report stream stays there until taken.
 The beats that the sources hold are taken after the next start, under the
 alignment rules above.
 
+Stop at a report
+----------------
+
+From release 1.5 on, CTRL.SINGLE lets software run the block one run at a
+time. With SINGLE = 0 the block behaves exactly as in release 1.2.
+
+While SINGLE = 1, the block stops itself when it loads a run's report into
+the report stream. The load cycle is the first ``clk`` cycle in which
+``m_rpt_tvalid`` is high with that report. The report, STATUS.REPORT_DONE
+and DETECTED, RUN_COUNT and ``irq`` behave as with SINGLE = 0. From the load
+on, the block is stopped as after a write of CTRL.RUN = 0:
+
+* Both readies stay low. Both shares of the run are in at the load, so they
+  are low already.
+* STATUS.RUNNING and CTRL.RUN read 0.
+* No run opens when the report is taken. The beats that the sources hold
+  wait for the next start.
+* Memory words can be read, as after any stop.
+
+Software starts the next run by writing CTRL.RUN = 1. The run opens at once,
+or when the report has been taken if it still waits on the stream, and both
+streams align as at any opening (see Runs). The write also sets SINGLE, so
+the next run stops at its report only if the write keeps SINGLE = 1.
+
+RUNNING falls together with the set of STATUS.REPORT_DONE and the increment
+of RUN_COUNT for the report. Counted from the rise of ``m_rpt_tvalid`` with
+the report to the rise of ``s_axil_rvalid`` with the read data:
+
+* A read of CTRL or STATUS answered 4 or more ``clk`` cycles after the rise
+  of ``m_rpt_tvalid`` returns RUN = 0 and RUNNING = 0.
+* A read answered 3 or fewer cycles after it returns RUN = 1 and RUNNING = 1.
+* A STATUS read that shows REPORT_DONE set by the report also shows
+  RUNNING = 0.
+
+A framing error with SINGLE = 1 restarts the run as before (see Framing
+errors) and does not stop the block, because no report is loaded. A stop by
+CTRL.RUN = 0 and an abandoned evaluation load no report either, so SINGLE
+does not act on them. A reset clears SINGLE.
+
+A CTRL write acts in the core clock domain in one ``clk`` cycle, its command
+cycle, which comes after the write has been accepted and before its response
+is sent. In the command cycle RUN is compared with RUNNING, so RUN = 1 starts
+the block only if it is stopped in that cycle, and RUN = 0 stops it only if
+it runs. SINGLE holds the written value from the cycle after the command
+cycle. The value of SINGLE in the load cycle decides whether the block stops
+at that load. The cases in which a write or a reset meets the load are in
+Requests that meet.
+
 Register map
 ------------
 
@@ -401,7 +451,9 @@ an unmapped address returns 0 with OKAY.
      - CTRL
      - RW
      - 0
-     - bit 0 RUN: write 1 to start, 0 to stop; reads 1 while running
+     - bit 0 RUN: write 1 to start, 0 to stop; reads 1 while running.
+       Bit 1 SINGLE from release 1.5 on: while 1, the block stops at each
+       report load (see Stop at a report)
    * - 0x0008
      - ACC_SLOTS
      - RW
@@ -471,6 +523,8 @@ ID reads 0x5249_4D08 with ``LANES`` = 8. Byte strobes apply to ACC_SLOTS,
 METRIC_THRESHOLD, POWER_THRESHOLD and IRQ_ENABLE. A write to CTRL or
 STATUS acts only if ``s_axil_wstrb[0]`` or ``s_axil_wstrb[1]`` covers the
 bits written (CTRL.RUN needs strobe 0, STATUS bits 3:0 need strobe 0).
+From release 1.5 on, CTRL.SINGLE needs strobe 0 too, and every CTRL write
+with strobe 0 writes both RUN and SINGLE.
 
 STATUS.DETECTED is set in the cycle in which a report with ``detected`` = 1
 is loaded into the report stream, the same event that sets
@@ -486,8 +540,24 @@ Software rules from release 1.2 on:
   clears only bits 2:0 leaves DETECTED set after the first detecting report,
   and with DETECTED enabled ``irq`` then stays high.
 
+Software rules from release 1.5 on, in addition:
+
+- Write 0 to every bit that the register map does not name, in every
+  register. Later releases may give such a bit a meaning, as release 1.5
+  does with CTRL bit 1.
+- CTRL bit 1 (SINGLE) is a change that software sees. Bits 31:1 of CTRL
+  ignore writes before release 1.5. A 1.2 driver that writes
+  CTRL = 0xFFFF_FFFF sets SINGLE on 1.5, so the block stops at its first
+  report, both readies stay low and both sources stall, because that driver
+  never writes RUN = 1 again.
+- With SINGLE = 1, start the next run only after the previous report's
+  REPORT_DONE has been seen, by ``irq`` or by a STATUS read. A write of
+  RUN = 1 that reaches the core clock domain while the block still runs does
+  nothing (see Requests that meet).
+
 Writes to ACC_SLOTS and the thresholds take effect at the next opening of a
 run. Writing CTRL.RUN = 1 while running, or 0 while stopped, does nothing.
+From release 1.5 on, such a write still writes SINGLE.
 The write response to CTRL and STATUS is sent only after the command has
 taken effect in the core clock domain, so a read issued after the response
 sees its result.
@@ -531,7 +601,32 @@ Requests that meet
    * - A write of 1 to a STATUS bit in the cycle in which its event sets it
      - The bit stays set. No event is lost.
    * - CTRL.RUN = 0 in the cycle in which a report is loaded
-     - The report is sent. The block is stopped.
+     - The report is sent. The block is stopped. From release 1.5 on the
+       outcome is the same with SINGLE = 1, and SINGLE takes the value
+       written with the stop.
+   * - From release 1.5 on, a CTRL write whose command cycle comes before
+       the load cycle (see Stop at a report)
+     - The SINGLE that it writes decides whether the block stops at the
+       load.
+   * - From release 1.5 on, a CTRL write whose command cycle is the load
+       cycle
+     - The SINGLE that was set before the write decides the load. The
+       written SINGLE acts from the next load on. RUN = 1 in the write does
+       nothing, because the block runs in that cycle, so a block that stops
+       at the load stays stopped and a read after the write's response
+       shows CTRL.RUN = 0. RUN = 0 stops the block, and the report stays on
+       the stream until it is taken.
+   * - From release 1.5 on, a CTRL write whose command cycle comes after the
+       load cycle
+     - The load has been decided. RUN = 1 starts a block that stopped at the
+       load. The written SINGLE acts from the next load on.
+   * - From release 1.5 on, SINGLE written 0 in a run, with a command cycle
+       before the load cycle
+     - The run goes on and does not stop at its report. The next run opens
+       when the report is taken.
+   * - From release 1.5 on, SINGLE written 1 in a run, with a command cycle
+       before the load cycle
+     - The run goes on and stops at its report.
    * - Configuration write while running
      - Takes effect at the next opening.
    * - Memory read while running
@@ -547,5 +642,9 @@ Requests that meet
    * - Reset in a run
      - The run is dropped. After reset the block is stopped and the streams
        align at the next start.
+   * - From release 1.5 on, a reset that reaches the core clock domain in
+       the load cycle, with SINGLE = 1
+     - As a reset in a run. After reset SINGLE is 0 and every other register
+       holds its reset value.
    * - AW before W, or W before AW
      - The slave waits for both, then writes and responds once.
