@@ -114,3 +114,26 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/portrait.mk
 include tools/portrait_checks.mk
+
+# RELEASE 1.5 BENCH PATCH ON THE RELEASE 1.2 RTL
+# The 1.2 RTL has no CTRL.SINGLE, so every run that holds the SINGLE checks must fail on one of them.
+SINGLE_FAULT := $(BENCH_BUILD)/single_on_12
+
+.PHONY: single-bench-fault
+
+single-bench-fault: $(ECO_SRC)/patched
+	rm -rf $(SINGLE_FAULT)
+	mkdir -p $(SINGLE_FAULT)/tb
+	cp $(ECO_BENCH) $(SINGLE_FAULT)/tb/
+	patch -d $(SINGLE_FAULT) -p1 --no-backup-if-mismatch --quiet < eco/single/bench.patch
+	$(MAKE) --no-print-directory $(SINGLE_FAULT)/obj/rim_tb BENCH_BUILD=$(SINGLE_FAULT) RTL_FILES="$(ECO_RTL_FILES)" \
+	  BENCH_FILES=$(SINGLE_FAULT)/tb/rim_tb.sv
+	for run in "axil +seed=1" stop framing; do \
+	  $(SINGLE_FAULT)/obj/rim_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(SINGLE_FAULT)/$${run%% *}.log 2>&1 || true; \
+	done
+	grep -q "^\[.*\] BENCH FAIL" $(SINGLE_FAULT)/axil.log
+	grep -q "^\[.*\] BENCH FAIL" $(SINGLE_FAULT)/stop.log
+	grep -q "^\[.*\] BENCH FAIL" $(SINGLE_FAULT)/framing.log
+	grep "ERROR CTRL after SINGLE = 1 while running" $(SINGLE_FAULT)/axil.log
+	grep "ERROR CTRL read 4 cycles after the load of a report with SINGLE = 1" $(SINGLE_FAULT)/stop.log
+	grep "ERROR stream ready high after the block stopped at a report load with SINGLE = 1" $(SINGLE_FAULT)/framing.log
