@@ -13,7 +13,7 @@ ECO_RESULTS := $(FLOW_BUILD)/results/asap7/rim/eco1
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/rim/eco1
 ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/rim/eco1
 ECO_RECORD := $(FLOW_BUILD)/scan_chains_eco1.tsv
-ECO_PARASITICS ?= build/signoff/rim/parasitics
+ECO_PARASITICS ?= build/signoff/rim_extraction/parasitics
 ECO_ROUNDS := 3
 # The flow's list without its RVT bar: the 1.1 layout is past its Vt recovery, and RVT hold
 # buffers leak least.
@@ -92,8 +92,9 @@ $(eval $(call eco_stamp,layout,tools/eco.mk $(FLOW_RESULTS)/6_final.def $(ECO_BU
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
-# The signed-off layout's DEF and database come with its GDS, and its parasitics with its sign-off,
-# which make signoff runs first; on its own, eco-layout runs only the sign-off's extraction.
+# The signed-off layout's DEF and database come with its GDS, and its parasitics from the sign-off's
+# extraction alone, in a folder of its own, so that a whole sign-off of the 1.1 layout may run
+# beside it.
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds ;
 
 $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(FLOW_RESULTS)/6_final.gds
