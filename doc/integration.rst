@@ -530,3 +530,106 @@ the final one.
 * The memory timing rests on the memories' typical-only views with twice
   the cells' derate, and the IR drop on the assumed bump map and memory
   powers, as in 1.2.
+
+The spare-cell base and its metal-only ECO
+------------------------------------------
+
+Release 1.5 brings two layouts of the 1.125 GHz macro. ``rim_spare`` is a
+base revision with 34 groups of spare cells, so that later changes can be
+made in metal only. ``rim_eco2`` is that base with CTRL.SINGLE added in
+metal. ``rim_eco2`` is the layout to integrate for release 1.5.
+
+Footprint and views
+~~~~~~~~~~~~~~~~~~~
+
+Both layouts keep the 1.125 GHz footprint of Physical above: the die, the
+core, the keep-out, the pins and their order along each edge, the layers
+and the M9 supply pins. Their sign-off holds ports, pins, pin order and
+outline to the 1.1 final layout, and the ECO's sign-off holds the same,
+with every cell and the M8 and M9 wiring, to the base. Both drop into the
+slot of release 1.2 with the same LEF.
+
+``make eco2-views`` writes the hand-off views of ``rim_eco2`` into
+``build/spare/views/`` from its signed-off layout, with the 1.125 GHz
+constraints, and checks them as ``make views-check`` does. It also
+compares the LEF's outline and the order of its pins along each edge with
+the 1.2 LEF. The notes in Hand-off views hold for these views, with two
+additions:
+
+* The netlist and the GDS hold the spare cells, named
+  ``spare_g<group>_<type><k>``. An unused spare has its inputs tied to its
+  group's tie cell and its output open, and an unused spare flop has its
+  D pin tied. An SoC's checks of unloaded cells and tied inputs must let
+  them pass.
+* The ECO uses 12 spare gates and one spare flop, which holds SINGLE and
+  keeps its spare name. The ECO's assignment record
+  (``build/spare/reports/asap7/rim/eco2/assignment.tsv``) names each.
+
+Clocks, reset, port budgets and modes are those of release 1.2. The spare
+flops are sinks of the trees, on both clocks over the control unit and the
+AXI4-Lite slave and on ``clk`` elsewhere. The ECO leaves the trees as they
+are.
+
+Scan
+~~~~
+
+The base's 68 spare flops are scan flops on the chains, so the chains hold
+4,626 flops: chains 0 and 1 hold 290, and chains 2 to 15 hold 289. Each
+chain still passes its input unchanged. The ECO changes no chain, and the
+flop that holds SINGLE stays on its chain. The test program needs the
+base's chain record, which ``make signoff`` writes to
+``build/spare/scan_chains.tsv``.
+
+Software
+~~~~~~~~
+
+The software-visible change of release 1.5 is CTRL bit 1, SINGLE
+(interface, Register map and Stop at a report). While SINGLE is 1 the
+block stops itself when it loads a report, and software starts the next
+run with CTRL.RUN = 1. With SINGLE = 0 the block behaves as release 1.2.
+
+Bits 31:1 of CTRL ignore writes before release 1.5, and the 1.2 rule on
+unused bits names IRQ_ENABLE only. A 1.2 driver that writes
+CTRL = 0xFFFF_FFFF therefore sets SINGLE on release 1.5. The block stops
+at its first report, both readies stay low and both sources stall,
+because that driver never writes RUN = 1 again (design review of release
+1.5, S3). From release 1.5 software must:
+
+* write 0 to every bit that the register map does not name, in every
+  register, since a later release may give such a bit a meaning;
+* write CTRL with bit 1 set only when it wants the block to stop at each
+  report, and then start each run after it has seen the previous report's
+  REPORT_DONE;
+* keep the two rules of release 1.2 (Interrupt and software).
+
+A driver written for 1.2 that writes CTRL as 0x1 to start and 0x0 to stop
+needs no change.
+
+Figures
+~~~~~~~
+
+The figures below come from the release run's sign-off of ``rim_eco2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.5 (``rim_eco2``)
+   * - Power at TT, total (standard cells)
+     - 52.60 mW (7.31 mW)
+     - @@ECO2_POWER@@
+   * - Leakage at TT, standard cells / total with the memories
+     - 69.9 uW / 1.101 mW
+     - @@ECO2_LEAKAGE@@
+   * - Static IR drop, VDD / VSS
+     - 2.62% / 2.38%
+     - @@ECO2_IR@@
+   * - Standard-cell area
+     - 4,619.8 um2
+     - @@ECO2_AREA@@
+
+The spare cells take 61.0 um2 of that area, 476 cells in RVT, and the
+spare flops add 68 sinks to the trees. The IR drop is an estimate on the
+assumed bump map of Power above, and the memory timing rests on the
+memories' typical-only views, as in 1.2.
