@@ -1,6 +1,94 @@
 Hohoe-RIM releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 adds a base revision of the 1.125 GHz macro with spare cells,
+``rim_spare``, and on it a metal-only ECO, ``rim_eco2``, that adds
+CTRL.SINGLE. ``rim_eco2`` is the layout to integrate. The macros of
+releases 1.2, 1.3 and 1.4 are unchanged and stay releases. The release
+commit is @@RELEASE_COMMIT@@, and the ``make signoff`` run that signed the
+six layouts off is named in the README and in the run record (Sign-off of
+the routed layout, Release 1.5). The spare base and the ECO each have a
+run record of their own.
+
+What changed, and why:
+
+* A change that comes after a base tape-out is made in metal, so that the
+  base masks are kept, and none of the released layouts had spare cells.
+  The spare base is release 1.2's RTL and synthesis laid out anew in the
+  1.125 GHz footprint, in its own work tree, with 34 groups of 14 RVT
+  spare cells inserted after global placement (476 cells, 68 scan flops,
+  61.0 um2). The groups stand on a grid of one per 250 um2 of free rows,
+  outside the memories' halos and pin channels and the keep-out, so that
+  95% of the logic lies within about 10 um of a group. The groups over the
+  control unit and the AXI4-Lite slave hold a flop on each clock. The
+  specification derives the count, pitch and mix (design review of
+  release 1.5, S4).
+* The spare flops are scan flops on the chains and sinks of the trees, on
+  ungated leaves. No step after the insertion moves, resizes, swaps or
+  removes a spare, and a check of the placed and final layouts against the
+  insertion's record shows it.
+* The spare base's memory taps take the portrait derivative's bounds. With
+  the 1.125 GHz rule alone three bin banks shared a leaf with 53 registers
+  of the evaluator, and the skew of ``clk`` rose to 35.1 ps.
+* CTRL bit 1 SINGLE, RW, reset 0, stops the block at the load of each
+  report while it is 1. The RTL writes it as a plain register with an
+  enable and no clock gate, because a spare flop can only be wired as
+  such. Its bench patch was written first from the interface and fails on
+  the release 1.2 RTL.
+* The ECO is a difference patch of 12 gates and one flop in spare types
+  (budget 15), not a copy of whole cones, which would have taken 270
+  gates. Each patched register input is proved equal to the patched RTL's
+  synthesis before the layout is touched. Each cell takes the nearest free
+  spare of its type, where a flop's type includes its clock, and the
+  touched nets are routed again incrementally. No cell is added, removed,
+  moved or resized, and fill, the clock tree and the M8 and M9 grid stay
+  (design review of release 1.5, S1 and S2).
+* ``make signoff`` builds and signs off six layouts. The layouts are built
+  one after another beside two lanes of sign-off runs, and the metal-only
+  ECO takes the spare base's extraction alone. Six sign-offs in sequence
+  would take about 4 h 40 min. The budget was about three and a half
+  hours, and the release run took @@RELEASE_TIME@@ (design review of
+  release 1.5, S5).
+
+Software sees one change (design review of release 1.5, S3). Bits 31:1 of
+CTRL ignored writes before release 1.5, and the 1.2 rule on unused bits
+named IRQ_ENABLE only. A 1.2 driver that writes CTRL = 0xFFFF_FFFF sets
+SINGLE on 1.5, stops at its first report and stalls both sources. From
+release 1.5 software must write 0 to every bit that the register map does
+not name, in every register, and set SINGLE only when it starts each run
+itself (interface, Register map, and integration notes, The spare-cell
+base and its metal-only ECO).
+
+Figures of the two layouts against release 1.2, from the release run:
+
+@@TABLE@@
+
+What stays: releases 1.1 to 1.4 rebuild byte for byte. ``make
+releases-check`` now compares the final DEFs of 1.1, of the 1.2 ECO, of
+the 1.3 grade and of the 1.4 derivative with their release runs', and its
+fault target changes a copy of the 1.1, the 1.3 and the 1.4 DEF and must
+see each fail. The hand-off views of ``rim_eco2`` are built by ``make
+eco2-views`` into ``build/spare/views/`` and have the 1.2 LEF's outline
+and pin order. The chains hold 4,626 flops (2 chains of 290 and 14 of
+289), so the test program needs the base's chain record,
+``build/spare/scan_chains.tsv``.
+
+Earlier releases: the locked limits did not change for this release,
+and both new configurations include the locked 1.125 GHz limits.
+
+What is open for 1.5:
+
+@@OPEN@@
+
+What was not run for 1.5: no second metal-only change was made on the
+base, and no GDS of the ECO was compared with the base's mask by mask.
+The base layers, the clock tree and the M8 and M9 wiring are compared in
+the DEF by the sign-off's frozen check and by the project's layers
+report. No timing of an SoC with the macro in place was run.
+
 Release 1.4
 -----------
 
