@@ -631,3 +631,126 @@ from a clean checkout of the release 1.4 commit.
      - ``make portrait-floorplan-pin-fault``
      - fixed, shown by ``make portrait-floorplan-pin-fault`` (the top
        option stops with bank 0 and bank 4 3.53 um apart)
+
+Review of the spare-cell base and metal-only ECO plan (release 1.5)
+-------------------------------------------------------------------
+
+These cases were found by reading the plan of the spare-cell base and the
+metal-only ECO (specification, Release 1.5) against the requirements, the
+released RTL, the cone script, the ECO and sign-off records, the interface
+and the sign-off command's help on frozen layouts and ECOs. Their numbers
+belong to this section and are not those of the second review. Each state
+below names the run that shows it. The development runs are recorded in
+the run records of the spare-cell base and of the metal-only ECO, and the
+release run is ``make signoff`` from a clean checkout of the release 1.5
+commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - S1
+     - The ECO method copies whole cones. The cone script copies the full
+       fan-in of each changed register input, and for SINGLE that includes
+       the whole bit-1 read multiplexer with its address decode. The 1.2
+       change of the same kind came to about 100 gates, which would take 10
+       to 15 groups up to 40 um away, and the old cones stay because no cell
+       may be removed. On the RTL patch as written, the cone script finds 15
+       changed inputs and 270 gates.
+     - high
+     - A difference patch on the base netlist
+       (``eco/single/spare_patch.txt``): 12 gates and one flop in spare
+       types at the changed inputs. Each patched input is proved equal to
+       the patched RTL's synthesis by the cone script's solver, and every
+       other input must keep its function. The budget is 15 cells, the
+       patch and one inverter pair as delay, and the patch stops above it.
+     - the patch's cell count against its budget; the proof of each
+       patched input (``make eco2-prove``); ``make eco2-budget-fault`` and
+       ``make eco2-proof-fault``; the sign-off's equivalence on the ECO
+       netlist
+     - fixed, shown in development: 13 cells of a budget of 15; 15 patched
+       inputs proved equal and none of 10,134 other inputs differs;
+       ``eco2-budget-fault`` stops at 16 cells and ``eco2-proof-fault``
+       finds ``run_state[0]`` and ``run_state[2]`` differing; the
+       equivalence of a development sign-off of the ECO layout, made on the
+       base's first layout, passed. Release run: @@EQUIV@@
+   * - S2
+     - The nearest spare flop can be on the wrong clock. SINGLE is a
+       ``clk`` register written by a one-cycle ``clk`` pulse. A spare flop
+       on ``axil_clk`` catches the pulse only on a shared edge, so every
+       second CTRL write is lost. The clocks are synchronous, so the stage's
+       timing passes, and only the equivalence and the gate-level runs fail,
+       after a full run.
+     - high
+     - A flop's spare type includes its clock, taken from the patched
+       netlist and traced for each spare in the routed database. The groups
+       over the control unit and the AXI4-Lite slave hold a flop on each
+       clock. With no free spare on the right clock within two pitches, the
+       assignment stops.
+     - the assignment record; ``make eco2-clock-fault``, which offers only
+       the flops on ``axil_clk``; the bench on the ECO netlist in the
+       sign-off (gatesim)
+     - fixed, shown in development: SINGLE took ``spare_g07_sdfh0`` on
+       ``clk`` in a group whose other flop is on ``axil_clk``;
+       ``eco2-clock-fault`` stops with no free spare of type SDFH on
+       ``clk`` for SINGLE. Release run: @@ECO2_GATESIM@@
+   * - S3
+     - A 1.2 driver can stop after one report. The 1.2 rule to write 0 to
+       unused bits names IRQ_ENABLE only, and unnamed CTRL bits ignore
+       writes in 1.2. A driver that starts with CTRL = 0xFFFF_FFFF sets
+       SINGLE on 1.5, the block stops at its first report, both readies
+       stay low and the sources stall, since the driver never writes RUN
+       again.
+     - medium
+     - The interface, the integration notes and the release notes name
+       CTRL bit 1 as a software-visible change and extend the rule to every
+       unnamed bit of every register. The ``stop`` run of the patched bench
+       starts with CTRL = 0xFFFF_FFFF.
+     - the interface (Register map, Stop at a report), the integration
+       notes (The spare-cell base and its metal-only ECO) and the release
+       notes (Release 1.5); ``test=stop`` on the patched RTL; ``make
+       single-bench-fault``
+     - fixed and shown: the interface at 4320855; all twelve runs of the
+       patched bench pass on the patched RTL (``make single-bench``), the
+       ``stop`` run reading RUN = 0 with SINGLE 4 cycles after the load and
+       seeing no beat or report for 1,000 cycles; on the 1.2 RTL
+       ``single-bench-fault`` fails ``axil``, ``stop`` and ``framing`` (3,
+       12 and 5 errors)
+   * - S4
+     - The spare count and area did not add up. 4,619.8 um2 of cells at
+       56.8% is about 8,100 um2 of rows, so one group per 250 um2 gives
+       about 32 groups, not 48, and two ``SDFHx1`` take 0.73 um2, so a group
+       of x1 cells is about 1.8 um2, not 1.3.
+     - low
+     - The specification derives count, pitch and mix from the free rows
+       that the insertion measures (9,118 um2), the cells' sizes (1.793 um2
+       a group) and the two patches: 34 groups at 16.783 um, 476 cells, 68
+       flops, 61.0 um2.
+     - ``scripts/check_spares.py`` on the placed and the final layout;
+       ``make spare-check-fault``; the floorplan and scan check
+     - fixed, shown in development: 34 groups for 9,119 um2 of free rows,
+       61.0 um2 (1.37% of the placed cell area), groups at least 12.7 um
+       apart; on the final layout 476 of 476 spares at their recorded site,
+       master and orientation, 95% of the logic within 10.1 um of a group
+       and 99% within 11.5 um; the fault copies (a moved flop and a resized
+       NAND2, a group in a memory's halo) fail; 4,626 flops in 16 chains of
+       289 and 290
+   * - S5
+     - ``make signoff`` would run past four hours. Release runs took 70 min
+       with two configurations, 2 h 11 min with three and 3 h 0 min with
+       four, one sign-off at a time, each adding 48 to 62 min. Six take
+       about 4 h 40 min, and in 1.2 the proof failed when CI ran beside a
+       sign-off.
+     - medium
+     - Two sign-off lanes beside a lane of layouts, each at ``THREADS``
+       threads. ``rim_eco2`` takes the spare base's extraction alone. The
+       budget is about three and a half hours, set again from the first
+       measured release run, and CI does not run beside it.
+     - the release run's time in the sign-off record
+     - @@RELEASE_TIME@@
