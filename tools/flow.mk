@@ -1,8 +1,8 @@
 THREADS ?= 4
 FLOW_BUILD ?= build/flow
-# The 1.125 GHz layout by default; the 1.2 GHz grade (tools/grade.mk) and the portrait derivative
-# (tools/portrait.mk) name their own work tree, variant, constraints, configuration and floorplan
-# script.
+# The 1.125 GHz layout by default; the 1.2 GHz grade (tools/grade.mk), the portrait derivative
+# (tools/portrait.mk) and the spare-cell base (tools/spare.mk) name their own work tree, variant,
+# constraints, configuration and floorplan script.
 FLOW_VARIANT ?= base
 FLOW_SDC ?= constraints/rim_func.sdc
 FLOW_CONFIG ?= flow/config.mk
@@ -11,6 +11,8 @@ FLOW_LIMITS ?= signoff/rim.limits.toml
 FLOORPLAN_SCRIPT ?= flow/floorplan.py
 FLOORPLAN_INPUTS ?=
 FLOORPLAN_ARGS ?=
+PLACE_INPUTS ?=
+CTS_INPUTS ?=
 GRT_INPUTS ?=
 CHECK_FLOORPLAN_ARGS ?=
 FLOW_CONFIGS := $(sort $(FLOW_CONFIG) flow/config.mk)
@@ -45,9 +47,10 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth/rim.v $(FLOW_SDC) $(FLOW_CONFIGS) \
   $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) flow/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/dont_use.tcl))
-$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def $(FLOW_CONFIGS) flow/dont_use.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.def $(FLOW_CONFIGS) flow/dont_use.tcl flow/scan_stitch.tcl \
+  $(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.def $(FLOW_SDC) $(FLOW_CONFIGS) flow/scan_order.tcl \
-  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl flow/unloaded_buffers.tcl))
+  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl flow/unloaded_buffers.tcl $(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.def $(FLOW_CONFIGS) tools/pre_route.tcl flow/clock_nets.tcl $(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.def $(FLOW_CONFIGS)))
 $(eval $(call content_stamp,vt,$(FLOW_RESULTS)/5_route.def $(FLOW_SDC) $(FLOW_CONFIGS) flow/vt_recovery.tcl))
