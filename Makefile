@@ -115,6 +115,7 @@ include tools/grade.mk
 include tools/portrait.mk
 include tools/portrait_checks.mk
 include tools/single.mk
+include tools/spare.mk
 
 # RELEASE 1.5 BENCH PATCH ON THE RELEASE 1.2 RTL
 # The 1.2 RTL has no CTRL.SINGLE, so every run that holds the SINGLE checks must fail on one of them.

@@ -1,10 +1,12 @@
 # Buffers and inverters whose output drives nothing. Removing one can leave the buffer before it
-# unloaded, so the search repeats until none is found.
+# unloaded, so the search repeats until none is found. Spare cells drive nothing by design and are
+# dont_touch, so they stay.
 proc unloaded_buffers {block} {
   set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    if {[$inst isDoNotTouch]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getIoType] ne "OUTPUT"} continue
       set net [$iterm getNet]
