@@ -20,3 +20,12 @@ export RIM_SPARE_PIN_CHANNEL = 8
 # slower cell only adds hold margin at the fast corner. The flops' clock pins load the tree as
 # any flavor's would.
 export RIM_SPARE_VT = R
+
+# MEMORY CLOCK TAPS
+# With the 1.125 GHz rule alone, bins banks 2 to 4 took their clock from the net that also clocks
+# the gates of u_peak's sum registers, whose 53 registers then arrived 25 ps after the mean, and the
+# skew of clk at SS rose to 35.1 ps (1.2: 21.5 ps). As in the portrait derivative, a tap may move no
+# register of clk by more than 10 ps from its latency without the tap, and the memory's clock buffer
+# stands at the tapped net.
+export RIM_TAP_REGISTER_SHIFT = 10
+export RIM_TAP_BUFFER_AT_NET = 1
