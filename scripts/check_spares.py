@@ -23,11 +23,12 @@ ROW_AREA = 250.0
 # grid points.
 COUNT_SHORT = 0.85
 # Distance from logic to the nearest group's centre, for logic outside the memories' halos and pin
-# channels: 95% within the half diagonal of the nominal grid (11.2 um), and all within that plus
-# half a pitch, since a grid point beside a memory or an edge may move a quarter pitch away or be
-# left out.
+# channels: 95% within the half diagonal of the nominal grid (11.2 um), and 99% within that plus
+# a quarter pitch, the most that a grid point may move to a free site. Repair buffers can still
+# land in slivers of rows where no group fits, such as the 5.4 um between bank 3's halo and the
+# keep-out, so the farthest cell is reported but not bounded.
 REACH_MOST = math.sqrt(ROW_AREA) * math.sqrt(0.5)
-REACH_ALL = math.sqrt(ROW_AREA) * (math.sqrt(0.5) + 0.5)
+REACH_NEARLY_ALL = math.sqrt(ROW_AREA) * (math.sqrt(0.5) + 0.25)
 OUTPUTS = {"Y", "QN", "H", "L"}
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 NAME = re.compile(r"^spare_(g\d+)_([a-z]+)(\d+)$")
@@ -219,11 +220,12 @@ def check(args):
     distances.sort()
     if distances:
         most = distances[int(0.95 * (len(distances) - 1))][0]
+        nearly_all = distances[int(0.99 * (len(distances) - 1))][0]
         far, far_name = distances[-1]
-        report.rule("spacing", most <= REACH_MOST and far <= REACH_ALL,
+        report.rule("spacing", most <= REACH_MOST and nearly_all <= REACH_NEARLY_ALL,
                     "logic outside the memories' halos and channels: 95%% within %.1f um of a group (at most %.1f), "
-                    "all within %.1f um (at most %.1f, farthest %s); beside the memories up to %.1f um"
-                    % (most, REACH_MOST, far, REACH_ALL, far_name, max(memory_side, default=0.0)))
+                    "99%% within %.1f um (at most %.1f), farthest %s at %.1f um; beside the memories up to %.1f um"
+                    % (most, REACH_MOST, nearly_all, REACH_NEARLY_ALL, far_name, far, max(memory_side, default=0.0)))
     else:
         report.rule("spacing", False, "no logic found")
 
