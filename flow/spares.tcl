@@ -48,19 +48,17 @@ set group_height [expr {2 * $row_height}]
 # Memories with the floorplan's halo, the strip in front of each memory's pin edge, and the
 # placement blockages, the keep-out among them.
 source $::env(RIM_PLAN)
-set halo [list [expr {round($plan_halo * $dbu)}] [expr {round($plan_halo * $dbu)}]]
+set halo [expr {round($plan_halo * $dbu)}]
 set channel [expr {round($::env(RIM_SPARE_PIN_CHANNEL) * $dbu)}]
 set excluded {}
-set channels {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lassign $halo halo_x halo_y
   set x0 [$box xMin]
   set y0 [$box yMin]
   set x1 [$box xMax]
   set y1 [$box yMax]
-  lappend excluded [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}] halo [$inst getName]]
+  lappend excluded [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 
   set pins_x0 $x1
   set pins_x1 $x0
@@ -71,16 +69,14 @@ foreach inst [$block getInsts] {
     set pins_x1 [expr {max($pins_x1, [$pin xMax])}]
   }
   if {$pins_x0 - $x0 < $x1 - $pins_x1} {
-    set strip [list [expr {$x0 - $channel}] [expr {$y0 - $halo_y}] $x0 [expr {$y1 + $halo_y}] channel [$inst getName]]
+    lappend excluded [list [expr {$x0 - $channel}] [expr {$y0 - $halo}] $x0 [expr {$y1 + $halo}]]
   } else {
-    set strip [list $x1 [expr {$y0 - $halo_y}] [expr {$x1 + $channel}] [expr {$y1 + $halo_y}] channel [$inst getName]]
+    lappend excluded [list $x1 [expr {$y0 - $halo}] [expr {$x1 + $channel}] [expr {$y1 + $halo}]]
   }
-  lappend excluded $strip
-  lappend channels $strip
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend excluded [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] keep-out blockage]
+  lappend excluded [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc overlap {first second} {
