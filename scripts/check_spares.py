@@ -278,7 +278,7 @@ def check(args):
             if entry["clock"] != "-":
                 if pin == "D" and net != low:
                     wrong.append("%s/D on %s" % (name, net))
-            elif pin in OUTPUTS and not pin in ("H", "L") and len(netlist.nets.get(net, [])) > 1:
+            elif pin in OUTPUTS and pin not in ("H", "L") and len(netlist.nets.get(net, [])) > 1:
                 wrong.append("%s/%s drives %s" % (name, pin, net))
             elif pin not in OUTPUTS and net != low:
                 wrong.append("%s/%s on %s" % (name, pin, net))
