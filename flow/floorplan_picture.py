@@ -19,6 +19,7 @@ UNITS = [
     ("u_reset", "rim_reset", 0xD62BD6),
 ]
 NEUTRAL = [
+    ("spare", "spare cells", 0x000000),
     ("clock", "clock tree", 0x505050),
     ("buffer", "repair buffers", 0x9A9A9A),
     ("other", "top-level ties", 0x787878),

@@ -60,11 +60,12 @@ foreach term [$block getBTerms] {
 # Rules, first match wins:
 #   1. a memory macro is outlined and named
 #   2. fill, decap, tap and end cells are "fill"
-#   3. a cell whose name starts with a unit's instance name (u_corr. and so on) belongs to that
+#   3. a spare cell (spare_g...) is "spare", also once an ECO has wired it
+#   4. a cell whose name starts with a unit's instance name (u_corr. and so on) belongs to that
 #      unit, because synthesis writes the units flat and keeps the instance name as a prefix
-#   4. a cell that drives a clock net is "clock" (tree buffers and the memories' clock buffers)
-#   5. a cell with one signal input and one output is a repair buffer or inverter, "buffer"
-#   6. any other logic cell (repair remaps, top-level logic, ties) takes the unit of most of the
+#   5. a cell that drives a clock net is "clock" (tree buffers and the memories' clock buffers)
+#   6. a cell with one signal input and one output is a repair buffer or inverter, "buffer"
+#   7. any other logic cell (repair remaps, top-level logic, ties) takes the unit of most of the
 #      pins on its signal nets that belong to cells already in a unit, leaving out nets of more
 #      than 64 pins, and an equal count goes to the unit first in name order. This repeats while
 #      it places cells, so a chain of such cells takes its unit from its ends. What is left is
@@ -84,6 +85,10 @@ foreach inst [$block getInsts] {
   }
   if {$type eq "CORE_SPACER" || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
     dict set class_of $inst fill
+    continue
+  }
+  if {[string match spare_g* $name]} {
+    dict set class_of $inst spare
     continue
   }
   if {[regexp {^(u_[a-z]+)\.} $name -> unit]} {
