@@ -143,12 +143,12 @@ foreach {name net} $touched {
   }
 }
 global_route -end_incremental
-set drc $::env(RIM_REPORTS)/spare_eco_drc.rpt
+set drc $::env(RIM_REPORT_PREFIX)_drc.rpt
 detailed_route -output_drc $drc -verbose 1
 if {[file exists $drc] && [file size $drc]} {
   error "spare eco: routing violations in $drc"
 }
-set antennas [check_antennas -report_file $::env(RIM_REPORTS)/spare_eco_antennas.log]
+set antennas [check_antennas -report_file $::env(RIM_REPORT_PREFIX)_antennas.log]
 if {$antennas} {
   error "spare eco: $antennas antenna violations, which only a new diode would repair"
 }
@@ -177,7 +177,7 @@ if {$changed} {
 }
 
 # RECORDS
-set changes [open $::env(RIM_REPORTS)/spare_eco_changes.tsv w]
+set changes [open $::env(RIM_REPORT_PREFIX)_changes.tsv w]
 puts $changes "change\tpin or net\tfrom\tto"
 foreach entry $rewired {
   lassign $entry pin old reference
