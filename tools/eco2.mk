@@ -59,10 +59,15 @@ $(ECO2_BUILD)/patch/patch.tcl: $(ECO2_BUILD)/stamps/prove.sha
 # LAYOUT
 # Each patch cell takes the nearest free spare of its type, a flop's type naming its clock. The
 # spares' pins and the moved pins are wired on the routed base, the touched nets routed again
-# incrementally, and the result extracted and timed at both corners in both modes. A failing
-# endpoint stops the stage with the paths in its reports.
+# incrementally, and the result extracted and timed at both corners in both modes. An endpoint
+# below ECO2_MARGIN whose path runs through the patch's spares sends those spares out of the next
+# round's choice; the stage stops when the failing paths pass through no spare of the patch, or
+# after ECO2_ROUNDS choices. It never adds a cell.
+ECO2_ROUNDS := 3
+ECO2_MARGIN ?= 0
+
 $(eval $(call eco2_stamp,layout,tools/eco2.mk $(ECO2_BASE)/6_final.odb $(ECO2_BUILD)/patch/patch.tcl $(SPARE_RECORD) \
-  flow/config.mk flow/spare_assign.tcl flow/spare_eco.tcl flow/eco_timing.tcl flow/views_spef.tcl \
+  flow/config.mk flow/spare_assign.tcl flow/spare_eco.tcl flow/spare_paths.tcl flow/eco_timing.tcl flow/views_spef.tcl \
   constraints/rim_func.sdc constraints/rim_shift.sdc))
 
 eco2-layout: $(ECO2_RESULTS)/6_final.gds
@@ -70,18 +75,38 @@ eco2-layout: $(ECO2_RESULTS)/6_final.gds
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_BUILD)/stamps/layout.sha
 	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS)
 	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS)
-	RIM_ODB=$(ECO2_BASE)/6_final.odb RIM_PATCH=$(ECO2_BUILD)/patch/patch.tcl RIM_RECORD=$(SPARE_RECORD) \
-	  RIM_OUT=$(ECO2_REPORTS)/assignment.tsv $(LAYPNR) -exit flow/spare_assign.tcl > $(ECO2_LOGS)/assign.log 2>&1 \
-	  || { tail -5 $(ECO2_LOGS)/assign.log; exit 1; }
-	grep "^spare assignment:" $(ECO2_LOGS)/assign.log
-	RIM_ODB=$(ECO2_BASE)/6_final.odb RIM_PATCH=$(ECO2_BUILD)/patch/patch.tcl RIM_ASSIGN=$(ECO2_REPORTS)/assignment.tsv \
-	  RIM_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) RIM_REPORTS=$(ECO2_REPORTS) RIM_OUT=$(ECO2_RESULTS)/6_1_fill.odb \
-	  $(LAYPNR) -threads $(THREADS) -exit flow/spare_eco.tcl > $(ECO2_LOGS)/eco.log 2>&1 \
-	  || { grep -E "^spare eco:|ERROR|Error" $(ECO2_LOGS)/eco.log | tail -20; exit 1; }
-	grep "^spare eco:" $(ECO2_LOGS)/eco.log
-	RIM_ODB=$(ECO2_RESULTS)/6_1_fill.odb RIM_DEF=$(ECO2_RESULTS)/6_1_fill.def $(LAYPNR) -exit flow/write_def.tcl \
-	  > $(ECO2_LOGS)/def.log 2>&1
-	$(MAKE) -f Makefile --no-print-directory eco2-time ECO2_TIMED=$(ECO2_RESULTS)/6_1_fill.def ECO2_TIMING=$(ECO2_REPORTS)/eco
+	excluded=""; round=1; \
+	while :; do \
+	  RIM_ODB=$(ECO2_BASE)/6_final.odb RIM_PATCH=$(ECO2_BUILD)/patch/patch.tcl RIM_RECORD=$(SPARE_RECORD) \
+	    RIM_EXCLUDE="$$excluded" RIM_OUT=$(ECO2_REPORTS)/assignment_$$round.tsv $(LAYPNR) -exit flow/spare_assign.tcl \
+	    > $(ECO2_LOGS)/assign_$$round.log 2>&1 || { tail -5 $(ECO2_LOGS)/assign_$$round.log; exit 1; }; \
+	  grep "^spare assignment:" $(ECO2_LOGS)/assign_$$round.log; \
+	  RIM_ODB=$(ECO2_BASE)/6_final.odb RIM_PATCH=$(ECO2_BUILD)/patch/patch.tcl RIM_ASSIGN=$(ECO2_REPORTS)/assignment_$$round.tsv \
+	    RIM_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) RIM_REPORT_PREFIX=$(ECO2_REPORTS)/spare_eco_$$round RIM_OUT=$(ECO2_RESULTS)/eco_$$round.odb \
+	    $(LAYPNR) -threads $(THREADS) -exit flow/spare_eco.tcl > $(ECO2_LOGS)/eco_$$round.log 2>&1 \
+	    || { grep -E "^spare eco:|ERROR|Error" $(ECO2_LOGS)/eco_$$round.log | tail -20; exit 1; }; \
+	  grep "^spare eco:" $(ECO2_LOGS)/eco_$$round.log; \
+	  RIM_ODB=$(ECO2_RESULTS)/eco_$$round.odb RIM_DEF=$(ECO2_RESULTS)/eco_$$round.def $(LAYPNR) -exit flow/write_def.tcl \
+	    > $(ECO2_LOGS)/eco_$${round}_def.log 2>&1 || exit 1; \
+	  $(MAKE) -f Makefile --no-print-directory eco2-time ECO2_TIMED=$(ECO2_RESULTS)/eco_$$round.def \
+	    ECO2_TIMING=$(ECO2_REPORTS)/eco_$$round ECO2_ASSIGN=$(ECO2_REPORTS)/assignment_$$round.tsv && break; \
+	  spares=$$(cut -f3 $(ECO2_REPORTS)/eco_$${round}_*.paths | tr ',' '\n' | sort -u | tr '\n' ' '); \
+	  if [ -z "$${spares// }" ]; then \
+	    echo "eco2: the failing paths of round $$round pass through no spare of the patch, so no other choice of spares closes them"; \
+	    exit 1; \
+	  fi; \
+	  if [ $$round -ge $(ECO2_ROUNDS) ]; then \
+	    echo "eco2: endpoints still fail after $(ECO2_ROUNDS) choices of spares; the stage adds no cell"; \
+	    exit 1; \
+	  fi; \
+	  echo "eco2: round $$round fails through $$spares, which the next round leaves out"; \
+	  excluded="$$excluded $$spares"; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(ECO2_RESULTS)/eco_$$round.odb $(ECO2_RESULTS)/6_1_fill.odb; \
+	cp $(ECO2_RESULTS)/eco_$$round.def $(ECO2_RESULTS)/6_1_fill.def; \
+	cp $(ECO2_REPORTS)/assignment_$$round.tsv $(ECO2_REPORTS)/assignment.tsv; \
+	cp $(ECO2_REPORTS)/spare_eco_$${round}_changes.tsv $(ECO2_REPORTS)/changes.tsv
 	cp $(ECO2_BASE)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	cp $(ECO2_BASE)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 	$(ECO2_ORFS) do-6_report
@@ -91,9 +116,11 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_BUILD)/stamps/layout.sha
 # TIMING
 # A DEF extracted as sign-off extracts it and timed one corner a session: setup at SS and hold at
 # FF, in the functional mode with scan_en free (so shift paths are held at the functional clocks)
-# and in the shift mode. Every failing endpoint is listed; any one fails.
+# and in the shift mode. Every failing endpoint is listed; any one fails. With ECO2_ASSIGN, the
+# endpoints below ECO2_MARGIN are listed with the assigned spares on their paths, and decide.
 ECO2_TIMED ?= $(ECO2_RESULTS)/6_final.def
 ECO2_TIMING ?= $(ECO2_REPORTS)/final
+ECO2_ASSIGN ?=
 
 .PHONY: eco2-time
 eco2-time:
@@ -108,11 +135,18 @@ eco2-time:
 	      openroad -threads $(THREADS) -exit flow/eco_timing.tcl > $(ECO2_TIMING)_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(ECO2_TIMING)_$${mode}_$$corner.log; exit 1; }; \
 	    echo "$$mode: $$(grep '^eco timing:' $(ECO2_TIMING)_$${mode}_$$corner.log)" || exit 1; \
+	    if [ -n "$(ECO2_ASSIGN)" ]; then \
+	      RIM_CORNER=$$corner RIM_LEFS="$(ECO_LEFS)" RIM_DEF=$(ECO2_TIMED) RIM_SPEF=$(ECO2_TIMING).spef \
+	        RIM_SDC=constraints/rim_$$mode.sdc RIM_SCAN_EN_FREE=1 RIM_ASSIGN=$(ECO2_ASSIGN) RIM_MARGIN=$(ECO2_MARGIN) \
+	        RIM_OUT=$(ECO2_TIMING)_$${mode}_$$corner.paths openroad -threads $(THREADS) -exit flow/spare_paths.tcl \
+	        > $(ECO2_TIMING)_$${mode}_$${corner}_paths.log 2>&1 || { tail -20 $(ECO2_TIMING)_$${mode}_$${corner}_paths.log; exit 1; }; \
+	      grep "^spare paths:" $(ECO2_TIMING)_$${mode}_$${corner}_paths.log || exit 1; \
+	    fi; \
 	  done; \
 	done
-	failing=$$(cat $(ECO2_TIMING)_*_slow.failing $(ECO2_TIMING)_*_fast.failing | wc -l); \
-	  echo "eco2: $$failing failing endpoints on $(ECO2_TIMED)"; \
-	  [ $$failing = 0 ] || { head -20 $(ECO2_TIMING)_*.failing; exit 1; }
+	failing=$$(cat $(ECO2_TIMING)_*_slow.$(if $(ECO2_ASSIGN),paths,failing) $(ECO2_TIMING)_*_fast.$(if $(ECO2_ASSIGN),paths,failing) | wc -l); \
+	  echo "eco2: $$failing endpoints below $(if $(ECO2_ASSIGN),$(ECO2_MARGIN),0) ps on $(ECO2_TIMED)"; \
+	  [ $$failing = 0 ] || { head -20 $(ECO2_TIMING)_*.$(if $(ECO2_ASSIGN),paths,failing); exit 1; }
 
 # The base from the sign-off's own parasitics beside the ECO's final layout from its extraction.
 eco2-timing: $(ECO2_RESULTS)/6_final.gds $(ECO2_PARASITICS)/SS.spef $(ECO2_PARASITICS)/FF.spef
