@@ -117,7 +117,8 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_BUILD)/stamps/layout.sha
 # A DEF extracted as sign-off extracts it and timed one corner a session: setup at SS and hold at
 # FF, in the functional mode with scan_en free (so shift paths are held at the functional clocks)
 # and in the shift mode. Every failing endpoint is listed; any one fails. With ECO2_ASSIGN, the
-# endpoints below ECO2_MARGIN are listed with the assigned spares on their paths, and decide.
+# endpoints below ECO2_MARGIN are listed with the assigned spares on their paths, and decide; the
+# paths are traced only where an endpoint fails or a margin is set, since tracing takes minutes.
 ECO2_TIMED ?= $(ECO2_RESULTS)/6_final.def
 ECO2_TIMING ?= $(ECO2_REPORTS)/final
 ECO2_ASSIGN ?=
@@ -135,7 +136,9 @@ eco2-time:
 	      openroad -threads $(THREADS) -exit flow/eco_timing.tcl > $(ECO2_TIMING)_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(ECO2_TIMING)_$${mode}_$$corner.log; exit 1; }; \
 	    echo "$$mode: $$(grep '^eco timing:' $(ECO2_TIMING)_$${mode}_$$corner.log)" || exit 1; \
-	    if [ -n "$(ECO2_ASSIGN)" ]; then \
+	    if [ -n "$(ECO2_ASSIGN)" ] && [ ! -s $(ECO2_TIMING)_$${mode}_$$corner.failing ] && [ "$(ECO2_MARGIN)" = 0 ]; then \
+	      : > $(ECO2_TIMING)_$${mode}_$$corner.paths; \
+	    elif [ -n "$(ECO2_ASSIGN)" ]; then \
 	      RIM_CORNER=$$corner RIM_LEFS="$(ECO_LEFS)" RIM_DEF=$(ECO2_TIMED) RIM_SPEF=$(ECO2_TIMING).spef \
 	        RIM_SDC=constraints/rim_$$mode.sdc RIM_SCAN_EN_FREE=1 RIM_ASSIGN=$(ECO2_ASSIGN) RIM_MARGIN=$(ECO2_MARGIN) \
 	        RIM_OUT=$(ECO2_TIMING)_$${mode}_$$corner.paths openroad -threads $(THREADS) -exit flow/spare_paths.tcl \
@@ -196,8 +199,8 @@ eco2-xcheck: $(ECO2_RESULTS)/6_final.gds single-src
 # through the base's chains, four-state reset check, layers), then the sign-off command with the
 # ECO's configuration.
 eco2-signoff: $(ECO2_RESULTS)/6_final.gds
-	python3 scripts/check_floorplan.py --plan $(SPARE_BUILD)/floorplan/plan.json \
-	  --floorplan-def $(ECO2_BASE)/6_final.def --def $(ECO2_RESULTS)/6_1_fill.def --lef $(FLOOR_LEFS)
+	python3 scripts/check_floorplan.py --plan $(SPARE_BUILD)/floorplan/plan.json --signoff signoff/rim_eco2.toml \
+	  --floorplan-def $(ECO2_BASE)/2_floorplan.def --def $(ECO2_RESULTS)/6_1_fill.def --lef $(FLOOR_LEFS)
 	$(MAKE) -f tools/flow.mk --no-print-directory clock-report FLOW_BUILD=$(ECO2_BUILD) FLOW_RESULTS=$(ECO2_RESULTS) \
 	  RIM_STAGE=6_final RIM_EXTRACT=1
 	set -o pipefail; python3 scripts/vt_mix.py $(ECO2_RESULTS)/6_final.def --check | tee $(ECO2_BUILD)/vt_mix.txt
