@@ -33,7 +33,12 @@ $(ECO2_BUILD)/stamps/$(1).sha: $(2) FORCE
 	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
+# The spare base comes from its own work tree (tools/spare.mk), its parasitics from the extraction
+# of its sign-off configuration in a folder of their own.
 $(ECO2_BASE)/6_final.v $(ECO2_BASE)/6_final.def $(ECO2_BASE)/6_final.odb: $(ECO2_BASE)/6_final.gds ;
+
+$(ECO2_BASE)/6_final.gds:
+	$(MAKE) --no-print-directory spare-final
 
 # PATCH
 # Form, spare types, budget, references into the base netlist and the flop's clock, without the
