@@ -35,7 +35,7 @@ endef
 
 # The spare base comes from its own work tree (tools/spare.mk), its parasitics from the extraction
 # of its sign-off configuration in a folder of their own.
-$(ECO2_BASE)/6_final.v $(ECO2_BASE)/6_final.def $(ECO2_BASE)/6_final.odb: $(ECO2_BASE)/6_final.gds ;
+$(ECO2_BASE)/6_final.v $(ECO2_BASE)/6_final.def $(ECO2_BASE)/6_final.odb $(SPARE_RECORD): $(ECO2_BASE)/6_final.gds ;
 
 $(ECO2_BASE)/6_final.gds:
 	$(MAKE) --no-print-directory spare-final
