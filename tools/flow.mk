@@ -226,25 +226,15 @@ vt-mix: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def | tee $(FLOW_BUILD)/vt_mix.txt
 
 # SIGN-OFF
-# The 1.1 layout from synthesis on, its own checks and the sign-off command; then the release 1.2
-# ECO on that layout, the 1.2 GHz grade and the portrait derivative, each with its own layout
-# checks and sign-off; then the 1.1, 1.2 and 1.3 final DEFs must still equal their releases'. The
-# other three layouts are built one after another beside the 1.1 sign-off, at the same thread count,
-# and the sign-off runs follow one at a time. A release run gives SIGNOFF_ARGS=--record, which
+# The 1.1 layout from synthesis on; then the other five layouts one after another (the spare base,
+# the release 1.2 ECO, the metal-only ECO, the grade and the derivative), beside two
+# lanes of sign-off runs at the same thread count each (scripts/signoff_lanes.sh); then the 1.1 to
+# 1.4 final DEFs must still equal their releases'. A release run gives SIGNOFF_ARGS=--record, which
 # renews each configuration's rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_LAYOUTS_LOG := build/signoff_layouts.log
 
 signoff: $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p build
-	{ $(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory grade-final && \
-	  $(MAKE) --no-print-directory portrait-final; } > $(SIGNOFF_LAYOUTS_LOG) 2>&1 & layouts=$$!; \
-	$(MAKE) --no-print-directory rim-signoff; status=$$?; \
-	wait $$layouts || { tail -30 $(SIGNOFF_LAYOUTS_LOG); exit 1; }; \
-	exit $$status
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory portrait-signoff
+	scripts/signoff_lanes.sh $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory releases-check
 
 .PHONY: rim-signoff
