@@ -347,3 +347,23 @@ portrait-views: $(VIEWS_BUILD)/rim.lef
 	! python3 scripts/views_pin_order.py --reference $(VIEWS_BUILD)/rim.lef --lef $(PORTRAIT_VIEWS)/faults/pins_swapped.lef \
 	  > $(PORTRAIT_VIEWS)/faults/pin_order.txt
 	grep "^FAIL  west" $(PORTRAIT_VIEWS)/faults/pin_order.txt
+
+# THE METAL-ONLY ECO
+# The views and their checks for the release 1.5 layout, the metal-only ECO on the spare base, with
+# the 1.125 GHz constraints, its own sign-off configuration and the spare base's floorplan plan, into
+# the spare base's work tree. Its LEF must have the 1.2 LEF's outline and the same pins in the same
+# order along each edge.
+ECO2_VIEWS := build/spare/views
+
+.PHONY: eco2-views
+
+eco2-views: $(VIEWS_BUILD)/rim.lef
+	$(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD=build/spare \
+	  VIEWS_BUILD=$(ECO2_VIEWS) VIEWS_RESULTS=build/spare/results/asap7/rim/eco2 \
+	  VIEWS_CONFIG=signoff/rim_eco2.toml VIEWS_LIMITS=signoff/rim.limits.toml \
+	  VIEWS_FUNC_SDC=constraints/rim_func.sdc VIEWS_SHIFT_SDC=constraints/rim_shift.sdc \
+	  VIEWS_PLAN=build/spare/floorplan/plan.tcl VIEWS_SIGNOFF=build/signoff/eco2-views-slack \
+	  VIEWS_FAULT_DIR=$(ECO2_VIEWS)/faults views views-check
+	set -o pipefail; python3 scripts/views_pin_order.py --reference $(VIEWS_BUILD)/rim.lef --lef $(ECO2_VIEWS)/rim.lef \
+	  | tee $(ECO2_VIEWS)/pin_order.txt
+	test "$$(grep -m1 -E '^ *SIZE ' $(VIEWS_BUILD)/rim.lef)" = "$$(grep -m1 -E '^ *SIZE ' $(ECO2_VIEWS)/rim.lef)"
