@@ -65,6 +65,25 @@ portrait_start=$SECONDS
   make --no-print-directory portrait-equivalence THREADS=4; \
 } > "$portrait_log" 2>&1 &
 portrait_pid=$!
+# RELEASE 1.5 SPARE BASE AND SINGLE
+# The metal-only ECO's lock, design, bench, coverage and mutant checks on the copy with SINGLE, and
+# the spare base's lock and design checks, placement with the spare groups, and its floorplan, scan
+# and spare check, beside the rest, collected at the end.
+single_log=build/ci_single.log
+single_start=$SECONDS
+{ make --no-print-directory single-src && \
+  signoff run signoff/rim_eco2.toml -j 2 --only lock,design,bench,coverage,mutants --out build/signoff/eco2_bench; \
+} > "$single_log" 2>&1 &
+single_pid=$!
+
+spare_log=build/ci_spare.log
+spare_start=$SECONDS
+{ make --no-print-directory eco-src && \
+  signoff run signoff/rim_spare.toml -j 2 --only lock,design --out build/signoff/spare_design && \
+  make --no-print-directory spare-place THREADS=4 && \
+  make --no-print-directory spare-check-floorplan THREADS=4; \
+} > "$spare_log" 2>&1 &
+spare_pid=$!
 step floorplan make check-floorplan
 step early make early
 step equivalence make equivalence
@@ -107,6 +126,24 @@ else
     tail -40 "$portrait_log"
     echo "=== portrait FAILED in $((SECONDS - portrait_start)) s"
 fi
+
+collect() {
+    local name=$1 pid=$2 log=$3 start=$4 pattern=$5
+    echo "=== $name"
+    if wait "$pid"; then
+        passed=$((passed + 1))
+        grep -E "$pattern" "$log"
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -40 "$log"
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+collect single-bench "$single_pid" "$single_log" "$single_start" "^(PASS|FAIL)  |^SIGNOFF"
+collect spare "$spare_pid" "$spare_log" "$spare_start" "^(PASS|FAIL)  (lock|design|sdc|constrained|exceptions)|^SIGNOFF|^check_floorplan:|^check_spares:"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
