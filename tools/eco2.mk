@@ -34,11 +34,14 @@ $(ECO2_BUILD)/stamps/$(1).sha: $(2) FORCE
 endef
 
 # The spare base comes from its own work tree (tools/spare.mk), its parasitics from the extraction
-# of its sign-off configuration in a folder of their own.
+# of its sign-off configuration in a folder of their own. Inside that work tree's own make these
+# files are the flow's, so the rules stand only outside it.
+ifneq ($(FLOW_RESULTS),$(ECO2_BASE))
 $(ECO2_BASE)/6_final.v $(ECO2_BASE)/6_final.def $(ECO2_BASE)/6_final.odb $(SPARE_RECORD): $(ECO2_BASE)/6_final.gds ;
 
 $(ECO2_BASE)/6_final.gds:
 	$(MAKE) --no-print-directory spare-final
+endif
 
 # PATCH
 # Form, spare types, budget, references into the base netlist and the flop's clock, without the
