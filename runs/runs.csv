@@ -38,3 +38,12 @@ portrait-3,global route,global-route estimate,15.4,0,8.8,0,,,,portrait.rst
 portrait-4a,sign-off slack and electrical (first Vt recovery: 5 slew violations),extracted,12.5,0,9.6,,,,,portrait.rst
 portrait-4b,sign-off slack and electrical,extracted,16.2,0,9.6,,,,,portrait.rst
 release-1.4,make signoff at c71bbc0 (derivative layout),extracted,16.2,0,9.6,0,0,4698.8,57.2,signoff.rst
+spare-1,placement,placement estimate; ideal clocks,26.0,0,1.3,,,,55.8,spare.rst
+spare-1,clock tree,placement estimate,1.45,,8.08,,,,,spare.rst
+spare-1,global route,global-route estimate,9.7,0,8.7,0,,,,spare.rst
+spare-1,sign-off slack and layout checks (clk skew 36.1 ps),extracted,14.3,0,8.1,0,,4696.9,57.2,spare.rst
+spare-2,clock tree,placement estimate,9.05,,8.09,,,,,spare.rst
+spare-2,global route,global-route estimate,10.5,0,10.0,0,,,,spare.rst
+spare-2,sign-off slack and layout checks (spare check failed: hold buffer 42.6 um from a group),extracted,15.4,0,8.9,0,,4706.8,57.3,spare.rst
+spare-3,placement (3_place.def byte-identical to runs 1 and 2),placement estimate; ideal clocks,,,,,,,,spare.rst
+spare-3,sign-off in development (record failed: no rows yet),extracted,15.4,0,8.9,0,0,4706.8,57.3,spare.rst
