@@ -1,6 +1,5 @@
 read_db $::env(RIM_ODB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 source $::env(RIM_PATCH)
 
 proc odb_name {name} {
@@ -20,6 +19,9 @@ set assignment [open $::env(RIM_ASSIGN)]
 gets $assignment
 while {[gets $assignment line] >= 0} {
   lassign [split $line \t] cell type spare
+  if {[$block findInst $spare] eq "NULL"} {
+    error "spare eco: no spare $spare in the database"
+  }
   dict set spare_of $cell [$block findInst $spare]
 }
 close $assignment
