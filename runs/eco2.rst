@@ -284,4 +284,6 @@ Not run or not judged
   patch's proof; the sign-off's ``equiv`` proves the whole ECO netlist
   against the patched synthesis.
 * The spare base's parasitics came from a slack run of its sign-off on the
-  same layout, since its whole sign-off had not finished.
+  same layout, since its whole sign-off had not finished. The whole
+  sign-off's SS and FF parasitics later proved equal to them but for the
+  header.
