@@ -47,3 +47,7 @@ spare-2,global route,global-route estimate,10.5,0,10.0,0,,,,spare.rst
 spare-2,sign-off slack and layout checks (spare check failed: hold buffer 42.6 um from a group),extracted,15.4,0,8.9,0,,4706.8,57.3,spare.rst
 spare-3,placement (3_place.def byte-identical to runs 1 and 2),placement estimate; ideal clocks,,,,,,,,spare.rst
 spare-3,sign-off in development (record failed: no rows yet),extracted,15.4,0,8.9,0,0,4706.8,57.3,spare.rst
+eco2-1,metal-only ECO (13 spares, one choice of spares),extracted (OpenROAD),15.357,0,8.862,0,0,4706.8,57.3,eco2.rst
+eco2-1,sign-off in development (record failed: no rows yet),extracted,15.4,0,8.9,0,0,4706.8,57.3,eco2.rst
+release-1.5,make signoff at 401877a (spare base),extracted,15.4,0,8.9,0,0,4706.8,57.3,signoff.rst
+release-1.5,make signoff at 401877a (metal-only ECO),extracted,15.4,0,8.9,0,0,4706.8,57.3,signoff.rst

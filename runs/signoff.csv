@@ -44,6 +44,21 @@ rim_eco1,synth_cells,26810
 rim_eco1,timed_endpoints,19910
 rim_eco1,window_cycles_at_8_lanes,35087
 rim_eco1,wire_length_um,181514
+rim_eco2,bench_lanes,8
+rim_eco2,bench_window_cycles,35087
+rim_eco2,cell_area_um2,4706.76
+rim_eco2,core_area_um2,17428.5
+rim_eco2,die_area_um2,18612.6
+rim_eco2,excepted_endpoints,0
+rim_eco2,exceptions,2
+rim_eco2,hold_slack_ns,0.008862
+rim_eco2,period_ns,0.8889
+rim_eco2,power_mw,52.7378
+rim_eco2,setup_slack_ns,0.015357
+rim_eco2,synth_cells,27083
+rim_eco2,timed_endpoints,20048
+rim_eco2,window_cycles_at_8_lanes,35087
+rim_eco2,wire_length_um,182905
 rim_portrait,bench_lanes,8
 rim_portrait,bench_window_cycles,35087
 rim_portrait,cell_area_um2,4698.81
@@ -59,3 +74,18 @@ rim_portrait,synth_cells,26810
 rim_portrait,timed_endpoints,19910
 rim_portrait,window_cycles_at_8_lanes,35087
 rim_portrait,wire_length_um,191991
+rim_spare,bench_lanes,8
+rim_spare,bench_window_cycles,35087
+rim_spare,cell_area_um2,4706.76
+rim_spare,core_area_um2,17428.5
+rim_spare,die_area_um2,18612.6
+rim_spare,excepted_endpoints,0
+rim_spare,exceptions,2
+rim_spare,hold_slack_ns,0.008936
+rim_spare,period_ns,0.8889
+rim_spare,power_mw,52.7375
+rim_spare,setup_slack_ns,0.015356
+rim_spare,synth_cells,26810
+rim_spare,timed_endpoints,20046
+rim_spare,window_cycles_at_8_lanes,35087
+rim_spare,wire_length_um,182692

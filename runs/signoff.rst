@@ -1,6 +1,171 @@
 Sign-off of the routed layout
 =============================
 
+Release 1.5
+-----------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` was run from a clean
+checkout of commit 401877a (release 1.5) with an empty build folder, in
+2 h 57 min 38 s. It rebuilt the 1.1 layout from synthesis to GDS, then ran
+``scripts/signoff_lanes.sh``: a layout lane built the spare base, the 1.2
+ECO, the metal-only ECO, the 1.2 GHz grade and the portrait derivative one
+after another, and two sign-off lanes of six threads each took the
+layouts as they came, each configuration after the project's own layout
+checks (floorplan and scan, and for the spare base and its ECO the spare
+check; the extracted clock report; the Vt mix; the scan flush; the
+four-state reset check where the configuration has one; for the ECO the
+layers report). A first start of the run, from commit a1857d9, stopped in
+the layout lane at the spare base: a rule of the ECO's make file had taken
+the place of the flow's final stage in the base's work tree. The fix is
+commit 401877a, and the run was started again from an empty build folder.
+
+The layout lane ended 33 minutes after the start. The lanes' log
+(``build/signoff_lanes``)::
+
+  lanes: rim-signoff ended with 0 after 29 min
+  SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  lanes: eco-signoff ended with 0 after 53 min
+  SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: grade-signoff ended with 0 after 61 min
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: spare-signoff ended with 0 after 51 min
+  SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: eco2-signoff ended with 0 after 60 min
+  SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: portrait-signoff ended with 0 after 57 min
+  SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The six summary lines::
+
+  SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+With ``--record`` the record check writes each configuration's figures
+into ``runs/signoff.csv`` instead of comparing them, so it stands as not
+applicable in all six. The rows of ``rim``, ``rim_eco1``, ``rim_1200`` and ``rim_portrait``
+came out unchanged, and 15 rows each of ``rim_spare`` and ``rim_eco2``
+were added.
+
+After the six layouts, the comparison of the released DEFs (``make
+releases-check``)::
+
+  build/flow/results/asap7/rim/base/6_final.def: OK
+  build/flow/results/asap7/rim/eco1/6_final.def: OK
+  build/g1200/results/asap7/rim/g1200/6_final.def: OK
+  build/portrait/results/asap7/rim/portrait/6_final.def: OK
+
+The spare base's and the ECO's final DEFs (MD5 7942e614... and
+c7311017...) are the same files as the development builds', on which the
+run records were written. A rebuild of the ECO's layout after the later
+commit to ``flow/spare_eco.tcl`` (an error message for a spare that the
+database lacks) gave the same DEF.
+
+The metal-only ECO against its start, the items of the frozen check and
+the goals in its ``report.json``::
+
+  pass  frozen/base_layers: 0 changes
+  pass  frozen/clock_tree: 0 changes
+  pass  frozen/ports: 0 changes
+  pass  frozen/pins: 0 changes
+  pass  frozen/pin_order: 0 changes
+  pass  frozen/outline: 0 changes
+  pass  frozen/layer/M8: 0 changes
+  pass  frozen/layer/M9: 0 changes
+  pass  frozen/layer/V7: 0 changes
+  pass  frozen/layer/V8: 0 changes
+  pass  goals/window_cycles_at_8_lanes: 35087 (at most 35136)
+  pass  goals/die_area_um2: 18613 (at most 18613)
+  pass  goals/cells_added: 0 (at most 0)
+  pass  goals/cells_removed: 0 (at most 0)
+  pass  goals/cells_moved: 0 (at most 0)
+  pass  goals/cells_resized: 0 (at most 0)
+  pass  goals/nets_rerouted: 29 (at most 37)
+
+The two new layouts against 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (``rim_eco1``)
+     - Spare base (``rim_spare``)
+     - Metal-only ECO (``rim_eco2``)
+   * - Setup, func, SS / FF
+     - +18.2 / +245.7 ps
+     - +15.4 / +239.9 ps
+     - +15.4 / +240.1 ps
+   * - Hold, func and shift, FF / SS
+     - +8.8 / +24.9 ps
+     - +8.9 / +24.0 ps
+     - +8.9 / +24.0 ps
+   * - Setup, shift, SS / FF
+     - +3,553.0 / +3,756.8 ps
+     - +3,542.2 / +3,751.0 ps
+     - +3,542.6 / +3,751.2 ps
+   * - ``clk`` skew at SS, port skew
+     - 21.5 ps, 11.2 ps
+     - 15.6 ps, 8.1 ps
+     - 15.6 ps, 8.1 ps
+   * - Static IR drop, VDD / VSS
+     - 2.62 / 2.38%
+     - 2.53 / 2.39%
+     - 2.53 / 2.39%
+   * - Vt mix, RVT / LVT / SLVT
+     - 30.9 / 57.0 / 12.2%
+     - 31.0 / 57.9 / 11.1%, spares counted
+     - as the base
+   * - TT leakage, standard cells, no activity
+     - 55.2 uW after the recovery
+     - 89.3 uW before, 54.3 uW after
+     - as the base
+   * - TT leakage in the sign-off's workload (standard cells)
+     - 1.101 mW (69.9 uW)
+     - 1.099 mW (67.9 uW)
+     - 1.099 mW (67.9 uW)
+   * - Power at TT
+     - 52.60 mW
+     - 52.74 mW
+     - 52.74 mW
+   * - Cells synthesized, placed with taps
+     - 26,810, 31,168
+     - 26,810, 31,966 (476 spares)
+     - 27,083 (patched RTL), 31,966
+   * - Registers, flops in the chains
+     - 4,558, 4,558
+     - 4,558, 4,626 (68 spare flops)
+     - 4,559, 4,626
+   * - Standard-cell area, utilization
+     - 4,619.8 um2, 56.8%
+     - 4,706.8 um2, 57.3%
+     - 4,706.8 um2, 57.3%
+   * - Wire length, vias
+     - 181,514 um, 285,729
+     - 182,692 um, 289,520
+     - 182,905 um, 289,652
+   * - Cells added, removed, moved, resized against the start
+     - 107, 14, 0, 2 (against 1.1)
+     - (new layout)
+     - 0, 0, 0, 0 (against the spare base)
+   * - Nets rerouted, layers changed
+     - 229
+     - (new layout)
+     - 29; M1 to M7 and V1 to V6 (M1 and V1 at pin access only); M8, M9, V7, V8 unchanged
+   * - Spares used, distance from their logic
+     - none
+     - 476 free
+     - 13 in groups g07, g15, g16 and g22, at most 17.5 um, 104.7 um in all
+
+From copies of the run's final layouts (byte-identical files), ``make
+views views-check``, ``grade-views``, ``portrait-views`` and
+``eco2-views`` passed. The SDCs' worst slacks lay within 0.001 (1.2),
+0.005 (grade), 0.029 (derivative) and 0.001 ps (ECO) of sign-off's, and
+the ECO's LEF has 1.2's outline (166.914 x 111.510 um) and its 332 west
+and 282 south pins in the same order.
+
 Release 1.4
 -----------
 

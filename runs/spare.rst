@@ -284,7 +284,17 @@ late arrival. The window took 35,087 cycles, as in 1.2.
 Release run
 -----------
 
-@@RELEASE@@
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` from a clean checkout
+of commit 401877a built the spare base first in its layout lane,
+with six threads, and gave a final DEF equal to the development build's
+(MD5 7942e614...), so every figure above stands for the release. Its
+sign-off took 51 minutes in the second lane::
+
+  SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The proof against the RTL left 1,207 of 14,541 compare points to the
+random runs, more than the 593 of the metal-only ECO on the same layout
+and the 605 to 610 of the other layouts.
 
 What failed or went unchecked
 -----------------------------
