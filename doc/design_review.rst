@@ -677,9 +677,11 @@ commit.
      - fixed, shown in development: 13 cells of a budget of 15; 15 patched
        inputs proved equal and none of 10,134 other inputs differs;
        ``eco2-budget-fault`` stops at 16 cells and ``eco2-proof-fault``
-       finds ``run_state[0]`` and ``run_state[2]`` differing; the
-       equivalence of a development sign-off of the ECO layout, made on the
-       base's first layout, passed. Release run: @@EQUIV@@
+       finds ``run_state[0]`` and ``run_state[2]`` differing. In the
+       release run the sign-off's equivalence proved all 4,588 registers'
+       next states and 174 outputs of the ECO netlist equal to the patched
+       synthesis, and its proof against the RTL passed (593 of 14,540
+       points on random runs)
    * - S2
      - The nearest spare flop can be on the wrong clock. SINGLE is a
        ``clk`` register written by a one-cycle ``clk`` pulse. A spare flop
@@ -699,7 +701,9 @@ commit.
      - fixed, shown in development: SINGLE took ``spare_g07_sdfh0`` on
        ``clk`` in a group whose other flop is on ``axil_clk``;
        ``eco2-clock-fault`` stops with no free spare of type SDFH on
-       ``clk`` for SINGLE. Release run: @@ECO2_GATESIM@@
+       ``clk`` for SINGLE. In the release run the same assignment was
+       made, and the bench on the ECO netlist (gatesim, 24 of 24 runs) and
+       the equivalence passed
    * - S3
      - A 1.2 driver can stop after one report. The 1.2 rule to write 0 to
        unused bits names IRQ_ENABLE only, and unnamed CTRL bits ignore
@@ -749,8 +753,9 @@ commit.
        sign-off.
      - medium
      - Two sign-off lanes beside a lane of layouts, each at ``THREADS``
-       threads. ``rim_eco2`` takes the spare base's extraction alone. The
-       budget is about three and a half hours, set again from the first
-       measured release run, and CI does not run beside it.
+       threads. ``rim_eco2`` waits only for the spare base's final database,
+       not for its sign-off. The budget is about three and a half hours,
+       set again from the first measured release run, and CI does not run
+       beside it.
      - the release run's time in the sign-off record
-     - @@RELEASE_TIME@@
+     - fixed and shown: the release run took 2 h 57 min 38 s with two lanes of six threads; each lane's sign-offs took 29 to 61 min

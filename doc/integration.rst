@@ -618,16 +618,16 @@ The figures below come from the release run's sign-off of ``rim_eco2``.
      - Release 1.5 (``rim_eco2``)
    * - Power at TT, total (standard cells)
      - 52.60 mW (7.31 mW)
-     - @@ECO2_POWER@@
+     - 52.74 mW (7.45 mW)
    * - Leakage at TT, standard cells / total with the memories
      - 69.9 uW / 1.101 mW
-     - @@ECO2_LEAKAGE@@
+     - 67.9 uW / 1.099 mW
    * - Static IR drop, VDD / VSS
      - 2.62% / 2.38%
-     - @@ECO2_IR@@
+     - 2.53% / 2.39%
    * - Standard-cell area
      - 4,619.8 um2
-     - @@ECO2_AREA@@
+     - 4,706.8 um2 (57.3% of the core)
 
 The spare cells take 61.0 um2 of that area, 476 cells in RVT, and the
 spare flops add 68 sinks to the trees. The IR drop is an estimate on the

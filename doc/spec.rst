@@ -1290,9 +1290,10 @@ Each configuration adds 48 to 62 min, most of it the proof against the
 RTL, so six in sequence would take about 4 h 40 min (design review of
 release 1.5, S5).
 
-After the 1.1 layout, ``scripts/signoff_lanes.sh`` runs three lanes side
-by side, each at ``THREADS`` threads, so that they fit the machine's
-cores together (12 threads at ``THREADS`` = 4):
+After the 1.1 layout, ``scripts/signoff_lanes.sh`` runs three lanes
+side by side, each at ``THREADS`` threads. The layout lane ends within
+about half an hour, and after it two sign-offs share the machine, whose
+proofs against the RTL use mostly one core each:
 
 .. list-table::
    :header-rows: 1
@@ -1300,20 +1301,19 @@ cores together (12 threads at ``THREADS`` = 4):
    * - Lane
      - Runs, in order
    * - Layouts
-     - the spare base, the extraction of the spare base alone, the 1.2
-       ECO, the metal-only ECO, the 1.2 GHz grade, the portrait derivative
+     - the spare base, the 1.2 ECO, the metal-only ECO, the 1.2 GHz grade,
+       the portrait derivative
    * - Sign-off one
      - ``rim``, ``rim_eco1``, ``rim_1200``
    * - Sign-off two
      - ``rim_spare``, ``rim_eco2``, ``rim_portrait``
 
 Each sign-off starts when its layout is built, and a layout that fails
-stops the sign-offs that wait for it. The metal-only ECO's layout takes
-the spare base's extraction alone, run in a folder of its own, as the 1.2
-ECO takes the 1.1 extraction, so it is built while the base is signed off
-and is ready when that sign-off ends. Each lane holds three
-configurations of 48 to 62 min, so the run should take about three and a
-half hours with the 1.1 layout before it. ``make releases-check`` follows
-the lanes. CI does not run beside a release run, since in release 1.2 the
-proof against the RTL failed when CI ran beside a sign-off. The measured
-release run took @@RELEASE_TIME@@.
+stops the sign-offs that wait for it. The 1.2 ECO takes the 1.1
+extraction, run alone in a folder of its own, so it does not wait for the
+1.1 sign-off. The metal-only ECO needs only the spare base's final
+database and is timed on its own extraction, so it is built while the base
+is signed off. ``make releases-check`` follows the lanes. CI does not run
+beside a release run, since in release 1.2 the proof against the RTL
+failed when CI ran beside a sign-off. The release run took
+2 h 57 min 38 s.
