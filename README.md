@@ -120,11 +120,12 @@ What is open:
   the port registers' distance from the mean, and keep the 30 ps memory
   input floor, where bank 3 took 35.7 ps at the tree. The sign-off's port
   skew is 8.1 ps.
-- The new CI steps were run by hand on a clean clone before the release
-  run (the spare base's lock, design, placement and its checks; the ECO
-  configuration's design, bench, coverage and mutant checks in 13 minutes
-  at two threads), not yet as one CI run. In CI the lock check stands as
-  not applicable, because a clean clone has no lock beside it.
+- CI (`.ci/run` on a clean clone of the head of main, empty HOME, after
+  the release run) passed 16 steps in 23 min 21 s, over the 20 minutes
+  that it aims at: the metal-only ECO's bench, coverage and mutant checks
+  and the 1.2 ECO's each take about 13 minutes beside the other steps. In
+  CI the lock check stands as not applicable, because a clean clone has no
+  lock beside it.
 - Still open from earlier releases: the memories have typical timing views
   only; the repairs after the tree run without pin swaps; the block is
   about half the estimated size; the bench turns the RTL's assertions off
