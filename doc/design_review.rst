@@ -771,9 +771,10 @@ floorplan generator and run records. Their numbers belong to this section.
 Each state below names the run that shows it. The layout runs are recorded
 in the run record of the derivative with single-port memories. The release
 run is ``make signoff`` from a clean checkout of the release 1.6 commit,
-c8099f0 (run record, Sign-off of the routed layout, Release 1.6). The
+b9f88a9 (run record, Sign-off of the routed layout, Release 1.6). The
 derivative's final layout in that run is the same file as the development
-build's.
+build's and as that of the first release run at commit c8099f0, whose
+reports gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -802,7 +803,7 @@ build's.
        ramp bank 2 in the west-most column's lower site; the sign-off's
        frozen check of ports, pins, pin order and outline against the 1.1
        final layout
-     - fixed, shown in the release run at commit c8099f0: the floorplan
+     - fixed, shown in the release run at commit b9f88a9: the floorplan
        placed 12 bank macros in 13 sites, with the lower site of column 1
        closed by frozen pins and that of column 3 empty, and the sign-off's
        frozen check, which starts from a copy of the 1.1 final DEF without
@@ -830,7 +831,7 @@ build's.
      - the drop at the first placement with the grid (``make
        1rw-ir-place``) and the sign-off's ``ir`` check on the routed
        layout, per rail with the worst point
-     - fixed, shown in the release run at commit c8099f0: the sign-off on the
+     - fixed, shown in the release run at commit b9f88a9: the sign-off on the
        routed layout read 20.3 mV (2.90%) on VDD at ``u_ramp.u_bank[0]``
        (10.52, 98.59) um and 13.5 mV (1.93%) on VSS at ``u_bins.u_bank[7]``
        (156.37, 73.34) um, at 76.46 mW with 68.32 mW in the memories. In
@@ -861,7 +862,7 @@ build's.
        1rw-bench``), with the peaks of ``test=delays`` and the ties of
        ``test=saturation``; ``test=bank_ends`` of the derivative bench; the
        sign-off's bench and gate-level runs
-     - fixed, shown in the release run at commit c8099f0: the sign-off's
+     - fixed, shown in the release run at commit b9f88a9: the sign-off's
        twelve runs of the release 1.5 bench passed on the RTL, and on the
        synthesized and the final netlist from three random starts and from
        all ones, with the project's memory model. At c36658a the twelve runs
@@ -886,7 +887,7 @@ build's.
        no percentile.
      - ``scripts/check_spares.py --reach`` on the placed and the final
        layout; ``make 1rw-spare-check-fault``
-     - fixed, shown in the release run at commit c8099f0: on the final layout
+     - fixed, shown in the release run at commit b9f88a9: on the final layout
        29,480 cells of the free rows lie within 16.6 um of a group, 3,287 of
        the pin channels within 32.5 um and 2 of the slivers within 25.2 um,
        the blocked sliver holds none, and 630 of 630 spares are untouched. In
@@ -908,7 +909,7 @@ build's.
      - ``make 1rw-model-test`` and ``make 1rw-model-fault``; the four-state
        reset check on the derivative (``make 1rw-xcheck``) and ``make
        1rw-xcheck-fault``
-     - fixed, shown in the release run at commit c8099f0: the four-state
+     - fixed, shown in the release run at commit b9f88a9: the four-state
        reset check on the routed netlist, with the project's model, passed
        with every control output known from reset cycle 8 to cycle 430. At
        c36658a the model's unit bench passes its 2,579 checks, and the fault

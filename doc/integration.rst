@@ -656,7 +656,7 @@ when a memory or its halo would stand in front of one of them. The
 derivative's sign-off configuration holds ports, pins, pin order and
 outline to the 1.1 final layout. The check starts from a copy of that DEF
 without its memories, whose views the configuration does not read. In the
-release run at commit c8099f0 it found no change in ports, pins, pin
+release run at commit b9f88a9 it found no change in ports, pins, pin
 order or outline (release notes, Release 1.6).
 
 ``make 1rw-views`` writes the hand-off views of the derivative into
@@ -718,7 +718,7 @@ The requirements assume 2 mW for each single-port macro, so the thirteen
 memories are assumed at 26 mW, against 17 mW for 1.x's eight. The
 sign-off's power check adds that 2 mW to each memory's own power at the
 workload from its Liberty view, which is mostly the clock pin's internal
-energy. In the release run at commit c8099f0 it counted 68.32 mW for the
+energy. In the release run at commit b9f88a9 it counted 68.32 mW for the
 thirteen, 5.26 mW a memory on average, and the IR drop rests on those
 currents (run record, Sign-off of the routed layout, Release 1.6).
 
@@ -772,7 +772,7 @@ Figures
 ~~~~~~~
 
 The derivative's figures come from its sign-off and the project's clock
-report in the release run at commit c8099f0 (run record, Sign-off of the
+report in the release run at commit b9f88a9 (run record, Sign-off of the
 routed layout, Release 1.6). The leakage without activity comes from
 ``make 1rw-leakage`` on the same final layout in development (run record,
 The derivative with single-port memories). The figures of release 1.2

@@ -1334,7 +1334,11 @@ against 29, ``rim_spare`` 73 against 51, ``rim_eco2`` 70 against 60), so
 the run gained little, and the grade's proof against the RTL, which ran
 beside the layout lane and a views run, fell back to a reading that cannot
 pair the registers of two-dimensional arrays and failed. The lanes are
-two again (run record, Sign-off of the routed layout, Release 1.6).
+two again. With them, at six threads and with no other run on the
+machine, the release 1.6 run took 2 h 56 min 30 s: the layout lane ended
+33 min after the lanes started, the lanes took 173 min, and each sign-off
+took 28 to 55 min, within the times above (run record, Sign-off of the
+routed layout, Release 1.6).
 
 Release 1.6
 -----------

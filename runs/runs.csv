@@ -63,3 +63,4 @@ release-1.5,make signoff at 401877a (metal-only ECO),extracted,15.4,0,8.9,0,0,47
 1rw-3,detailed route,,,,,,0,4948.9,55.7,1rw.rst
 1rw-3,sign-off slack electrical clocks power ir in development,extracted,15.6,0,9.8,0,0,4948.9,55.7,1rw.rst
 release-1.6,make signoff at c8099f0 (derivative with single-port memories),extracted,15.6,0,9.8,0,0,4948.9,55.7,signoff.rst
+release-1.6,make signoff at b9f88a9 (derivative with single-port memories; release run),extracted,15.6,0,9.8,0,0,4948.9,55.7,signoff.rst

@@ -4,8 +4,67 @@ Sign-off of the routed layout
 Release 1.6
 -----------
 
-``make signoff THREADS=4 SIGNOFF_ARGS=--record`` was run from a clean
-checkout of commit c8099f0 (release 1.6) with an empty build folder, in
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` was run from a clean
+checkout of commit b9f88a9 (the release commit of 1.6) with an empty build
+folder, and gave SIGNOFF PASS for all seven configurations in
+2 h 56 min 30 s (10,590 s). It rebuilt the 1.1 layout from synthesis to
+GDS, then ran ``scripts/signoff_lanes.sh`` with the two sign-off lanes of
+commit 413f636, six threads each, beside the layout lane. No other run
+shared the machine. The layout lane ended 33 minutes after the lanes
+started, and the lanes took 173 minutes. The lanes' log
+(``build/signoff_lanes``)::
+
+  lanes: rim-signoff ended with 0 after 28 min
+  SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  lanes: spare-signoff ended with 0 after 52 min
+  SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: eco-signoff ended with 0 after 45 min
+  SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: portrait-signoff ended with 0 after 46 min
+  SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: grade-signoff ended with 0 after 54 min
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: eco2-signoff ended with 0 after 55 min
+  SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: 1rw-signoff ended with 0 after 43 min
+  SIGNOFF PASS rim_1rw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: 173 min
+
+``make releases-check`` after the lanes::
+
+  build/flow/results/asap7/rim/base/6_final.def: OK
+  build/flow/results/asap7/rim/eco1/6_final.def: OK
+  build/g1200/results/asap7/rim/g1200/6_final.def: OK
+  build/portrait/results/asap7/rim/portrait/6_final.def: OK
+  build/spare/results/asap7/rim/spare/6_final.def: OK
+  build/spare/results/asap7/rim/eco2/6_final.def: OK
+
+Each sign-off took less than the lanes' plan allows for it (specification,
+Sign-off lanes): ``rim`` 28 min, ``rim_spare`` 52, ``rim_eco1`` 45,
+``rim_portrait`` 46, ``rim_1200`` 54, ``rim_eco2`` 55 and ``rim_1rw`` 43
+against the 60 assumed. Every proof against the RTL read the RTL once and
+passed its seven items, in 1,560 s (``rim``) to 3,263 s (``rim_eco2``);
+the derivative's took 2,531 s. The points that a proof leaves to random
+simulation differ from run to run: in this run 586 of the derivative's
+15,786 compare points (4,332 of its 4,918 registers proved), 1,199 of
+``rim``'s 14,505 and 586 to 610 of the other layouts', against 1,193 to
+1,207 for ``rim_spare``, ``rim_portrait`` and ``rim_1rw`` in the first run
+below, which shared the machine with more runs. 64 random runs of 20,000
+cycles found no difference from the RTL in any of them.
+
+With ``--record`` the record check wrote every configuration's rows into
+``runs/signoff.csv``; the file came out equal to the committed one, with
+the 15 rows of ``rim_1rw`` that the first run had added. Every figure in
+each configuration's ``report.json``, apart from the checks' times, equals
+the first run's below, and the derivative's final DEF is the same file
+(MD5 ae6e0e28...). The figures and excerpts that follow are therefore
+this run's too.
+
+The first release run of 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=4 SIGNOFF_ARGS=--record`` was first run from a clean
+checkout of commit c8099f0 with an empty build folder, in
 2 h 42 min 30 s. It rebuilt the 1.1 layout from synthesis to GDS, then ran
 ``scripts/signoff_lanes.sh`` as that commit set it: a layout lane built the
 grade, the spare base, the metal-only ECO, the 1.2 ECO, the portrait
@@ -64,9 +123,8 @@ Its proof read the RTL once and passed its seven items in 3,558 s, with
 605 of 14,511 compare points resting on 64 random runs of 20,000 cycles,
 as in release 1.5.
 
-The lanes are two again from commit 413f636. The release run of 1.6 is
-therefore not one run with seven passes, and it stays to be repeated with
-two lanes.
+The lanes are two again from commit 413f636, and the run with two lanes
+above, at commit b9f88a9, is the release run of 1.6.
 
 Because the lanes' script ended with 1, make stopped before the releases
 check. ``make releases-check`` in the same build folder afterwards::

@@ -43,34 +43,30 @@ outline and pin order. Software sees no change (interface, Release 1.6).
   lanes beside a layout lane, and compares the 1.1 to 1.5 final DEFs with
   their releases'.
 
-`make signoff THREADS=4 SIGNOFF_ARGS=--record` from a clean checkout of
-commit c8099f0 (the release commit) with an empty build folder rebuilt
-the seven layouts and signed them off in 2 h 42 min 30 s, with three
-sign-off lanes as that commit set them. Six configurations passed and the
-grade failed its proof against the RTL:
+`make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of
+commit b9f88a9 (the release commit) with an empty build folder rebuilt the
+seven layouts and signed them off in 2 h 56 min 30 s, with two sign-off
+lanes of six threads beside the layout lane:
 
     SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL rim_1200 (not signed off): 28 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rim_1rw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The grade's layout is its release's, which passed in release 1.5. Its
-proof fell back to a reading that cannot pair the registers of
-two-dimensional arrays while the layout lane, three sign-offs and a views
-run shared the machine, as the 1.2 ECO's did beside CI in release 1.2.
-Run again in the same build folder beside two sign-offs, with no layout
-or views run, it passed (`SIGNOFF PASS rim_1200: 29 passed`, 60 min). The
-lanes are two again from commit 413f636, and the release run of seven
-configurations is to be repeated with them. `make
-releases-check` after the run found the 1.1 to 1.5 final DEFs equal to
-their releases'. The derivative's final DEF (MD5 ae6e0e28...) is the same
-file as its development build's, and `make 1rw-views` on it passed every
-check, the SDC's slacks within 0.070 ps of sign-off's, with 1.2's LEF
-outline and pin order. The figures below come from the release run (run
-record, Sign-off of the routed layout, Release 1.6).
+`make releases-check` after the lanes found the 1.1 to 1.5 final DEFs
+equal to their releases', and `--record` left `runs/signoff.csv` as
+committed. A first release run, at commit c8099f0 with three sign-off
+lanes of four threads, had passed six configurations; the grade's proof
+against the RTL failed there under the load, and the lanes are two again
+from commit 413f636. Every figure of the two runs' reports is the same,
+and the derivative's final DEF (MD5 ae6e0e28...) is the same file in
+both and in the development build. `make 1rw-views` on it passed every
+check at commit c8099f0, the SDC's slacks within 0.070 ps of sign-off's,
+with 1.2's LEF outline and pin order. The figures below come from the
+release run (run record, Sign-off of the routed layout, Release 1.6).
 
 Figures for the memories rest on their typical-only views, and the power
 and IR drop on the memories' Liberty power plus the 2 mW of the
@@ -103,16 +99,13 @@ layout; the free rows from its floorplan (specification, Release 1.6).
 
 What is open:
 
-- The release run of 1.6 did not give seven passes in one run: the
-  grade's proof failed under the load of three sign-off lanes, and passed
-  when run again beside two sign-offs. It is to be repeated with two
-  lanes, which should take about 3 h 15 min.
 - The derivative's VDD drop, 2.90%, keeps 0.10 points to its limit, on an
   assumed bump map and with each memory at its Liberty power plus the
   requirements' 2 mW (5.3 mW a memory in the workload).
-- The sign-off's proof against the RTL is not a full proof: 1,204 of
+- The sign-off's proof against the RTL is not a full proof: 586 of
   15,786 compare points on the derivative rest on 64 random runs of
-  20,000 cycles. It took most of the derivative's 63 minutes.
+  20,000 cycles (1,204 in the first release run, under more load). It
+  was the derivative's longest check, 2,531 s of its 43 minutes.
 - The correlation bank is built for 4 or 8 lanes only, as in 1.x, so the
   schedules' argument for 5 to 7 lanes is not shown by a run.
 - One mutant survives that no port can show (verification plan, Release
@@ -120,11 +113,6 @@ What is open:
 - The DRC deck's markers in the rules that stock blocks break too rose
   from 25,816 to 95,932, mostly at the vias of the denser M7 and M8
   straps. The sign-off does not judge those rules.
-- The release commit c8099f0 fails CI's model step: the test that every
-  committed case file is reproduced by a generator did not yet run the
-  derivative's generator. It does from commit 623b924, and `.ci/run` on a
-  clean clone of f5e58a0 with an empty HOME passed all 22 steps in
-  13 min 13 s, within CI's 20-minute aim again.
 - Still listed from 1.5: the spare base's spare check bounds 95% and 99%
   of the logic's distance from a group, and the 1.5 base keeps that bound;
   the derivative holds every cell.
