@@ -253,14 +253,15 @@ What is open for 1.6:
   rule V7.M8.AUX.2 (76,682 against 10,143), since the denser M7 and M8
   straps carry many more vias. The sign-off does not judge those rules, and the
   deck ran on 41 of the die's 204 windows.
-- CI, now in four lanes with the derivative's steps, passed 22 steps in
-  13 min 13 s (``.ci/run`` on a clean clone of commit f5e58a0 with an
-  empty HOME, after the release run), within the 30 minutes asked for
-  the derivative and the 20 that CI aims at. Its first run, at 58e2237,
+- CI, now in four lanes with the derivative's steps, passed all 22 steps
+  in 9 min 40 s (``.ci/run`` on a clean clone of commit 8597eec with an
+  empty HOME, after the release run), within the 30 minutes asked for the
+  derivative and the 20 that CI aims at. Its first run, at 58e2237,
   failed the model's test that every committed case file is reproduced by
-  a generator, on the derivative's five new runs; that test now runs the
-  derivative's generator too, and the release commit c8099f0 still has
-  the failing test.
+  a generator, on the derivative's five new runs; that test runs the
+  derivative's generator too from commit 623b924, before the release
+  commit. The first release run's commit, c8099f0, still has the failing
+  test.
 - Still listed from 1.5: the spare base's spare check bounds 95% and 99%
   of the logic's distance from a group, not the farthest cell, and the
   1.5 base keeps that bound, with a hold buffer 42.6 um from the nearest

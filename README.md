@@ -67,6 +67,8 @@ both and in the development build. `make 1rw-views` on it passed every
 check at commit c8099f0, the SDC's slacks within 0.070 ps of sign-off's,
 with 1.2's LEF outline and pin order. The figures below come from the
 release run (run record, Sign-off of the routed layout, Release 1.6).
+After it, `.ci/run` on a clean clone of commit 8597eec with an empty HOME
+passed all 22 steps in 9 min 40 s.
 
 Figures for the memories rest on their typical-only views, and the power
 and IR drop on the memories' Liberty power plus the 2 mW of the
