@@ -61,7 +61,8 @@ equal to their releases', and `--record` left `runs/signoff.csv` as
 committed. A first release run, at commit c8099f0 with three sign-off
 lanes of four threads, had passed six configurations; the grade's proof
 against the RTL failed there under the load, and the lanes are two again
-from commit 413f636. Every figure of the two runs' reports is the same,
+from commit 413f636. Every figure in the two runs' reports, apart from the checks' times, is
+the same,
 and the derivative's final DEF (MD5 ae6e0e28...) is the same file in
 both and in the development build. `make 1rw-views` on it passed every
 check at commit c8099f0, the SDC's slacks within 0.070 ps of sign-off's,
