@@ -1939,3 +1939,189 @@ cells of slivers within 25.2 um, and the blocked sliver holds none. Its
 fault case (``make 1rw-spare-check-fault``) drops the channel groups, which
 leaves channel cells up to 57.8 um from a group, and the grid group whose
 loss leaves a free-row cell farthest, 28.9 um; both fail.
+
+Release 1.7
+-----------
+
+The release 1.5 sign-off reads 52.74 mW at TT on the workload for the
+1.125 GHz macro, 45.29 mW of it in the eight memories. 27.2 mW of that is
+the nine memory clock pins: each pin's Liberty power is 1.345 pJ a rising
+edge with no ``when`` condition, 3.03 mW at 1.125 GHz, charged in every
+cycle whether the macro is accessed or not. Release 1.7 is a low-power
+revision of the macro, ``rim_lp``, whose memory clock pins see an edge
+only in a cycle with an access. The released layouts of releases 1.1 to
+1.6 stay as they are.
+
+The revision's RTL is kept in ``lp/``: a patch (``rtl.patch``) applied
+after release 1.2's and release 1.5's RTL patches, the memory clock gate
+wrapper ``rim_mem_cg`` and the two memory wrappers, which replace 1.x's,
+in ``rtl/``. make builds the patched copy under ``build/lp/src``.
+
+Function
+~~~~~~~~
+
+The function is that of release 1.5, cycle for cycle: the register map,
+the report, the throughput and every latency at the ports in ``clk`` and
+``axil_clk`` cycles. The release 1.5 testbench and the reference model
+apply unchanged. Only the memories' clock pins and the cycles in which
+their enable registers load differ from release 1.5.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory clock pin has a gate of its own inside the memory's wrapper:
+the single-port macros' ``clk`` is gated by the macro's ``ce_in``, the
+history's ``wclk`` by ``wen_in`` and its ``rclk`` by ``ren_in``. The gate
+drives the macro's clock pin directly, 25 fF in both macros' Liberty. The
+kit's x1 gate is too weak for that load. These are the kit's figures for
+its RVT gates at SS (0.63 V, 100 C), read from its Liberty by
+``scripts/icg_tables.py`` for a 40 ps edge at the gate's clock pin, at the
+pin's 25 fF and at 28 fF with a short net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Delay at 25 / 28 fF
+     - Slew at the macro pin, 25 / 28 fF
+     - Enable setup
+   * - ICGx1
+     - 183.6 / 202.8 ps
+     - 356.6 / 398.9 ps
+     - 66.7 ps
+   * - ICGx2
+     - 108.2 / 117.8 ps
+     - 181.3 / 202.5 ps
+     - 67.9 ps
+   * - ICGx3
+     - 85.9 / 92.3 ps
+     - 123.7 / 137.9 ps
+     - 66.6 ps
+   * - ICGx4
+     - 76.0 / 80.8 ps
+     - 95.1 / 105.6 ps
+     - 66.5 ps
+   * - ICGx5
+     - 71.8 / 75.7 ps
+     - 79.6 / 88.0 ps
+     - 66.5 ps
+
+The macros' Liberty characterizes their pins up to 0.227 ns of slew. The
+x1 gate leaves that range, and the x2 gate keeps only 25 ps at 28 fF. We
+use ``ICGx4_ASAP7_75t_R``: it keeps the slew near 100 ps, well inside the
+range, and its delay d is about 80 ps; the x5 gate saves 5 ps more for
+another 0.015 um2. The gate's delay moves the macro's clock later than the
+gate's clock pin. The clock tree stage taps the gate's clock pin, not the
+macro's, and the gate's enable is timed at the gate against its own setup
+of about 66 ps instead of the macro's 50 ps.
+
+Enables a cycle ahead
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must settle before the clock rises at the gate, d earlier
+than at the macro, and against a larger setup. In release 1.5 only the
+history's enables came from a register. The bin banks' ``bank_ce`` (the
+record take decoded against the bank, the read port's request and the
+write stage) and the ramp's ``even_ce`` and ``odd_ce`` were logic, and the
+bin enables were already the tightest memory inputs. So every memory
+enable is now a register in the wrapper, beside its gate, that drives both
+the gate and the macro's enable pin. The unit gives the wrapper the
+enable of the next cycle, built from the signals that the release 1.5
+enable's registers load at the same edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Enable in release 1.5 (cycle t)
+     - Enable given a cycle ahead (cycle t - 1)
+   * - history, write and read
+     - ``rec_valid``
+     - the correlation bank's last accumulation stage (``acc_last``),
+       which ``rec_valid`` registers
+   * - bin bank b
+     - record take with ``sum_tag.bank`` = b, or a read request at the
+       port with its bank b, or the write stage with the record's bank b
+     - the running sum's last stage (``square_valid``) with the tag it
+       passes on, the read port's request with the bank of its index, or
+       the add stage with the record's bank
+   * - ramp, even and odd
+     - the PRB take, a read of an even or odd word, or the write stage (the
+       odd macro not for beat 136)
+     - the PRB take of the next cycle, the read port's request with the
+       index's parity, or the add stage (the beat register's beat for the
+       odd macro)
+
+The bins' read port now finds the bank and row of bin k in the request
+cycle and registers them, where release 1.5 registered the index and
+found them a cycle later. The record register holds its bank from the
+take to the write, and no record is taken while a record is in the add
+stage, so the write stage's bank is known a cycle early.
+
+The PRB take of the next cycle is the take's own logic evaluated on the
+values that the pin, state and counter registers load at the edge. A take
+needs a PRB beat at the pin while the ready is high, and the ready is high
+only while the run accumulates with the PRB share open. In such a cycle no
+run opens and no evaluation can start, so the run goes on accumulating
+unless it stops. The next-cycle take therefore uses the states of a cycle
+without an opening run and the current run state with the stop terms,
+which keeps the report stream's ready and the run state machine out of its
+path.
+
+Each unit keeps the release 1.5 enable expression for one check: an
+assertion that the wrapper's enable register equals it in every cycle
+after reset (``a_bank_enable_ahead``, ``a_macro_enable_ahead``,
+``a_history_enable_ahead``), and the sequencer asserts that each cycle's
+take equals the previous cycle's next-cycle take (``a_take_ahead``).
+
+Read data
+~~~~~~~~~
+
+With its clock gated a macro does nothing in a cycle without an access,
+so its read port keeps whatever it held, and the RTL may use ``rd_out``
+only in the cycle after a read. Every use keeps to that in release 1.5
+already:
+
+* The bins' data register loads only in the cycle after a read, from the
+  banks that read (``data_select`` registers the read requests).
+* The ramp's data registers load in the cycle after a take, when both
+  macros read, or after a port read, when the even word register takes
+  the word of the macro that read. The odd word register also loads then
+  and takes no valid word, but nothing uses it before the next take loads
+  it again.
+* The running sum takes the history's read word in the cycle after the
+  record that read it (``input_valid``).
+
+No use follows a write cycle.
+
+Scan
+~~~~
+
+The memory gates' test enables are tied low, so ``scan_en`` does not open
+them. The memories hold no scan state and no register captures a memory's
+read word in shift, since every scan flop takes its chain's input then. In
+shift the enable registers carry chain data, so the macros see random
+accesses and their contents are lost, which nothing reads. A forced gate
+would clock all nine pins in every shift cycle. The enable registers reset
+like every other control register, so after reset no gate's enable is
+unknown.
+
+Each wrapper asserts that with ``scan_en`` low, after reset, every rising
+edge at the macro's clock pin comes with its enable high
+(``a_edge_with_enable``, ``a_write_edge_with_enable``,
+``a_read_edge_with_enable``). A gate left open changes no data, since the
+RTL never reads a macro after an unwanted edge, so only this assertion and
+the clock pins' power show it (design review of release 1.7, L3).
+
+Power estimate
+~~~~~~~~~~~~~~
+
+At 8 lanes a record comes every 8 cycles. The history writes once and
+reads once a record, 12.5% of cycles on each clock. Each of the five bin
+banks takes a read and a write for a fifth of the records, about 5%, and
+10% during the peak search (one bin every two cycles). Each ramp macro
+takes a read and a write for each of 137 PRB beats in each of the 8
+counted symbols of a window of about 35,090 cycles, about 6.2%. The
+gated clock pins then take about 2.0 mW of the 27.2 mW (history 0.76,
+bins 0.76 and 0.09 in the peak search, ramp 0.38), so the revision should
+read about 27.5 mW at TT on the same workload, against a goal of 30 mW.
