@@ -1,0 +1,84 @@
+{
+  "top": "rim",
+  "files": [
+    "build/lp/src/rtl/rim_pkg.sv",
+    "build/lp/src/rtl/rim_cg.sv",
+    "build/lp/src/rtl/rim_mem_cg.sv",
+    "build/lp/src/rtl/rim_reset.sv",
+    "build/lp/src/rtl/rim_seq.sv",
+    "build/lp/src/rtl/rim_corr.sv",
+    "build/lp/src/rtl/rim_rsum.sv",
+    "build/lp/src/rtl/rim_sram_tp128x64.sv",
+    "build/lp/src/rtl/rim_bins.sv",
+    "build/lp/src/rtl/rim_sram_sp256x64.sv",
+    "build/lp/src/rtl/rim_ramp.sv",
+    "build/lp/src/rtl/rim_peak.sv",
+    "build/lp/src/rtl/rim_ctrl.sv",
+    "build/lp/src/rtl/rim_axil.sv",
+    "build/lp/src/rtl/rim.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rim_tb",
+    "files": [
+      "build/lp/src/tb/rim_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=prb_ahead",
+      "+test=prb_behind",
+      "+test=rpt_stall +seed=1",
+      "+test=axil +seed=1",
+      "+test=prb_gaps +seed=1",
+      "+test=long_prefix",
+      "+test=framing",
+      "+test=reset +seed=1",
+      "+test=stop",
+      "+test=saturation"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rim_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lp.mk",
+    "sdc": [
+      "constraints/rim_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "window_cycles_at_8_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
