@@ -143,3 +143,4 @@ include tools/eco2.mk
 include tools/1rw.mk
 include tools/1rw_bench.mk
 include tools/1rw_layout.mk
+include tools/lp.mk
