@@ -673,3 +673,27 @@ to it unchanged (design specification, Release 1.6):
 The release 1.5 testbench, which checks these ports and registers, runs
 on the derivative unchanged (verification plan, Release 1.6), and a driver
 written for release 1.5 needs no change.
+
+Release 1.7
+-----------
+
+Release 1.7 adds a low-power revision of the macro, ``rim_lp``, whose
+memory clocks are gated by their accesses. The gating changes nothing that
+software or the streams see. The revision has the function of release
+1.5, cycle for cycle, and everything in this document applies to it
+unchanged (design specification, Release 1.7):
+
+* The register map, the reset values, the software rules of releases 1.2
+  and 1.5 and CTRL.SINGLE are those of release 1.5. ID reads 0x5249_4D08.
+* The report, BIN k and RAMP p are unchanged.
+* Every latency at the ports, counted in ``clk`` and ``axil_clk``
+  cycles, is that of release 1.5, including the readback latencies of
+  AXI4-Lite timing, and the throughput is unchanged.
+* Scan shift leaves the memories' contents unknown, as in 1.x, where the
+  macros also take the enables that the chains shift through their
+  registers. Reset leaves the block stopped with every register at its
+  reset value.
+
+The release 1.5 testbench, which checks these ports and registers, runs on
+the revision unchanged (verification plan, Release 1.7), and a driver
+written for release 1.5 needs no change.
