@@ -2,10 +2,113 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=$1
-shift
+threads=
+layouts=
+lanes=()
+dry_run=0
+while [ $# -gt 0 ]; do
+    case $1 in
+        --threads) threads=$2; shift 2;;
+        --layouts) layouts=$2; shift 2;;
+        --lane) lanes+=("$2"); shift 2;;
+        --dry-run) dry_run=1; shift;;
+        --) shift; break;;
+        *) echo "lanes: unknown argument $1"; exit 1;;
+    esac
+done
 signoff_args="$*"
 run=build/signoff_lanes
+
+# PLAN CHECK
+# Every problem is listed before the run stops, and nothing is built or removed before the plan
+# passes. An entry LAYOUT:TARGET waits for that layout; an entry without a layout starts at once.
+problems=0
+problem() {
+    echo "lanes: $*"
+    problems=$((problems + 1))
+}
+
+[[ $threads =~ ^[1-9][0-9]*$ ]] || problem "thread count '$threads' is not a positive number"
+[ ${#lanes[@]} -gt 0 ] || problem "no sign-off lane is given"
+
+# A target counts only with a recipe or prerequisites, because make passes a phony target that has
+# neither. Built-in rules are left out, since their match-anything rules would pass every name.
+rules=$(make --no-print-directory -pqr -f Makefile --eval '.lanes-database: ; @:' .lanes-database 2> /dev/null \
+    | awk '/^# Not a target:/ { skip = 1; next }
+           /^[A-Za-z0-9][^ :=#\t]*:/ && !/^[^:]*:=/ {
+               name = $0; sub(/:.*/, "", name); current = skip ? "" : name; skip = 0
+               prerequisites = $0; sub(/^[^:]*:/, "", prerequisites)
+               if (current != "" && prerequisites ~ /[^ \t]/) { print current; current = "" }
+               next
+           }
+           /^#  recipe to execute/ { if (current != "") print current; current = ""; next }
+           /^$/ { current = ""; skip = 0 }' | sort -u)
+has_rule() {
+    local rule
+    grep -qxF -- "$1" <<< "$rules" && return 0
+    for rule in $(grep -F % <<< "$rules"); do
+        [[ $1 == "${rule%%\%*}"?*"${rule#*%}" ]] && return 0
+    done
+    return 1
+}
+
+in_list() {
+    local item
+    for item in $2; do
+        [ "$item" = "$1" ] && return 0
+    done
+    return 1
+}
+
+declare -A seen
+for target in $layouts; do
+    [ -z "${seen[$target]:-}" ] || problem "$target is named twice"
+    seen[$target]=1
+    has_rule "$target" || problem "layout $target has no make rule"
+done
+
+for lane in "${lanes[@]}"; do
+    [ -n "${lane// /}" ] || problem "a sign-off lane is empty"
+    for entry in $lane; do
+        target=${entry#*:}
+        layout=
+        [ "$entry" = "$target" ] || layout=${entry%%:*}
+        if [ -z "$target" ]; then
+            problem "entry $entry names no sign-off"
+            continue
+        fi
+        [ -z "${seen[$target]:-}" ] || problem "$target is named twice"
+        seen[$target]=1
+        has_rule "$target" || problem "sign-off $target has no make rule"
+        if [ -n "$layout" ] && ! in_list "$layout" "$layouts"; then
+            problem "sign-off $target waits for $layout, which the layout lane does not build"
+        fi
+    done
+done
+
+if [ "$problems" -gt 0 ]; then
+    echo "lanes: problems in the plan: $problems; nothing was run"
+    exit 1
+fi
+
+# ORDER
+echo "lanes: ${#lanes[@]} sign-off lanes and the layout lane, $threads threads each"
+echo "layouts: $layouts"
+number=0
+for lane in "${lanes[@]}"; do
+    number=$((number + 1))
+    order=
+    for entry in $lane; do
+        if [ "$entry" = "${entry#*:}" ]; then
+            order+=", ${entry}"
+        else
+            order+=", ${entry#*:} after ${entry%%:*}"
+        fi
+    done
+    echo "lane $number: ${order#, }"
+done
+[ "$dry_run" = 0 ] || exit 0
+
 rm -rf "$run"
 mkdir -p "$run"
 
@@ -14,13 +117,11 @@ make_step() {
 }
 
 # LAYOUTS
-# One layout at a time, in the order that the sign-off lanes need them. Each finished layout leaves
-# a marker, and a failed one stops the lanes that wait for it. The derivative with single-port
-# memories comes last although its sign-off starts a few minutes before the portrait's, so that a
-# failure of the newest layout stops no other.
-layouts() {
+# One layout at a time, in the given order. Each finished layout leaves a marker, and a failed one
+# stops the layouts after it and the sign-offs that wait for them.
+build_layouts() {
     local target
-    for target in grade-final spare-final eco2-layout eco-layout portrait-final 1rw-final; do
+    for target in $layouts; do
         if make_step "$target" > "$run/$target.log" 2>&1; then
             touch "$run/$target.done"
         else
@@ -51,43 +152,38 @@ signoff_step() {
 }
 
 # SIGN-OFF LANES
-# Two sign-offs run side by side at the given thread count each, no more than release 1.5 ran beside
-# a layout. The seven configurations are split so that both lanes take about the same time.
-# Expected minutes from the lanes' start at six threads, from the release 1.5 run's times and about
-# 15 and 60 minutes for the derivative's layout and sign-off:
-#   layouts: grade 5, spare base 9, metal-only ECO 17, 1.2 ECO 24, portrait 29, derivative 44
-#   lane one: rim 0-29, rim_spare 29-80, rim_eco1 80-133, rim_portrait 133-190
-#   lane two: rim_1200 5-66, rim_eco2 66-126, rim_1rw 126-186
-# With the 1.1 layout before and the releases check after, the run takes about 3 h 15 min.
-lane_one() {
-    local status=0
-    signoff_step rim-signoff || status=1
-    wait_for spare-final && signoff_step spare-signoff || status=1
-    wait_for eco-layout && signoff_step eco-signoff || status=1
-    wait_for portrait-final && signoff_step portrait-signoff || status=1
-    return $status
-}
-
-lane_two() {
-    local status=0
-    wait_for grade-final && signoff_step grade-signoff || status=1
-    wait_for eco2-layout && signoff_step eco2-signoff || status=1
-    wait_for 1rw-final && signoff_step 1rw-signoff || status=1
+# A lane goes on after a failed sign-off or a failed layout, so that every configuration whose
+# layout was built is signed off.
+signoff_lane() {
+    local status=0 entry
+    for entry in $1; do
+        if [ "$entry" = "${entry#*:}" ]; then
+            signoff_step "$entry" || status=1
+        else
+            wait_for "${entry%%:*}" && signoff_step "${entry#*:}" || status=1
+        fi
+    done
     return $status
 }
 
 start=$SECONDS
-layouts &
+build_layouts &
 layouts_pid=$!
-lane_one > "$run/lane_one.log" 2>&1 &
-one_pid=$!
-lane_two > "$run/lane_two.log" 2>&1 &
-two_pid=$!
+lane_pids=()
+number=0
+for lane in "${lanes[@]}"; do
+    number=$((number + 1))
+    signoff_lane "$lane" > "$run/lane_$number.log" 2>&1 &
+    lane_pids+=($!)
+done
 
 status=0
 wait "$layouts_pid" || status=1
-wait "$one_pid" || status=1
-wait "$two_pid" || status=1
-cat "$run/lane_one.log" "$run/lane_two.log"
+for pid in "${lane_pids[@]}"; do
+    wait "$pid" || status=1
+done
+for number in $(seq 1 ${#lanes[@]}); do
+    cat "$run/lane_$number.log"
+done
 echo "lanes: $(( (SECONDS - start) / 60 )) min"
 exit $status
