@@ -228,17 +228,60 @@ vt-mix: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/vt_mix.py $(FLOW_RESULTS)/6_final.def | tee $(FLOW_BUILD)/vt_mix.txt
 
 # SIGN-OFF
-# The 1.1 layout from synthesis on; then the other six layouts one after another (the grade, the
-# spare base, the metal-only ECO, the release 1.2 ECO, the portrait derivative and the derivative
-# with single-port memories), beside two lanes of sign-off runs at the same thread count each
-# (scripts/signoff_lanes.sh); then the 1.1 to 1.5 final DEFs must still equal their releases'. A
-# release run gives SIGNOFF_ARGS=--record, which renews each configuration's rows of
-# runs/signoff.csv.
+# The lanes' plan is checked first, then the 1.1 layout is built from synthesis on. The other seven
+# layouts follow one after another, beside two lanes of sign-off runs at the same thread count each
+# (scripts/signoff_lanes.sh), and then the 1.1 to 1.6 final DEFs must still equal their releases'.
+# A lane entry LAYOUT:TARGET waits for that layout. The low-power revision's targets come from its
+# own make include; until they exist the plan check stops make signoff. A release run gives
+# SIGNOFF_ARGS=--record, which renews each configuration's rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_LP_LAYOUT ?= lp-final
+SIGNOFF_LP_SIGNOFF ?= lp-signoff
 
-signoff: $(FLOW_RESULTS)/6_final.gds
-	scripts/signoff_lanes.sh $(THREADS) $(SIGNOFF_ARGS)
+# The newest layout is built last, so that its failure stops no other.
+SIGNOFF_LAYOUTS ?= grade-final spare-final eco2-layout eco-layout portrait-final 1rw-final $(SIGNOFF_LP_LAYOUT)
+SIGNOFF_LANE_ONE ?= rim-signoff spare-final:spare-signoff eco2-layout:eco2-signoff portrait-final:portrait-signoff
+SIGNOFF_LANE_TWO ?= grade-final:grade-signoff eco-layout:eco-signoff 1rw-final:1rw-signoff \
+  $(SIGNOFF_LP_LAYOUT):$(SIGNOFF_LP_SIGNOFF)
+SIGNOFF_LANES = scripts/signoff_lanes.sh --threads $(THREADS) --layouts "$(strip $(SIGNOFF_LAYOUTS))" \
+  --lane "$(strip $(SIGNOFF_LANE_ONE))" --lane "$(strip $(SIGNOFF_LANE_TWO))"
+
+.PHONY: signoff-lanes signoff-lanes-fault
+signoff-lanes:
+	$(SIGNOFF_LANES) --dry-run
+
+signoff: signoff-lanes $(FLOW_RESULTS)/6_final.gds
+	$(SIGNOFF_LANES) -- $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory releases-check
+
+# Each of these plans must stop before anything runs: a sign-off with no make rule, a sign-off that
+# waits for a layout that the layout lane does not build, a target named twice, and no thread count.
+# The plan of two released layouts must pass beside them, so that each stop has its own cause.
+SIGNOFF_LANES_FAULT := build/checks/signoff_lanes_fault
+SIGNOFF_LANES_PLAN = scripts/signoff_lanes.sh --dry-run --layouts "grade-final spare-final"
+
+signoff-lanes-fault:
+	rm -rf $(SIGNOFF_LANES_FAULT)
+	mkdir -p $(SIGNOFF_LANES_FAULT)
+	$(SIGNOFF_LANES_PLAN) --threads 4 --lane "rim-signoff spare-final:spare-signoff" --lane "grade-final:grade-signoff" \
+	  > $(SIGNOFF_LANES_FAULT)/plan.log
+	! $(SIGNOFF_LANES_PLAN) --threads 4 --lane "rim-signoff spare-final:spare-signoff" --lane "grade-final:grade-missing" \
+	  > $(SIGNOFF_LANES_FAULT)/rule.log
+	! $(SIGNOFF_LANES_PLAN) --threads 4 --lane "rim-signoff spare-final:spare-signoff" --lane "eco-layout:eco-signoff" \
+	  > $(SIGNOFF_LANES_FAULT)/layout.log
+	! $(SIGNOFF_LANES_PLAN) --threads 4 --lane "rim-signoff spare-final:spare-signoff" --lane "grade-final:spare-signoff" \
+	  > $(SIGNOFF_LANES_FAULT)/twice.log
+	! $(SIGNOFF_LANES_PLAN) --threads "" --lane "rim-signoff spare-final:spare-signoff" --lane "grade-final:grade-signoff" \
+	  > $(SIGNOFF_LANES_FAULT)/threads.log
+	grep -x "lane 2: grade-signoff after grade-final" $(SIGNOFF_LANES_FAULT)/plan.log
+	grep -x "lanes: sign-off grade-missing has no make rule" $(SIGNOFF_LANES_FAULT)/rule.log
+	grep -x "lanes: sign-off eco-signoff waits for eco-layout, which the layout lane does not build" \
+	  $(SIGNOFF_LANES_FAULT)/layout.log
+	grep -x "lanes: spare-signoff is named twice" $(SIGNOFF_LANES_FAULT)/twice.log
+	grep -x "lanes: thread count '' is not a positive number" $(SIGNOFF_LANES_FAULT)/threads.log
+	for log in rule layout twice threads; do \
+	  grep -x "lanes: problems in the plan: 1; nothing was run" $(SIGNOFF_LANES_FAULT)/$$log.log || exit 1; \
+	done
 
 .PHONY: rim-signoff
 rim-signoff: $(FLOW_RESULTS)/6_final.gds
