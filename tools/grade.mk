@@ -118,23 +118,23 @@ grade-signoff: grade-final
 # 1.4 derivative, of the release 1.5 spare base and its metal-only ECO, and of the release 1.6
 # derivative, as their release runs wrote them (signoff/releases.sha256). make signoff compares
 # them once every layout is built, so a later build that wrote where they are read would show here.
-# The fault target changes one line of a copy of the 1.1, the 1.3, the 1.4, the spare base's, the
-# metal-only ECO's and the 1.6 derivative's DEF and must see the comparison fail on each.
+# The fault target changes one line of a copy of every DEF in the list and must see the comparison
+# fail on each.
 RELEASES_SUMS := signoff/releases.sha256
 RELEASES_FAULT := build/checks/releases_fault
-RELEASES_FAULT_DEFS := build/flow/results/asap7/rim/base/6_final.def build/g1200/results/asap7/rim/g1200/6_final.def \
-  build/portrait/results/asap7/rim/portrait/6_final.def build/spare/results/asap7/rim/spare/6_final.def \
-  build/spare/results/asap7/rim/eco2/6_final.def build/1rw/results/asap7/rim/1rw/6_final.def
+RELEASES_FAULT_DEFS := $(shell awk '{ print $$2 }' $(RELEASES_SUMS))
 
 .PHONY: releases-check releases-check-fault
 releases-check:
 	sha256sum --strict -c $(RELEASES_SUMS)
 
 releases-check-fault:
+	test $(words $(RELEASES_FAULT_DEFS)) -gt 0 && test $(words $(RELEASES_FAULT_DEFS)) = $$(wc -l < $(RELEASES_SUMS))
 	rm -rf $(RELEASES_FAULT)
 	mkdir -p $(RELEASES_FAULT)
 	cp $(RELEASES_SUMS) $(RELEASES_FAULT)/sums
 	for def in $(RELEASES_FAULT_DEFS); do \
+	  test -s $$def || { echo "missing $$def"; exit 1; }; \
 	  copy=$(RELEASES_FAULT)/$$(echo $$def | tr / _); \
 	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN rim_changed ;/' $$def > $$copy; \
 	  ! cmp -s $$def $$copy || exit 1; \
