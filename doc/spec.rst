@@ -1282,23 +1282,81 @@ After the ECO, 463 spare cells are left, among them 67 flops (62 on
 Sign-off lanes
 ~~~~~~~~~~~~~~
 
-``make signoff`` builds and signs off seven configurations: ``rim``,
-``rim_eco1``, ``rim_1200``, ``rim_portrait``, ``rim_spare``, ``rim_eco2``
-and, from release 1.6, ``rim_1rw``. The release runs took 70 min with two
-configurations, 2 h 11 min with three and 3 h 0 min with four, one
-sign-off at a time. Each configuration adds 48 to 62 min, most of it the
-proof against the RTL, so seven in sequence would take about 5 h 40 min
-(design review of release 1.5, S5).
+``make signoff`` builds and signs off eight configurations: ``rim``,
+``rim_eco1``, ``rim_1200``, ``rim_portrait``, ``rim_spare``, ``rim_eco2``,
+``rim_1rw`` and, from release 1.7, ``rim_lp``. The release runs took
+70 min with two configurations, 2 h 11 min with three and 3 h 0 min with
+four, one sign-off at a time. Each configuration adds 48 to 62 min, most
+of it the proof against the RTL, so eight in sequence would take about
+6 h 30 min (design review of release 1.5, S5).
 
-After the 1.1 layout, ``scripts/signoff_lanes.sh`` runs three lanes
-side by side, each at ``THREADS`` threads. The layout lane builds the
-layouts in the order in which the sign-off lanes need them. Two
-sign-offs share the machine, no more than the release 1.5 run had beside
-a layout, and their proofs against the RTL use mostly one core each. The
-seven sign-offs are split so that both lanes take about the same time.
-The expected times below are minutes from the start of the lanes at six
-threads, taken from the release 1.5 run's lane times, with about 15 min
-for the derivative's layout and 60 min for its sign-off:
+After the 1.1 layout, ``scripts/signoff_lanes.sh`` runs three lanes side
+by side, each at ``THREADS`` threads. The layout lane builds the other
+seven layouts one at a time, and two sign-off lanes take them as they
+come. Each sign-off starts when its layout is built. A layout that fails
+stops the layouts after it and the sign-offs that wait for them, and a
+lane goes on after a failed sign-off. The lanes are set by variables of
+``make signoff`` (``SIGNOFF_LAYOUTS``, ``SIGNOFF_LANE_ONE`` and
+``SIGNOFF_LANE_TWO``), in which an entry ``LAYOUT:TARGET`` waits for that
+layout. The layout and sign-off targets of release 1.7's low-power
+revision are named by ``SIGNOFF_LP_LAYOUT`` (``lp-final``) and
+``SIGNOFF_LP_SIGNOFF`` (``lp-signoff``).
+
+The plan is checked before the 1.1 layout is built. Every target must
+have a make rule, every layout that a sign-off waits for must be built by
+the layout lane, and no target may be named twice. A plan that fails
+stops ``make signoff`` at once instead of hours into the run.
+``make signoff-lanes`` prints the order after the same check, and
+``make signoff-lanes-fault`` must see the check fail on a sign-off with no
+rule, on a layout that the lane does not build, on a target named twice
+and on a missing thread count.
+
+We set the lanes from the release 1.6 run, which at six threads, with two
+sign-off lanes and no other run on the machine, took 2 h 56 min 30 s (run
+record, Sign-off of the routed layout, Release 1.6). The 1.1 layout took
+3 min. The layout lane ended 33 min after the lanes started, and the
+lanes took 173 min. Each layout's time below is that of its marker in the
+lanes' folder:
+
+.. list-table:: Release 1.6 run, minutes
+   :header-rows: 1
+
+   * - Configuration
+     - Layout ready
+     - Sign-off
+   * - ``rim``
+     - before the lanes
+     - 28
+   * - ``rim_1200``
+     - 4
+     - 54
+   * - ``rim_spare``
+     - 9
+     - 52
+   * - ``rim_eco2``
+     - 16
+     - 55
+   * - ``rim_eco1``
+     - 23
+     - 45
+   * - ``rim_portrait``
+     - 28
+     - 46
+   * - ``rim_1rw``
+     - 33
+     - 43
+
+The low-power revision is release 1.5's design with spare cells and gated
+memory clocks, so we expect its sign-off to take about as long as the
+spare base's, about 50 min. Its layout is estimated at 35 to 45 min. It is built last, so that a
+failure of the newest layout stops no other, and is ready 68 to 78 min
+after the lanes start. Added to the end of the second lane, it would end
+that lane at about 206 min, against 173 for the first. We move the
+metal-only ECO to the first lane and the 1.2 ECO to the second instead.
+Neither waits for a sign-off. The 1.2 ECO takes the 1.1 extraction, run
+alone in a folder of its own, and the metal-only ECO needs only the spare
+base's final database and is timed on its own extraction. The expected
+end of each run, in minutes from the start of the lanes:
 
 .. list-table::
    :header-rows: 1
@@ -1306,39 +1364,35 @@ for the derivative's layout and 60 min for its sign-off:
    * - Lane
      - Runs, in order, with their expected end
    * - Layouts
-     - the 1.2 GHz grade (5), the spare base (9), the metal-only ECO (17),
-       the 1.2 ECO (24), the portrait derivative (29), the derivative with
-       single-port memories (44)
+     - the 1.2 GHz grade (4), the spare base (9), the metal-only ECO (16),
+       the 1.2 ECO (23), the portrait derivative (28), the derivative with
+       single-port memories (33), the low-power revision (78)
    * - Sign-off one
-     - ``rim`` (29), ``rim_spare`` (80), ``rim_eco1`` (133),
-       ``rim_portrait`` (190)
+     - ``rim`` (29), ``rim_spare`` (81), ``rim_eco2`` (136),
+       ``rim_portrait`` (183)
    * - Sign-off two
-     - ``rim_1200`` (66), ``rim_eco2`` (126), ``rim_1rw`` (186)
+     - ``rim_1200`` (58), ``rim_eco1`` (103), ``rim_1rw`` (146),
+       ``rim_lp`` (196)
 
-With the 1.1 layout before the lanes, the run should take about
-3 h 15 min. Each sign-off starts when its layout is built, and a layout
-that fails stops the sign-offs that wait for it and the layouts after it
-in its lane. The derivative with single-port memories is laid out last,
-so that a failure of the newest layout stops no other. The 1.2 ECO takes
-the 1.1 extraction, run alone in a folder of its own, so it does not wait
-for the 1.1 sign-off. The metal-only ECO needs only the spare base's final
-database and is timed on its own extraction, so it is built while the base
-waits for its sign-off. ``make releases-check`` follows the lanes. CI does
-not run beside a release run, since in release 1.2 the proof against the
-RTL failed when CI ran beside a sign-off. The release 1.5 run, with six
-configurations, took 2 h 57 min 38 s.
+With the 1.1 layout before the lanes and ``make releases-check`` after
+them, the run should take about 3 h 20 min, and about 3 h 30 min if the
+revision's sign-off takes 60 min. Its sign-off starts at about 146 min,
+so a layout of twice the estimate would still delay nothing. CI does not
+run beside a release run, since in release 1.2 the proof against the RTL
+failed when CI ran beside a sign-off.
 
-The release 1.6 run tried three sign-off lanes of four threads instead.
-Each sign-off then took longer than in release 1.5 (``rim`` 41 min
-against 29, ``rim_spare`` 73 against 51, ``rim_eco2`` 70 against 60), so
-the run gained little, and the grade's proof against the RTL, which ran
-beside the layout lane and a views run, fell back to a reading that cannot
-pair the registers of two-dimensional arrays and failed. The lanes are
-two again. With them, at six threads and with no other run on the
-machine, the release 1.6 run took 2 h 56 min 30 s: the layout lane ended
-33 min after the lanes started, the lanes took 173 min, and each sign-off
-took 28 to 55 min, within the times above (run record, Sign-off of the
-routed layout, Release 1.6).
+We keep two sign-off lanes. The release 1.6 run tried three sign-off lanes
+of four threads first. Each sign-off then took longer than in release 1.5
+(``rim`` 41 min against 29, ``rim_spare`` 73 against 51, ``rim_eco2`` 70
+against 60), so the run gained little, and the grade's proof against the
+RTL, which ran beside the layout lane and a views run, fell back to a
+reading that cannot pair the registers of two-dimensional arrays and
+failed. With two lanes the machine carries three runs of six threads
+while the layout lane is busy, as in the first 33 min of the release 1.6
+run, in which every check passed. The revision's layout keeps that load
+for up to 45 min longer, until about 78 min, so the grade's sign-off now
+runs beside the layout lane for its whole length, where in release 1.6 it
+did for its first 29 min. The release 1.7 run measures the lanes again.
 
 Release 1.6
 -----------
