@@ -49,9 +49,10 @@ after() {
 }
 
 # PATCHED COPIES
-# The 1.2 copy and the copy with SINGLE are made once here, before the lanes, because several lanes
-# read them and two makes that rebuilt one copy at the same time would overwrite each other.
-step sources make --no-print-directory eco-src single-src
+# The 1.2 copy, the copy with SINGLE and the low-power revision's copy are made once here, before
+# the lanes, because several lanes read them and two makes that rebuilt one copy at the same time
+# would overwrite each other.
+step sources make --no-print-directory eco-src single-src lp-src
 
 # LANE ONE: THE RTL, 4 THREADS
 # Then the 1.2 GHz grade's lock and design checks, its synthesis and placement in its own work tree
@@ -124,10 +125,25 @@ lane_four() {
     step 1rw-bench-fault make --no-print-directory THREADS=4 1rw-bench-fault
 }
 
+# LANE FIVE: THE LOW-POWER REVISION'S RTL, 4 THREADS
+# The release 1.5 bench on the revision with the locked and with the conservative memory models,
+# the models' unit tests and fault, the gate fault copies, the edge counts of the workload and
+# their fault, and the four-state reset check and its fault.
+lane_five() {
+    step lp-bench make --no-print-directory THREADS=4 lp-bench
+    step lp-bench-models make --no-print-directory THREADS=4 lp-bench-conservative
+    step lp-model make --no-print-directory THREADS=4 lp-model-test lp-model-fault
+    step lp-gate-faults make --no-print-directory THREADS=4 lp-gate-faults
+    step lp-edges make --no-print-directory THREADS=4 lp-edges lp-edges-fault
+    step lp-xcheck make --no-print-directory THREADS=4 lp-xcheck
+    step lp-xcheck-fault make --no-print-directory THREADS=4 lp-xcheck-fault
+}
+
 lane_one &
 lane_two &
 lane_three &
 lane_four &
+lane_five &
 wait
 
 # LOGS AND SUMMARY
@@ -142,9 +158,14 @@ declare -A shown=(
     [grade]="$layout_lines"
     [portrait]="$layout_lines"
     [spare]="$layout_lines"
+    [lp-bench]="^\\+test="
+    [lp-bench-models]="^\\+test="
+    [lp-gate-faults]="^the |Assertion failed|ERROR report 1|BENCH FAIL"
+    [lp-edges]="^(memory|u_) |^ERROR"
 )
 steps=(sources model bench starts case-files unknowns place floorplan early equivalence scan repair
-    eco-bench grade portrait single-bench spare 1rw-bench 1rw-xcheck 1rw-xcheck-fault 1rw-model 1rw-bench-fault)
+    eco-bench grade portrait single-bench spare 1rw-bench 1rw-xcheck 1rw-xcheck-fault 1rw-model 1rw-bench-fault
+    lp-bench lp-bench-models lp-model lp-gate-faults lp-edges lp-xcheck lp-xcheck-fault)
 
 passed=0
 failed=0
