@@ -161,7 +161,7 @@ declare -A shown=(
     [lp-bench]="^\\+test="
     [lp-bench-models]="^\\+test="
     [lp-gate-faults]="^the |Assertion failed|ERROR report 1|BENCH FAIL"
-    [lp-edges]="^(memory|u_) |^ERROR"
+    [lp-edges]="^(memory |u_)|^ERROR"
 )
 steps=(sources model bench starts case-files unknowns place floorplan early equivalence scan repair
     eco-bench grade portrait single-bench spare 1rw-bench 1rw-xcheck 1rw-xcheck-fault 1rw-model 1rw-bench-fault
