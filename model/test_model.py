@@ -14,6 +14,12 @@ _spec = importlib.util.spec_from_file_location(
 derivative_generator = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(derivative_generator)
 
+# The low-power revision's bench patch adds two runs, whose cases come on top of both.
+_spec = importlib.util.spec_from_file_location(
+    "lp_gen_cases", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "lp", "gen_cases.py"))
+lp_generator = importlib.util.module_from_spec(_spec)
+_spec.loader.exec_module(lp_generator)
+
 SLOT = model.SLOT_SYMBOLS * model.PRB_BEATS
 SPEED_OF_LIGHT = 299792458.0
 SAMPLE_RATE = 30.72e6
@@ -694,6 +700,7 @@ def test_case_files_are_reproduced_by_the_generator():
     out = os.path.join(BUILD_DIR, "cases")
     assert generator.main(["--out", out]) == 0
     assert derivative_generator.main(["--out", out]) == 0
+    assert lp_generator.main(["--out", out]) == 0
     committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     for root, _, names in os.walk(committed):
         for name in names:
