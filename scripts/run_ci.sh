@@ -128,9 +128,11 @@ lane_four() {
 # LANE FIVE: THE LOW-POWER REVISION'S RTL, 4 THREADS
 # The release 1.5 bench on the revision with the locked and with the conservative memory models,
 # the models' unit tests and fault, the gate fault copies, the edge counts of the workload and
-# their fault, and the four-state reset check and its fault.
+# their fault, the half saturation runs with their fault copies, and the four-state reset check
+# and its fault.
 lane_five() {
     step lp-bench make --no-print-directory THREADS=4 lp-bench
+    step lp-saturation make --no-print-directory THREADS=4 lp-bench-extra lp-bench-extra-fault lp-cases-fault
     step lp-bench-models make --no-print-directory THREADS=4 lp-bench-conservative
     step lp-model make --no-print-directory THREADS=4 lp-model-test lp-model-fault
     step lp-gate-faults make --no-print-directory THREADS=4 lp-gate-faults
@@ -160,12 +162,13 @@ declare -A shown=(
     [spare]="$layout_lines"
     [lp-bench]="^\\+test="
     [lp-bench-models]="^\\+test="
+    [lp-saturation]="^\\+test=|saturated: expected"
     [lp-gate-faults]="^the |Assertion failed|ERROR report 1|BENCH FAIL"
     [lp-edges]="^(memory |u_)|^ERROR"
 )
 steps=(sources model bench starts case-files unknowns place floorplan early equivalence scan repair
     eco-bench grade portrait single-bench spare 1rw-bench 1rw-xcheck 1rw-xcheck-fault 1rw-model 1rw-bench-fault
-    lp-bench lp-bench-models lp-model lp-gate-faults lp-edges lp-xcheck lp-xcheck-fault)
+    lp-bench lp-saturation lp-bench-models lp-model lp-gate-faults lp-edges lp-xcheck lp-xcheck-fault)
 
 passed=0
 failed=0
