@@ -161,6 +161,12 @@ lp-gate-faults: $(LP_SRC)/patched
 	$(call lpb_fault_run,open_read,obj)
 	grep -q "Assertion failed in rim_tb\.dut\.u_rsum\.u_hist\.a_read_edge_with_enable" $(LPB_GATE_FAULT)/open_read/obj.log
 
+	@echo "the odd ramp macro's next-cycle enable held high"
+	$(call lpb_fault_build,odd_enable,$(LPB_FAULTS)/odd_enable_open.patch,$(LPB_GATE_FAULT)/odd_enable/tb/rim_tb.sv)
+	! cmp -s $(LP_SRC)/rtl/rim_ramp.sv $(LPB_GATE_FAULT)/odd_enable/rtl/rim_ramp.sv
+	$(call lpb_fault_run,odd_enable,obj)
+	grep -q "Assertion failed in rim_tb\.dut\.u_ramp\.a_macro_enable_ahead" $(LPB_GATE_FAULT)/odd_enable/obj.log
+
 # EDGE COUNTS
 # The workload with a counter bound to each memory wrapper, beside the unchanged bench. Every
 # memory clock pin must have as many rising edges as cycles with its enable high, and at least one.
