@@ -11,15 +11,21 @@ if {[info exists ::env(RIM_DROP_UNLOADED)]} {
 
 # MEMORY CLOCK PINS
 # Each memory gets a clock buffer beside its pins, fed from the leaf net of the free register tree
-# whose nearest register lies closest to it, so the memory is clocked with the registers.
+# whose nearest register lies closest to it, so the memory is clocked with the registers. A memory
+# whose clock pins hang on clock gates of their own (RIM_MEMORY_GATES) has the buffer drive the
+# gates' clock pins instead.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set memory_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set memory_pins {}
 set memory_sites {}
+set memory_gates {}
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin root
+  lassign $entry inst_name pin root gate
   dict lappend memory_pins $inst_name [list $pin $root]
+  if {$gate ne ""} {
+    dict lappend memory_gates $inst_name $gate
+  }
 }
 
 dict for {inst_name pins} $memory_pins {
@@ -61,8 +67,14 @@ dict for {inst_name pins} $memory_pins {
   $memory_net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $memory_net
-  foreach entry $pins {
-    [$memory findITerm [lindex $entry 0]] connect $memory_net
+  if {[dict exists $memory_gates $inst_name]} {
+    foreach gate [dict get $memory_gates $inst_name] {
+      [[$block findInst $gate] findITerm CLK] connect $memory_net
+    }
+  } else {
+    foreach entry $pins {
+      [$memory findITerm [lindex $entry 0]] connect $memory_net
+    }
   }
   puts "memory clock pins: $inst_name from [$best getName], whose nearest register is [expr {$best_distance / double($dbu)}] um away"
 }
@@ -155,10 +167,15 @@ if {$added > 0} {
 # addresses some 50 ps, and its read data, which leaves 218 ps after the clock, gains. A tap high
 # in the tree also loads the nets that clock many registers and moves them against the rest. Each
 # memory is therefore tried on every level above its leaf net and takes the one with the least
-# total hold violation in the design, while its own inputs keep 30 ps of setup.
-proc memory_input_setup {name} {
+# total hold violation in the design, while its own inputs keep 30 ps of setup. A memory's own clock
+# gates count their enables among its inputs.
+proc memory_input_setup {name {gates {}}} {
   set setup 1e9
-  foreach pin [get_pins -of_objects [get_cells $name]] {
+  set pins [get_pins -of_objects [get_cells $name]]
+  foreach gate $gates {
+    lappend pins [get_pins -of_objects [get_cells [string map {\\ {}} $gate]] -filter "lib_pin_name == ENA"]
+  }
+  foreach pin $pins {
     if {[get_property $pin direction] ne "input"} continue
     if {[regexp {^[rw]?clk$} [get_property $pin lib_pin_name]]} continue
     set late [get_property $pin slack_max]
@@ -256,6 +273,7 @@ dict for {inst_name pins} $memory_pins {
   set base [string map {. _ [ _ ] _ \\ {}} $inst_name]
   set input [[$block findInst ${base}_clock_buffer] findITerm A]
   set name [string map {\\ {}} $inst_name]
+  set gates [expr {[dict exists $memory_gates $inst_name] ? [dict get $memory_gates $inst_name] : {}}]
   set leaf [$input getNet]
 
   if {$register_shift_limit ne ""} {
@@ -274,7 +292,7 @@ dict for {inst_name pins} $memory_pins {
     }
     estimate_parasitics -placement
     set gap [expr {$port_gap_limit eq "" ? 0.0 : [port_register_gap $port_registers]}]
-    lappend trials [list $level $net [total_negative_slack -min] [memory_input_setup $name] $gap]
+    lappend trials [list $level $net [total_negative_slack -min] [memory_input_setup $name $gates] $gap]
     if {$register_shift_limit ne ""} {
       set shift [register_shift $untapped]
       lset trials end [concat [lindex $trials end] $shift]
