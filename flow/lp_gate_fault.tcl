@@ -1,0 +1,27 @@
+# FAULT COPY
+# The clock gate that drives the named memory's clock pin takes another master in place.
+read_db $::env(RIM_ODB)
+set block [ord::get_db_block]
+set memory ""
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq $::env(RIM_MEMORY)} {
+    set memory $inst
+  }
+}
+if {$memory eq ""} {
+  error "memory gates fault: no memory $::env(RIM_MEMORY)"
+}
+set gate ""
+foreach iterm [[[$memory findITerm clk] getNet] getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set gate [$iterm getInst]
+  }
+}
+if {$gate eq ""} {
+  error "memory gates fault: no clock gate drives $::env(RIM_MEMORY)/clk"
+}
+set master [[ord::get_db] findMaster $::env(RIM_GATE_MASTER)]
+set old [[$gate getMaster] getName]
+$gate swapMaster $master
+puts "memory gates fault: [$gate getName] from $old to [$master getName]"
+write_db $::env(RIM_OUT)
