@@ -525,7 +525,21 @@ class Netlist:
         return found
 
 
-def check_scan(report, placed, netlist_def):
+def memory_clock_gates(netlist, gates):
+    """Clock gates whose output drives a memory's clock pin, and those of them whose test enable is
+    held low by a tie cell."""
+    memory = set()
+    for gate in gates:
+        for inst, pin in netlist.nets.get(netlist.net_of.get((gate, "GCLK")), []):
+            if inst != "PIN" and re.match(r"[rw]?clk$", pin) and "_ASAP7_" not in netlist.masters.get(inst, "_ASAP7_"):
+                memory.add(gate)
+    tied = {gate for gate in memory
+            if any(netlist.masters.get(inst, "").startswith("TIELO") and pin == "L"
+                   for inst, pin in netlist.nets.get(netlist.net_of.get((gate, "SE")), []))}
+    return memory, tied
+
+
+def check_scan(report, placed, netlist_def, memory_gates=False):
     registers = {n: v for n, v in placed.components.items() if re.match(r"(SDF|DFF)", v[0])}
     plain = [n for n, v in registers.items() if not v[0].startswith("SDFH")]
     report.rule("scan", registers and not plain,
@@ -535,6 +549,14 @@ def check_scan(report, placed, netlist_def):
     netlist = Netlist(placed)
     flops = {n for n, v in registers.items() if v[0].startswith("SDFH")}
     gates = {n for n, v in placed.components.items() if v[0].startswith("ICG")}
+
+    # Memory clock gates: where the layout has them, each memory clock pin hangs on a gate of its own
+    # whose test enable is tied low, since the memories hold no scan state. They leave the rule below.
+    if memory_gates:
+        memory, tied = memory_clock_gates(netlist, gates)
+        report.rule("scan", memory and tied == memory, "%d memory clock gates, %d of them with the test enable tied low%s"
+                    % (len(memory), len(tied), (", not " + sorted(memory - tied)[0]) if memory - tied else ""))
+        gates -= memory
 
     # Scan enable: through buffers only, to every SE pin of a flop and a clock gate.
     enable = netlist.net_of.get(("PIN", "scan_en"))
@@ -618,6 +640,8 @@ def main():
     parser.add_argument("--signoff", default="signoff/rim.toml")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--targets", help="the layout's own targets (TOML); the 1.125 GHz ones without it")
+    parser.add_argument("--memory-gates", action="store_true",
+                        help="the memory clock pins hang on clock gates of their own, with the test enable tied low")
     args = parser.parse_args()
 
     if args.targets:
@@ -644,7 +668,7 @@ def main():
     if targets["pins"]["south_end_before_macros"]:
         check_south_end(report, plan, placed, sizes)
     check_layers(report, placed, args.config)
-    check_scan(report, placed, placed.nets)
+    check_scan(report, placed, placed.nets, args.memory_gates)
     check_power_sources(report, plan, args.signoff)
     if report.failed:
         print("check_floorplan: FAILED %s" % " ".join(report.failed))
