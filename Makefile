@@ -146,3 +146,4 @@ include tools/1rw_layout.mk
 include tools/lp.mk
 include tools/lp_bench.mk
 include tools/lp_cases.mk
+include tools/lp_layout.mk
