@@ -117,7 +117,7 @@ lp-memory-clocks: $(LP_RESULTS)/$(LP_STAGE).odb $(LP_BASE_ODB)
 	test "$$(awk -F'\t' 'NR > 1 && $$4 != "-"' $(LP_CLOCKS)/lp_slow.tsv | wc -l)" = 9
 
 # A copy of the database in which one memory's gate is the x1 gate must fail the slew check at
-# that memory's clock pin: the x1 gate gives about 357 ps into 25 fF at SS.
+# that memory's clock pin (290 ps at bin bank 0 on the first tree, against 78 ps with the x4 gate).
 LP_CLOCKS_FAULT := $(LP_BUILD)/checks/memory_clocks_fault
 
 lp-memory-clocks-fault: $(LP_RESULTS)/$(LP_STAGE).odb
@@ -160,3 +160,34 @@ lp-signoff: lp-final
 	$(MAKE) --no-print-directory lp-memory-clocks LP_STAGE=6_final LP_BASE_ODB=$(SPARE_RESULTS)/6_final.odb
 	set -o pipefail; python3 scripts/vt_mix.py $(LP_RESULTS)/6_final.def --check | tee $(LP_BUILD)/vt_mix.txt
 	signoff run $(LP_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim_lp
+
+# HAND-OFF VIEWS
+# The views and their checks for the revision's final layout, with the 1.125 GHz constraints, its
+# own sign-off configuration, limits and floorplan plan, into its work tree. The ports are read from
+# the frozen RTL, whose ports the revision keeps. Its LEF must have the 1.2 LEF's outline and the
+# same pins in the same order along each edge; a copy with two sample pins swapped and a copy one
+# site wider must fail that comparison.
+LP_VIEWS := $(LP_BUILD)/views
+
+.PHONY: lp-views
+
+lp-views: $(VIEWS_BUILD)/rim.lef
+	$(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD=$(LP_BUILD) \
+	  VIEWS_BUILD=$(LP_VIEWS) VIEWS_RESULTS=$(LP_RESULTS) \
+	  VIEWS_CONFIG=$(LP_SIGNOFF) VIEWS_LIMITS=$(LP_LIMITS) \
+	  VIEWS_FUNC_SDC=$(LP_SDC) VIEWS_SHIFT_SDC=constraints/rim_shift.sdc \
+	  VIEWS_PLAN=$(LP_BUILD)/floorplan/plan.tcl VIEWS_SIGNOFF=build/signoff/lp-views-slack \
+	  VIEWS_FAULT_DIR=$(LP_VIEWS)/faults views views-check
+	set -o pipefail; python3 scripts/views_pin_order.py --outline --reference $(VIEWS_BUILD)/rim.lef \
+	  --lef $(LP_VIEWS)/rim.lef | tee $(LP_VIEWS)/pin_order.txt
+	mkdir -p $(LP_VIEWS)/faults
+	sed -e 's/s_smp_tdata\[0\]$$/SWAPPED/' -e 's/s_smp_tdata\[1\]$$/s_smp_tdata[0]/' -e 's/SWAPPED$$/s_smp_tdata[1]/' \
+	  $(LP_VIEWS)/rim.lef > $(LP_VIEWS)/faults/pins_swapped.lef
+	! python3 scripts/views_pin_order.py --outline --reference $(VIEWS_BUILD)/rim.lef \
+	  --lef $(LP_VIEWS)/faults/pins_swapped.lef > $(LP_VIEWS)/faults/pin_order.txt
+	grep "^FAIL  west" $(LP_VIEWS)/faults/pin_order.txt
+	awk '!done && $$1 == "SIZE" { $$2 = sprintf("%.3f", $$2 + 0.054); done = 1 } { print }' \
+	  $(LP_VIEWS)/rim.lef > $(LP_VIEWS)/faults/wider.lef
+	! python3 scripts/views_pin_order.py --outline --reference $(VIEWS_BUILD)/rim.lef \
+	  --lef $(LP_VIEWS)/faults/wider.lef > $(LP_VIEWS)/faults/outline.txt
+	grep "^FAIL  outline" $(LP_VIEWS)/faults/outline.txt
