@@ -64,3 +64,10 @@ release-1.5,make signoff at 401877a (metal-only ECO),extracted,15.4,0,8.9,0,0,47
 1rw-3,sign-off slack electrical clocks power ir in development,extracted,15.6,0,9.8,0,0,4948.9,55.7,1rw.rst
 release-1.6,make signoff at c8099f0 (derivative with single-port memories),extracted,15.6,0,9.8,0,0,4948.9,55.7,signoff.rst
 release-1.6,make signoff at b9f88a9 (derivative with single-port memories; release run),extracted,15.6,0,9.8,0,0,4948.9,55.7,signoff.rst
+lp-1,placement (stopped in the memory gate placement; draft of the RTL patch),,,,,,,,,lp.rst
+lp-2,placement,placement estimate; ideal clocks,22.9,0,1.4,,,,56.0,lp.rst
+lp-2,clock tree,placement estimate,4.2,,8.0,,,,,lp.rst
+lp-2,global route,global-route estimate,3.2,0,10.3,0,,,,lp.rst
+lp-2,detailed route,,,,,,0,4704.0,57.2,lp.rst
+lp-2,sign-off slack electrical in development,extracted,12.3,0,10.0,0,0,4704.0,57.2,lp.rst
+lp-2,sign-off in development (record failed: no rows yet; power 26.67 mW),extracted,12.3,0,10.0,0,0,4704.0,57.2,lp.rst
