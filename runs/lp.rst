@@ -522,6 +522,21 @@ pins in the same order along each edge::
 The copies with two sample pins swapped and one site wider failed that
 comparison, as they must. ``runs/rim_lp_layout.png`` is the final layout.
 
+The released layouts
+--------------------
+
+The tap stage's change sits in ``flow/pre_cts.tcl`` and
+``flow/post_cts.tcl``, which every layout reads, behind
+``RIM_MEMORY_GATES``. Both files are in the tree stage's stamp, so we took
+copies of the release 1.6 run's work trees of the 1.1 base, the 1.2 GHz
+grade, the portrait derivative, the spare base and the derivative with
+single-port memories through make's tree stage. Each ran the stage again
+and wrote a ``4_cts.def`` byte-identical to its release's (1.1 sha256
+17787c1b..., spare base 271c5010..., derivative d3666ada..., grade
+b16ee87d..., portrait 67cf814d...), so the content stamps stop there and
+the final DEFs keep their release sums. The two ECOs do not run the tree
+stage. The releases check of the release run compares all final DEFs.
+
 What failed or went unchecked
 -----------------------------
 
