@@ -82,6 +82,18 @@ def trace_to_port(netlist, net, port, what):
     raise ValueError(f"{what}: no end found toward {port}")
 
 
+# A clock gate of its own memory drives only the memory's clock pin, and its test enable is tied
+# low, since the memory holds no scan state. Any other load or test enable makes it an ordinary
+# gate, held to scan_en.
+def memory_gate(netlist, name):
+    pins = netlist.instances[name][1]
+    loads = netlist.loads.get(pins.get("GCLK", ""), [])
+    if not loads or any("_ASAP7_" in netlist.instances[load][0] or not re.match(r"[rw]?clk$", pin) for load, pin in loads):
+        return False
+    tie = netlist.driver.get(netlist.source(pins.get("SE", "")))
+    return tie is not None and netlist.instances[tie[0]][0].startswith("TIELO")
+
+
 # From the scan output back to the scan input. Every scan flop inverts (SI to QN).
 def trace_chain(netlist, chain):
     scan_in = f"scan_in[{chain}]"
@@ -166,10 +178,16 @@ def command_trace(args):
         print(f"chains match the stitch record {args.record}")
 
     gates = sorted(name for name, entry in netlist.instances.items() if CLOCK_GATE.match(entry[0]))
+    memory_gates = 0
     for name in gates:
         pins = netlist.instances[name][1]
+        if memory_gate(netlist, name):
+            memory_gates += 1
+            continue
         if trace_to_port(netlist, pins.get("SE", ""), "scan_en", f"clock gate {name} SE") % 2:
             raise ValueError(f"scan_en reaches clock gate {name} inverted")
+    if memory_gates:
+        print(f"{memory_gates} memory clock gates with the test enable tied low")
 
     with open(args.out, "w") as out:
         out.write(f"localparam int CHAIN_LENGTH [{CHAIN_COUNT}] = '{{{', '.join(map(str, lengths))}}};\n")
