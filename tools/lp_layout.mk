@@ -130,6 +130,43 @@ lp-memory-clocks-fault: $(LP_RESULTS)/$(LP_STAGE).odb
 	  > $(LP_CLOCKS_FAULT)/slow.log 2>&1
 	grep "memory clocks: rising slew over $(LP_SLEW_LIMIT) ps at u_bins.u_bank\[0\].u_sram.u_macro/clk" $(LP_CLOCKS_FAULT)/slow.log
 
+# SCAN FLUSH
+# The flush through the 16 chains of the routed netlist, with its two fault copies, as for 1.x. The
+# tracer takes a memory's own gate, whose test enable is tied low, out of the scan_en rule; a copy
+# with bin bank 0's gate tied high instead must stop it.
+LP_SCAN_FAULT := $(LP_BUILD)/checks/scan_fault
+LP_FAULT_GATE := \u_bins.u_bank[0].u_sram.u_cg.u_icg
+
+.PHONY: lp-scan-flush
+lp-scan-flush: lp-final
+	$(LP_MAKE) scan-flush scan-flush-fault SCAN_NETLIST=$(LP_RESULTS)/6_final.v
+	rm -rf $(LP_SCAN_FAULT)
+	mkdir -p $(LP_SCAN_FAULT)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index(sys.argv[3] + " "); \
+	  end = text.index(";", start); gate, count = re.subn(r"\.SE\([^()]*\)", ".SE(1'"'"'b1)", text[start:end]); \
+	  assert count == 1; open(sys.argv[2], "w").write(text[:start] + gate + text[end:])' \
+	  $(LP_RESULTS)/6_final.v $(LP_SCAN_FAULT)/rim_se_high.v '$(LP_FAULT_GATE)'
+	test "$$(diff $(LP_RESULTS)/6_final.v $(LP_SCAN_FAULT)/rim_se_high.v | grep -c '^>')" = 1
+	! python3 scripts/scan_chains.py trace $(LP_SCAN_FAULT)/rim_se_high.v --record $(LP_BUILD)/scan_chains.tsv \
+	  --out $(LP_SCAN_FAULT)/chains.svh > $(LP_SCAN_FAULT)/trace.log 2>&1
+	grep "scan chains: clock gate u_bins.u_bank\[0\].u_sram.u_cg.u_icg SE: net 1'b1 has no driver" $(LP_SCAN_FAULT)/trace.log
+
+# FOUR-STATE RESET CHECK
+# The check of the 1.125 GHz netlists on the revision's routed netlist, with the kit's cell models
+# and the locked memory models.
+LP_NETLIST_XCHECK := $(LP_BUILD)/checks/xcheck
+
+.PHONY: lp-xcheck-netlist
+lp-xcheck-netlist: lp-final
+	rm -rf $(LP_NETLIST_XCHECK)
+	mkdir -p $(LP_NETLIST_XCHECK)
+	sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(LP_RESULTS)/6_final.v > $(LP_NETLIST_XCHECK)/rim_cells.v
+	poppy sim -nospecify --threads $(THREADS) --top rim_xcheck_tb $(LP_SRC)/rtl/rim_pkg.sv $(LP_NETLIST_XCHECK)/rim_cells.v \
+	  $(KIT_MODELS) $(MACRO_MODELS) tb/rim_xcheck_tb.sv > $(LP_NETLIST_XCHECK)/sim.log 2>&1; echo $$? > $(LP_NETLIST_XCHECK)/exit_code
+	grep -E "ERROR|FATAL|XCHECK|reset released|ID read" $(LP_NETLIST_XCHECK)/sim.log | head -12
+	test "$$(cat $(LP_NETLIST_XCHECK)/exit_code)" = 0
+	grep -q "^XCHECK PASS" $(LP_NETLIST_XCHECK)/sim.log
+
 # LAYOUT PICTURE
 lp-picture-floorplan: $(LP_SRC)/patched $(LP_FOOTPRINT)
 	$(LP_MAKE) picture-floorplan PICTURE_BUILD=$(LP_BUILD)/picture PICTURE_OUT=runs/rim_lp_layout.png
@@ -150,7 +187,7 @@ lp-leakage: lp-final
 # SIGN-OFF
 # Between layouts, the slack and electrical checks alone, in a folder of their own. The whole
 # sign-off comes after the project's checks of the final layout (floorplan, scan and spares, clock
-# report, memory clocks, Vt mix).
+# report, memory clocks, Vt mix, scan flush, four-state reset check).
 lp-quick: lp-final
 	signoff run $(LP_SIGNOFF) -j $(THREADS) --only slack,electrical --out build/signoff/lp_quick
 
@@ -159,6 +196,8 @@ lp-signoff: lp-final
 	$(LP_MAKE) clock-report RIM_STAGE=6_final RIM_EXTRACT=1
 	$(MAKE) --no-print-directory lp-memory-clocks LP_STAGE=6_final LP_BASE_ODB=$(SPARE_RESULTS)/6_final.odb
 	set -o pipefail; python3 scripts/vt_mix.py $(LP_RESULTS)/6_final.def --check | tee $(LP_BUILD)/vt_mix.txt
+	$(MAKE) --no-print-directory lp-scan-flush
+	$(MAKE) --no-print-directory lp-xcheck-netlist
 	signoff run $(LP_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/rim_lp
 
 # HAND-OFF VIEWS
