@@ -511,6 +511,31 @@ the tapped nets near the centre of the tree.
      - 2 of 290, 14 of 289
      - 2 of 292, 14 of 291
 
+After the sign-off, the scan flush and the four-state reset check ran on
+the routed netlist. The chain tracer stopped at the first memory gate,
+whose test enable comes from a tie cell::
+
+  scan chains: clock gate u_bins.u_bank[0].u_sram.u_cg.u_icg SE: TIELOx1_ASAP7_75t_L u_bins.u_bank[0].u_sram.u_cg.u_icg_19 lies between net1 and scan_en
+
+``scripts/scan_chains.py`` now takes a gate that drives only a memory's
+clock pin and has its test enable tied low out of the rule, and traces
+every other gate to ``scan_en`` as before; on the spare base's netlist it
+writes the same chain file as before. ``make lp-scan-flush`` then passed,
+its two fault copies (chain 5 cut, the busiest register bank's gate with
+its test enable tied low) failed the flush, and a copy with bin bank 0's
+gate tied high stopped the tracer::
+
+  9 memory clock gates with the test enable tied low
+  71 clock gates closed, 388 shift cycles
+  SCAN FLUSH PASS: 16 chains, 388 shifts
+  scan chains: clock gate u_bins.u_bank[0].u_sram.u_cg.u_icg SE: net 1'b1 has no driver on the way to scan_en
+
+``make lp-xcheck-netlist`` passed::
+
+  XCHECK PASS: control outputs known in every cycle from reset cycle 8 to cycle 430
+
+Both now run in ``make lp-signoff`` ahead of the sign-off command.
+
 The hand-off views (``make lp-views``, ``build/lp/views``) and their
 checks passed on this layout, and its LEF has 1.2's outline and the same
 pins in the same order along each edge::
@@ -550,8 +575,6 @@ What failed or went unchecked
 * The tap rule's 30 ps floor no longer binds: every memory's inputs and
   gate enables keep more than 280 ps, so the least hold violation alone
   picks the level.
-* The scan flush through the 16 chains and the four-state reset check
-  were not run on the routed netlist of this layout by its own targets.
 * Setup is 3.1 ps below the spare base's. Routed, nothing failed, so the
   scripted ECO stage on the routed database had nothing to fix.
 * The mutants check passed at 90% of all mutants and 95% of the control
