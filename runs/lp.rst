@@ -415,22 +415,22 @@ Power on the workload at TT, as the sign-off gives it
      - 28.29 + 17 = 45.29
      - 2.19 + 17 = 19.19
 
-.. list-table:: Power by class (mW)
+.. list-table:: Power by class (mW, the report's class in parentheses)
    :header-rows: 1
 
    * - Class
      - 1.5
      - Revision
-   * - Memories
+   * - Memories (macro)
      - 45.29
      - 19.19
-   * - Clock tree
+   * - Clock tree (clock)
      - 1.44
      - 1.46
-   * - Registers
+   * - Registers (sequential)
      - 2.94
      - 2.97
-   * - Logic
+   * - Logic (combinational)
      - 3.06
      - 3.06
    * - Total
