@@ -1,7 +1,7 @@
-# FAULT COPY
-# The clock gate that drives the named memory's clock pin takes another master in place.
 read_db $::env(RIM_ODB)
 set block [ord::get_db_block]
+
+# MEMORY AND ITS GATE
 set memory ""
 foreach inst [$block getInsts] {
   if {[string map {\\ {}} [$inst getName]] eq $::env(RIM_MEMORY)} {
@@ -20,6 +20,9 @@ foreach iterm [[[$memory findITerm clk] getNet] getITerms] {
 if {$gate eq ""} {
   error "memory gates fault: no clock gate drives $::env(RIM_MEMORY)/clk"
 }
+
+# OTHER MASTER
+# The gate is swapped in place, so its pins and wires stay and only its drive changes.
 set master [[ord::get_db] findMaster $::env(RIM_GATE_MASTER)]
 set old [[$gate getMaster] getName]
 $gate swapMaster $master
