@@ -240,7 +240,7 @@ SS, within the memories' 227 ps. ``make lp-memory-clocks-fault`` swaps bin
 bank 0's gate to the x1 gate in a copy of the tree's database, and the
 check fails as it must::
 
-  Error: lp_memory_report.tcl, 111 memory clocks: rising slew over 227 ps at u_bins.u_bank[0].u_sram.u_macro/clk 289.8 ps
+  Error: lp_memory_report.tcl, 111 memory clocks: rising slew over 227 ps at u_bins.u_bank[0].u_sram.u_macro/clk 289.9 ps
 
 The project's clock report at the tree read 22.8 ps of ``clk`` skew at SS
 (1.5 at its tree: 12.5 ps), with the port registers within 8.5 ps of the
