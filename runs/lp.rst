@@ -128,6 +128,13 @@ The floorplan and scan check and the spare check passed on
   PASS  reach        7 cells in the slivers, every one within 33.5 um of a group (farthest u_peak._13313_ at 7.5 um)
   PASS  reach        0 cells in 1 blocked slivers
 
+``make lp-spare-check-fault`` offers the check a record without the
+groups in the pin channels and one without the grid group whose loss
+leaves a free row farthest from a group, and both fail as they must::
+
+  FAIL  reach        2399 cells in the pin channels, every one within 33.5 um of a group (farthest u_bins.u_bank[3].u_sram.u_cg.u_icg at 57.7 um), 384 beyond
+  FAIL  reach        26830 cells in the free rows, every one within 16.8 um of a group (farthest output672 at 29.8 um), 31 beyond
+
 The first tree
 ~~~~~~~~~~~~~~
 
