@@ -169,3 +169,12 @@ reason = "for every PRB, S1 is a saturating sum of s p' with s at most 7 and S0 
 start = "build/flow/results/asap7/rim/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the revision is laid out anew inside the 1.125 GHz footprint; only its ports, pins, pin order and outline are held to that layout"
+
+# HALF SATURATION RUNS
+# The revision's bench patch adds two runs in which only the odd or only the even ramp words
+# saturate, beside the twelve released runs of the design description, for coverage and mutants.
+# The mutant draw had left write_odd stuck at 0 as a survivor (verification plan, Release 1.7).
+[[extra_bench]]
+top = "rim_tb"
+files = ["build/lp/extra/src/tb/rim_tb.sv"]
+plusargs = ["+test=odd_saturation", "+test=even_saturation"]
