@@ -191,7 +191,7 @@ lp-leakage: lp-final
 lp-quick: lp-final
 	signoff run $(LP_SIGNOFF) -j $(THREADS) --only slack,electrical --out build/signoff/lp_quick
 
-lp-signoff: lp-final
+lp-signoff: lp-final lp-bench-extra-src
 	$(MAKE) --no-print-directory lp-check-layout
 	$(LP_MAKE) clock-report RIM_STAGE=6_final RIM_EXTRACT=1
 	$(MAKE) --no-print-directory lp-memory-clocks LP_STAGE=6_final LP_BASE_ODB=$(SPARE_RESULTS)/6_final.odb
