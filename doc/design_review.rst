@@ -917,3 +917,101 @@ reports gave the same figures.
        reset check on the RTL passes in the same cycles. With the reset taken
        from the bin banks' enables it fails on ``u_bins.a_bank_enable_known``,
        while the outputs stay known in those cycles
+
+Review of the low-power revision plan (release 1.7)
+---------------------------------------------------
+
+These cases were found by reading the plan of the revision with gated
+memory clocks (specification, Release 1.7) against the requirements, the
+revision's limits, the kit's ICG and memory Liberty views, the release 1.5
+RTL and the released run records. Their numbers belong to this section.
+Each state below names the run that shows it. The layout runs are recorded
+in the run record of the low-power revision's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - L1
+     - The memory gates' enable paths fail once the tree is built, and no
+       earlier stage shows it. In 1.5 the bin banks' ``bank_ce`` and the
+       ramp's ``even_ce`` and ``odd_ce`` are logic, and the bin enables
+       were already the tightest memory inputs. With ideal clocks the gate
+       and the macro see the same arrival, so synthesis and placement hide
+       the gate's delay d. At the tree the enable keeps 30 + 50 - d - s
+       under the 30 ps tap floor, and an x1 gate on the macro's 25 fF clock
+       pin has d of the order of 100 ps at SS, and a slew outside the
+       macros' 0.227 ns range. The plan also called the 1.x taps balanced;
+       they are chosen for the least hold violation under the floor.
+     - high
+     - The gate is ``ICGx4_ASAP7_75t_R``, chosen from the kit's tables at
+       SS before the patch (specification, Release 1.7, Memory clock
+       gates). Every memory enable is computed a cycle ahead and taken from
+       a register beside its gate, with no latency change at the ports. The
+       gates and their enable registers are placed by query beside the
+       macro's clock pin and fixed before the tree. The tap stage taps the
+       gate's clock pin with 1.x's rule and counts its enable among the
+       memory's inputs for the floor.
+     - ``make lp-memory-clocks`` at the first tree and on the final layout,
+       beside the spare base's; ``make lp-memory-clocks-fault``, which swaps
+       bin bank 0's gate to the x1 gate; the sign-off's ``slack`` check
+     - fixed, shown in development (run record of the low-power
+       revision's layout): at the first tree every gate enable kept at
+       least 483.5 ps of setup and 120.0 ps of hold with propagated clocks,
+       where the spare base's bin enables kept 10.9 to 41.7 ps. The gate's
+       delay was 79 to 96 ps and the rising slew at every memory clock pin
+       76.7 to 77.9 ps at SS. On the final layout the gate enables kept at
+       least 455.8 ps of setup, and the sign-off read +12.3 ps setup and
+       +10.0 ps hold over the whole layout. With the x1 gate the slew at bin
+       bank 0's pin was 289.9 ps and the check failed. The 30 ps floor no
+       longer binds: every memory input and gate enable had more than
+       280 ps, so the hold violation alone chose each tap
+   * - L2
+     - The ramp's access rate was half the true figure. A window carries 8
+       counted PRB symbols, not 4, so each ramp macro takes 2 x 137 edges x 8
+       in about 35,090 cycles, 6.2%, not 3%. The gated clock pins then take
+       about 2.0 mW, and the revision should read about 27.5 mW, not 29 to
+       31 mW. A measured duty twice the plan's would be taken for a gating
+       fault.
+     - medium
+     - Rates and estimate corrected in the specification (Release 1.7,
+       Power estimate); the goal is 30 mW, which a free-running memory
+       clock would miss.
+     - the workload's edge count for each memory clock (``make
+       lp-edges``) beside the specification's rate; the sign-off's power
+     - fixed, shown in development: over the workload's 248,688 cycles the
+       history's clocks had 17,536 edges each (12.49% within a window),
+       each bin bank 7,884 (4.99% within a window, 9.99% in the peak
+       search) and the ramp macros 9,316 and 9,280 (6.25% and 6.22%), each
+       equal to its accesses. The sign-off read 26.67 mW at TT, 19.19 mW of
+       it in the memories (the spare base: 52.74 and 45.29 mW)
+   * - L3
+     - A gate left open passes every functional check. A gate whose enable
+       is tied high, or taken from a wider signal such as ``ce | we``, adds
+       edges only with the macro's enable low. The RTL never reads
+       ``rd_out`` after them, so every bench run passes and only up to
+       3.03 mW a pin shows it.
+     - medium
+     - Each wrapper asserts that with ``scan_en`` low every rising edge at
+       the macro's clock pin comes with the enable high. The workload
+       prints each memory clock's edges beside its accesses. Fault copies
+       hold gates open and must fail the bench.
+     - ``make lp-gate-faults`` (single-port gates a cycle late, a cycle
+       early and held open, the history's read gate held open, the odd ramp
+       macro's next-cycle enable held high); ``make lp-edges`` and ``make
+       lp-edges-fault``
+     - fixed, shown in development: every fault copy fails the workload,
+       the held-open ones on the wrapper assertions and the next-cycle
+       enable on ``a_macro_enable_ahead``. Built without assertions, the
+       history's held-open read gate and the next-cycle enable held high
+       pass the whole workload, as the case says. The edge counts' fault
+       copy fails on the history's ``rclk``, 248,688 edges against 17,536
+       accesses. The sign-off's mutant runs simulate a netlist of the RTL
+       without its assertions, so its draw keeps the next-cycle enable held
+       high as a survivor (verification plan, Release 1.7)
