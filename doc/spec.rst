@@ -2179,3 +2179,47 @@ counted symbols of a window of about 35,090 cycles, about 6.2%. The
 gated clock pins then take about 2.0 mW of the 27.2 mW (history 0.76,
 bins 0.76 and 0.09 in the peak search, ramp 0.38), so the revision should
 read about 27.5 mW at TT on the same workload, against a goal of 30 mW.
+
+Footprint, spares and grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision keeps 1.1's die, core, keep-out, memory sites, pin sites and
+pin order, its M8 and M9 straps and so its bump map
+(``flow/floorplan_lp.py``, ``flow/lp.mk``). The sign-off configuration
+holds ports, pins, pin order and outline to the 1.1 final layout, so the
+SoC places the revision where 1.x stands, with the same LEF. The spare
+groups follow the spare base's rules with the derivative's reach of each
+kind of region from the ECO stage's 33.5 um, and no percentile. The
+sliver between bin bank 3's halo and the keep-out, 5.42 x 22.84 um, where
+the spare base's hold buffer stood 42.6 um from a group and no group
+fits, is found from the macro and keep-out geometry and blocked.
+
+Memory gates in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before global placement ``flow/lp_memory_gates.tcl`` finds each memory
+clock gate by query, as the clock gate whose output drives a memory's
+clock pin, and its enable register through the inverter at the register's
+output. The gate takes the free site nearest the memory's clock pin on the
+memory's side of the pin channel, and its enable register the free site
+nearest the gate. Both are fixed, so each gated branch is one net of a few
+micrometres and each enable path is the register's clock-to-output and a
+short net.
+
+The tap stage (``RIM_MEMORY_GATES``) takes each gate's clock pin off the
+clock net in place of the memory's, so the memory keeps its gated net.
+The tap buffer then drives the gate's clock pin, on the level that 1.x's
+rule chooses: the least hold violation while the memory's inputs, and now
+the gate's enable too, keep the 30 ps setup floor, with the spare base's
+bounds on the registers that a tap moves. The floor of the gate's enable
+is taken at the gate's clock pin against the gate's own setup.
+
+Power and the other savings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power report by class and by memory (run record of the low-power
+revision's layout) leaves the memories' assumed 17 mW and their 1.0 mW of
+leakage as the largest shares, which the design does not control. The
+standard cells take 7.5 mW (7.4 mW in 1.5). No further saving was made in this
+release, so every figure of the report other than the memories' clock
+pins is release 1.5's within the spread of a new layout.
