@@ -847,3 +847,50 @@ release 1.5 run.
   further behind them than in 1.2. The port budgets count from
   the mean arrival at the registers, as in 1.2, so an SoC that balances to
   the timing models' clock pins needs no further allowance.
+
+Release 1.7: the low-power revision
+-----------------------------------
+
+From release 1.7 the 1.125 GHz macro also comes as ``rim_lp``, a revision
+of release 1.5 whose memory clock pins are gated by their accesses. It has
+release 1.5's function, ports, registers, run rules, clocks, port budgets
+and modes, cycle for cycle, and software sees no change (interface,
+Release 1.7). It takes the slot of release 1.2 with the same LEF outline
+and pin order. What differs from the notes above is listed here.
+
+Footprint and views
+~~~~~~~~~~~~~~~~~~~
+
+The die, the core, the keep-out, the memory sites, the pins and their
+order along each edge, the signal layers and the M8 and M9 straps are
+those of Physical above, so the bump map is unchanged. The revision's
+sign-off configuration holds ports, pins, pin order and outline to the
+1.1 final layout. ``make lp-views`` writes the hand-off views into
+``build/lp/views/`` and checks them as ``make views-check`` does, and it
+compares the LEF's outline and pin order with the 1.2 LEF. On the
+development layout both passed (run record of the low-power revision's
+layout). As in the spare base, the netlist and the GDS hold 45 groups of
+spare cells, and the insertion's record is ``build/lp/spares.tsv``.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory clock pin is driven by a clock gate of its own inside the
+block, ``ICGx4_ASAP7_75t_R``, placed beside the pin, whose enable comes
+from a register beside it. The memories' clock pins see an edge only in a
+cycle with an access, so a memory vendor's model that needs a free-running
+clock (for a refresh, a built-in self-test or a retention mode) does not
+fit this revision. The fake memories of the kit need none. The gates'
+test enables are tied low: in scan shift the memories take whatever
+accesses the chains shift through the enable registers, and their
+contents are lost, as in 1.x.
+
+Power
+~~~~~
+
+The revision's sign-off in development read 26.67 mW at TT on the
+workload (release 1.5: 52.74 mW), 19.19 mW of it in the memories, of which
+17 mW is the requirements' assumed 2 and 3 mW per macro. The static drop
+on the same assumed bump map read 1.65% on VDD and 1.63% on VSS (release
+1.5: 2.53% and 2.39%), with each memory at its Liberty power plus its 2 or
+3 mW. These are estimates, as the memories' views are typical only.
