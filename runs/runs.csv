@@ -71,3 +71,4 @@ lp-2,global route,global-route estimate,3.2,0,10.3,0,,,,lp.rst
 lp-2,detailed route,,,,,,0,4704.0,57.2,lp.rst
 lp-2,sign-off slack electrical in development,extracted,12.3,0,10.0,0,0,4704.0,57.2,lp.rst
 lp-2,sign-off in development (record failed: no rows yet; power 26.67 mW),extracted,12.3,0,10.0,0,0,4704.0,57.2,lp.rst
+release-1.7,make signoff at 4fa2400 (low-power revision; release run),extracted,12.3,0,10.0,0,0,4704.0,57.2,signoff.rst

@@ -74,6 +74,21 @@ rim_eco2,synth_cells,27083
 rim_eco2,timed_endpoints,20048
 rim_eco2,window_cycles_at_8_lanes,35087
 rim_eco2,wire_length_um,182905
+rim_lp,bench_lanes,8
+rim_lp,bench_window_cycles,35087
+rim_lp,cell_area_um2,4704.02
+rim_lp,core_area_um2,17428.5
+rim_lp,die_area_um2,18612.6
+rim_lp,excepted_endpoints,0
+rim_lp,exceptions,2
+rim_lp,hold_slack_ns,0.010023
+rim_lp,period_ns,0.8889
+rim_lp,power_mw,26.6662
+rim_lp,setup_slack_ns,0.012332
+rim_lp,synth_cells,26909
+rim_lp,timed_endpoints,20148
+rim_lp,window_cycles_at_8_lanes,35087
+rim_lp,wire_length_um,183546
 rim_portrait,bench_lanes,8
 rim_portrait,bench_window_cycles,35087
 rim_portrait,cell_area_um2,4698.81

@@ -1,6 +1,76 @@
 Sign-off of the routed layout
 =============================
 
+Release 1.7
+-----------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` was run from a clean
+checkout of commit 4fa2400 (the release commit of 1.7) with an empty build
+folder, and gave SIGNOFF PASS for all eight configurations in
+2 h 27 min 1 s (8,821 s). It rebuilt the 1.1 layout from synthesis to GDS,
+checked the lanes' plan, then ran ``scripts/signoff_lanes.sh`` with the
+two sign-off lanes of the specification (Sign-off lanes), six threads
+each, beside the layout lane. No other run shared the machine. The layout
+lane built the seven other layouts in 23 minutes after the lanes started,
+the revision's last, and the lanes took 145 minutes. The lanes' log
+(``build/signoff_lanes``)::
+
+  lanes: rim-signoff ended with 0 after 18 min
+  SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  lanes: spare-signoff ended with 0 after 39 min
+  SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: eco2-signoff ended with 0 after 44 min
+  SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: portrait-signoff ended with 0 after 42 min
+  SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: grade-signoff ended with 0 after 38 min
+  SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: eco-signoff ended with 0 after 40 min
+  SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: 1rw-signoff ended with 0 after 40 min
+  SIGNOFF PASS rim_1rw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: lp-signoff ended with 0 after 21 min
+  SIGNOFF PASS rim_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  lanes: 145 min
+
+``make releases-check`` after the lanes::
+
+  build/flow/results/asap7/rim/base/6_final.def: OK
+  build/flow/results/asap7/rim/eco1/6_final.def: OK
+  build/g1200/results/asap7/rim/g1200/6_final.def: OK
+  build/portrait/results/asap7/rim/portrait/6_final.def: OK
+  build/spare/results/asap7/rim/spare/6_final.def: OK
+  build/spare/results/asap7/rim/eco2/6_final.def: OK
+  build/1rw/results/asap7/rim/1rw/6_final.def: OK
+
+Every sign-off took less than in release 1.6's run (``rim_spare`` 39 min
+against 52, ``rim_1200`` 38 against 54), and the lanes ended within 2
+minutes of each other. Every proof against the RTL read the RTL once and
+passed its seven items, in 1,047 s (``rim``) to 2,622 s (``rim_eco2``);
+the revision's took 1,251 s, with 592 of its 14,587 compare points on 64
+random runs of 20,000 cycles, which found no difference. For the seven
+released configurations every figure of ``report.json``, apart from the
+checks' times, equals release 1.6's run.
+
+The revision's final DEF is the same file as the development build's (MD5
+dffe84d8...), and every figure of its report equals the development
+sign-off's (run record of the low-power revision's layout) but one: the
+mutant check now counts the half saturation runs of the extra bench, 28 of
+30 caught (93.3%), 27 of them by the design's own bench alone, and 19 of
+20 in control logic. ``--record`` added the revision's 15 rows to
+``runs/signoff.csv`` and left the other configurations' rows unchanged.
+Items of the revision's ``report.json`` (``build/signoff/rim_lp``)::
+
+  goals power_mw: 26.666 (at most 30)
+  goals window_cycles_at_8_lanes: 35087 (at most 35136)
+  power total: 26.67 mW on the run test=workload, mode func, corner TT
+  ir drop/VDD: 1.6457 % (at most 3), 11.5 mV at u_bins_u_bank_0__u_sram_u_macro_clock_buffer (89.964, 38.61)
+  ir drop/VSS: 1.6346 % (at most 3), 11.4 mV at u_bins_u_bank_1__u_sram_u_macro_clock_buffer (89.964, 38.88)
+  frozen pin_order: 0 changes
+  clocks port_skew/func/SS/clk: 0.011823 ns (at most 0.044445), u_peak.times9[8]$_DFF_P_/CLK at 0.2056, mean 0.1938; 0 of 496 port registers over
+  mutants all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 2 set aside)
+  mutants control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
 Release 1.6
 -----------
 
