@@ -961,8 +961,9 @@ in the run record of the low-power revision's layout.
      - ``make lp-memory-clocks`` at the first tree and on the final layout,
        beside the spare base's; ``make lp-memory-clocks-fault``, which swaps
        bin bank 0's gate to the x1 gate; the sign-off's ``slack`` check
-     - fixed, shown in development (run record of the low-power
-       revision's layout): at the first tree every gate enable kept at
+     - fixed, shown in the release run at commit 4fa2400, whose final
+       layout is the development build's file, and in development (run
+       record of the low-power revision's layout): at the first tree every gate enable kept at
        least 483.5 ps of setup and 120.0 ps of hold with propagated clocks,
        where the spare base's bin enables kept 10.9 to 41.7 ps. The gate's
        delay was 79 to 96 ps and the rising slew at every memory clock pin
@@ -985,7 +986,9 @@ in the run record of the low-power revision's layout.
        clock would miss.
      - the workload's edge count for each memory clock (``make
        lp-edges``) beside the specification's rate; the sign-off's power
-     - fixed, shown in development: over the workload's 248,688 cycles the
+     - fixed, shown in the release run at commit 4fa2400 (26.67 mW, the
+       goal's check passed) and in CI at commit 12131a0: over the
+       workload's 248,688 cycles the
        history's clocks had 17,536 edges each (12.49% within a window),
        each bin bank 7,884 (4.99% within a window, 9.99% in the peak
        search) and the ramp macros 9,316 and 9,280 (6.25% and 6.22%), each
@@ -1006,11 +1009,12 @@ in the run record of the low-power revision's layout.
        early and held open, the history's read gate held open, the odd ramp
        macro's next-cycle enable held high); ``make lp-edges`` and ``make
        lp-edges-fault``
-     - fixed, shown in development: every fault copy fails the workload,
+     - fixed, shown in CI at commit 12131a0: every fault copy fails the
+       workload,
        the held-open ones on the wrapper assertions and the next-cycle
        enable on ``a_macro_enable_ahead``. Built without assertions, the
        history's held-open read gate and the next-cycle enable held high
-       pass the whole workload, as the case says. The edge counts' fault
+       passed the whole workload in runs made by hand, as the case says. The edge counts' fault
        copy fails on the history's ``rclk``, 248,688 edges against 17,536
        accesses. The sign-off's mutant runs simulate a netlist of the RTL
        without its assertions, so its draw keeps the next-cycle enable held

@@ -1,6 +1,206 @@
 Hohoe-RIM releases
 ==================
 
+Release 1.7
+-----------
+
+Release 1.7 adds ``rim_lp``, a low-power revision of the 1.125 GHz macro
+of release 1.5 for the same slot. The release 1.5 sign-off read 52.74 mW
+at TT on the workload, 45.29 mW of it in the eight memories and 27.2 mW of
+that in the nine memory clock pins, whose Liberty power is charged on
+every edge while the schedules access each memory in 5 to 12.5% of cycles.
+That report is the reason for the revision's RTL change. The revision
+gates each memory clock pin by its access enable, with release 1.5's
+function cycle for cycle, and takes the slot of release 1.2 with 1.1's
+footprint, LEF outline and pin order. The layouts of releases 1.1 to 1.6
+are unchanged and stay releases.
+
+The release commit is 4fa2400. The figures below come from the release
+run at commit 4fa2400, ``make signoff THREADS=6 SIGNOFF_ARGS=--record``
+of the eight configurations from a clean checkout with an empty build
+folder, which gave SIGNOFF PASS for all eight in 2 h 27 min 1 s (run
+record, Sign-off of the routed layout, Release 1.7), unless another run
+is named. The revision's final layout in that run is the same file as the
+development build's (run record, The low-power revision's layout), and
+the seven released configurations' figures equal those of the release 1.6
+run. ``.ci/run`` on a clean clone of commit 12131a0, whose later commits
+up to the release commit change only documents, passed all 30 steps in
+8 min 30 s.
+
+What changed, and why:
+
+* The revision's RTL is a patch on the release 1.5 copy with new memory
+  wrappers and a memory clock gate wrapper, kept apart from the frozen
+  RTL, ``eco/`` and ``derivative/``. Each memory clock pin has a gate of
+  its own, ``ICGx4_ASAP7_75t_R``, chosen from the kit's tables at SS
+  before the patch: the x1 gate would give the macro's 25 fF pin a slew
+  of 357 ps, outside the memories' 227 ps, and the x4 gate gives about
+  100 ps (design review of release 1.7, L1).
+* Every memory enable is a register beside its gate that drives both the
+  gate and the macro. The units compute the enable a cycle ahead: the
+  bins find a read's bank and row in the request cycle, the write stage's
+  bank a cycle early, and the record take from the running sum's last
+  stage; the ramp takes the PRB take of the next cycle, which the
+  sequencer evaluates on the values its registers load; the history
+  takes the correlation bank's last stage. Every latency at the ports is
+  release 1.5's, and each unit asserts that its registered enables equal
+  release 1.5's in every cycle.
+* Each wrapper asserts that with ``scan_en`` low every edge at the
+  macro's clock pin comes with its enable high, and the workload's edge
+  counts give each memory clock's duty beside the specification's rate
+  (L2, L3). The gates' test enables are tied low, since the memories hold
+  no scan state.
+* The release 1.5 bench passes on the revision unchanged, with the locked
+  memory models and with conservative models of our own whose read word
+  expires a cycle after its read. Fault copies with a gate a cycle late, a
+  cycle early, held open, and with an enable register that loses its
+  reset fail their runs. A bench patch adds two half saturation runs, in
+  which only the odd or only the even ramp words saturate, for a mutant
+  that the sign-off's draw left.
+* The layout keeps 1.1's die, core, keep-out, memory sites, pins and
+  grid. The gates and their enable registers are placed by query beside
+  the memories' clock pins and fixed before the tree, and the tap stage
+  taps each gate's clock pin with 1.x's memory-tap rule. The spare groups
+  hold every logic cell within its region's reach, and the sliver beside
+  bin bank 3 is blocked.
+* ``make signoff`` builds and signs off eight configurations in two
+  sign-off lanes beside the layout lane, checks the lanes' plan before it
+  starts, and ``make releases-check`` also compares the 1.6 derivative's
+  final DEF. ``make lp-views`` builds and checks the revision's hand-off
+  views.
+* CI gains a fifth lane for the revision's RTL checks.
+
+The table gives the revision's figures against the spare base's
+(``rim_spare``, release 1.5's layout), from the same release run unless
+its last column names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Revision
+     - 1.5 (``rim_spare``)
+     - Source
+   * - Power at TT on the workload
+     - at most 30 mW (this release's goal)
+     - 26.67 mW, 19.19 mW of it in the memories (estimate)
+     - 52.74 mW, 45.29 mW
+     - sign-off
+   * - Power by memory
+     - 
+     - each bin bank 0.228 + 2 mW, each ramp macro 0.243 + 2 mW, the history 0.561 + 3 mW
+     - 5.16, 5.16 and 9.19 mW
+     - sign-off
+   * - Memory clock duty over the workload
+     - the specification's rates
+     - history 12.49% a clock within a window, bin banks 4.99% (9.99% in the peak search), ramp 6.25% and 6.22%; edges equal accesses on all nine pins over the workload (7.05%, 3.17 to 3.18%, 3.75% and 3.73% of its 248,688 cycles)
+     - every cycle
+     - ``make lp-edges`` in CI at commit 12131a0
+   * - Core clock
+     - 888.9 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty
+     - setup +12.3 ps (func, SS), +223.5 ps at FF
+     - +15.4 ps
+     - sign-off
+   * - Hold
+     - met at FF, 8 ps uncertainty
+     - +10.0 ps (func and shift, FF), +27.3 ps at SS
+     - +8.9 ps
+     - sign-off
+   * - Memory gate enables and clock pins
+     - timed at the gate; slew within the memories' 227 ps
+     - setup at least 455.8 ps (SS), hold at least 117.6 ps (FF); slew 76.0 to 76.8 ps at SS
+     - bin enables 16.3 to 52.1 ps of setup; slew 89.9 to 140.3 ps
+     - ``make lp-memory-clocks`` on the final layout in development
+   * - Port registers from the mean arrival, SS
+     - within 44.4 ps (the sign-off's bound)
+     - ``clk`` 11.8 ps, ``axil_clk`` 1.7 ps
+     - 8.1 ps
+     - sign-off
+   * - ``clk`` skew at SS
+     - 
+     - 22.6 ps
+     - 15.6 ps
+     - sign-off
+   * - Scan shift
+     - 200 MHz, full scan, 16 chains within one flop
+     - setup +3,524.0 ps (SS), hold +10.0 ps (FF); 4,658 flops with 90 spare flops in 16 chains of 291 and 292; the flush passes
+     - +3,542.2 ps
+     - sign-off; layout checks
+   * - Static IR drop
+     - 3% per rail
+     - VDD 1.65% (11.5 mV), VSS 1.63% (11.4 mV), at two tap buffers near the core's centre (estimates)
+     - 2.53%, 2.39%
+     - sign-off
+   * - Vt mix
+     - SLVT at most 32%, RVT at least 30%, after routing
+     - RVT 31.0%, SLVT 13.0%, spares counted
+     - met
+     - layout checks
+   * - TT leakage without activity, before and after the Vt recovery
+     - reported
+     - standard cells 83.4 uW before, 57.1 uW after; with the memories 1.1146 and 1.0883 mW
+     - 89.3 uW, 54.3 uW
+     - ``make lp-leakage`` on the same final layout in development
+   * - Throughput
+     - 35,072 beats in at most 35,136 cycles
+     - 35,087 cycles (8 lanes)
+     - 35,087 cycles
+     - sign-off
+   * - Die
+     - 3:2, at most 18,613 um2
+     - 166.914 x 111.51 um (18,612.6 um2); ports, pins, pin order and outline of 1.1
+     - the same
+     - sign-off (frozen check)
+   * - Size
+     - about 50,000 cells (estimate)
+     - 26,909 cells synthesized, 31,995 placed (630 of them spares); 4,704.0 um2, 57.2% of the core; 183,546 um of wire
+     - 26,810; 31,966; 4,706.8 um2, 57.3%; 182,692 um
+     - sign-off
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 markers judged; LVS passes
+     - the same
+     - sign-off
+   * - Coverage, mutants
+     - 90% of lines and branches; 85% of mutants, 70% in control logic
+     - 100%, 100%; 28 of 30 (27 by the design's own bench), 19 of 20
+     - 100%, 100%; 29 of 30, 20 of 20
+     - sign-off
+
+What is open:
+
+* Three mutants of the revision's RTL survive the sign-off's draw. Two
+  remove a reset whose register reset clears a cycle later anyway (the
+  ramp's ``stage_flag`` and the history's write enable register), which
+  no run from a start of zeros shows. The third holds the odd ramp macro's
+  next-cycle enable high, which the project's bench catches on
+  ``a_macro_enable_ahead`` but the sign-off's mutant runs, which simulate a
+  netlist of the RTL without its assertions, cannot (verification plan,
+  Release 1.7).
+* The proof against the RTL is not a full proof: 592 of the revision's
+  14,587 compare points rest on 64 random runs of 20,000 cycles.
+* The edge counts compare totals. A gate a cycle late or early is shown by
+  the wrapper assertions only, and no fault moves the history's enables.
+  No bench run shifts, so the memories with ``scan_en`` high, where the
+  enable registers carry chain data, are not simulated.
+* The skew of ``clk`` rose from 15.6 to 22.6 ps at SS. The sign-off bounds
+  the port registers only, which stay within 11.8 ps of the mean. The tap
+  rule's 30 ps floor no longer binds.
+* The power and the drop rest on the memories' typical Liberty power plus
+  the requirements' 2 and 3 mW, and on an assumed bump map.
+* Carried over from release 1.6: the derivative's VDD drop keeps 0.10
+  points to its limit; its proof and the grade's are not full proofs;
+  ``LANES`` 5 to 7 are not built; one mutant survivor of the derivative; its
+  X-check fault is caught by the RTL's enable assertions; the DRC deck's
+  stock markers on the derivative; the frozen check of the derivative
+  starts from a copy of the 1.1 final DEF without its memories. From
+  earlier releases: the spare base's percentile reach bound, the
+  memories' typical views, no pin swaps in repairs, about half the
+  estimated size, assertions off in the first 8 cycles, the portrait's
+  0.08 points of VDD drop and the grade's 48.3 ps of skew. Release 1.0 was
+  not rebuilt.
+
 Release 1.6
 -----------
 

@@ -10,135 +10,137 @@ report stream with an interrupt. It is built for ASAP7 at 1.125 GHz with eight
 SRAM macros, from release 1.3 also as a 1.2 GHz grade in the same
 footprint, from release 1.4 also as a derivative in a 2:3 outline,
 from release 1.5 as a base with spare cells that takes a change in metal
-only, and from release 1.6 as a derivative with thirteen single-port
-memories of another compiler in the same footprint.
+only, from release 1.6 as a derivative with thirteen single-port
+memories of another compiler in the same footprint, and from release 1.7
+as a low-power revision whose memory clocks are gated by their accesses.
 
-![Final layout of the derivative with single-port memories: standard cells coloured by unit, the spare cells in black, the thirteen memories, the keep-out and the pins](runs/rim_1rw_layout.png)
+![Final layout of the low-power revision: standard cells coloured by unit, the spare cells in black, the eight memories, the keep-out and the pins](runs/rim_lp_layout.png)
 
-## Release 1.6
+## Release 1.7
 
-This is release 1.6 (Hohoe-RIM releases, Release 1.6). It adds
-`rim_1rw`, a derivative of the 1.125 GHz macro for an SoC whose memory
-compiler offers single-port macros only in this block's sizes: thirteen
-`fakeram7_128x64` memories in place of 1.x's eight, release 1.5's
-function written in its RTL, and spare cells as in the spare base.
-`rim_1rw` is the derivative to integrate, in 1.2's slot with the same LEF
-outline and pin order. Software sees no change (interface, Release 1.6).
+This is release 1.7 (Hohoe-RIM releases, Release 1.7). It adds `rim_lp`,
+a low-power revision of the 1.125 GHz macro of release 1.5. The 1.5
+sign-off read 52.74 mW at TT on the workload, 27.2 mW of it in the nine
+memory clock pins, which the Liberty views charge on every edge while the
+schedules access each memory in 5 to 12.5% of cycles. `rim_lp` is the
+revision to integrate, in 1.2's slot with the same LEF outline and pin
+order. Software sees no change (interface, Release 1.7).
 
-- The derivative's RTL is a patch of its own on the release 1.5 copy,
-  with a wrapper of the single-port macro. Each memory does one access a
-  cycle, and the specification fixes the cycle of every read and write so
-  that none meets another, whatever the gaps in either stream. Every
+- The revision's RTL is a patch of its own on the release 1.5 copy, with
+  new memory wrappers. Each memory clock pin has an x4 clock gate of the
+  kit inside its wrapper, sized from the kit's tables for the pin's 25 fF
+  (specification, Release 1.7). Every memory enable is registered beside
+  its gate from an enable that the unit computes a cycle ahead, so every
   latency at the ports is release 1.5's. The release 1.5 bench passes on
-  it unchanged, and a bench patch written before the RTL adds five runs
-  for the memory schedules, with a memory model of our own (verification
-  plan, Release 1.6).
-- The layout keeps 1.1's die, core, keep-out, pins and M9 straps. Twelve
-  bank macros take 12 of 13 sites, in 1.x's column pairs two deep and
-  below the keep-out, and the history stands at the centre. The grid below
-  M9 is denser for the memories' power, and 45 groups of spare cells hold
-  every logic cell within a reach stated for its kind of region. Its run
-  record is The derivative with single-port memories.
-- `make signoff` builds and signs off seven layouts, in two sign-off
-  lanes beside a layout lane, and compares the 1.1 to 1.5 final DEFs with
-  their releases'.
+  it unchanged, with the locked memory models and with conservative
+  models of our own, and fault copies with a gate a cycle late, a cycle
+  early or held open fail it (verification plan, Release 1.7).
+- The layout keeps 1.1's die, core, keep-out, memory sites, pins and
+  grid. The gates and their enable registers stand beside the memories'
+  clock pins, fixed before the tree, and the tap stage taps each gate
+  with 1.x's memory-tap rule. Spare groups hold every logic cell within
+  its region's reach, and the sliver beside bin bank 3 is blocked. Its
+  run record is The low-power revision's layout.
+- `make signoff` builds and signs off eight configurations, in two
+  sign-off lanes beside a layout lane, and compares the 1.1 to 1.6 final
+  DEFs with their releases'.
 
 `make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of
-commit b9f88a9 (the release commit) with an empty build folder rebuilt the
-seven layouts and signed them off in 2 h 56 min 30 s, with two sign-off
+commit 4fa2400 (the release commit) with an empty build folder rebuilt the
+eight layouts and signed them off in 2 h 27 min 1 s, with two sign-off
 lanes of six threads beside the layout lane:
 
     SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rim_1rw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-`make releases-check` after the lanes found the 1.1 to 1.5 final DEFs
-equal to their releases', and `--record` left `runs/signoff.csv` as
-committed. A first release run, at commit c8099f0 with three sign-off
-lanes of four threads, had passed six configurations; the grade's proof
-against the RTL failed there under the load, and the lanes are two again
-from commit 413f636. Every figure in the two runs' reports, apart from the checks' times, is
-the same,
-and the derivative's final DEF (MD5 ae6e0e28...) is the same file in
-both and in the development build. `make 1rw-views` on it passed every
-check at commit c8099f0, the SDC's slacks within 0.070 ps of sign-off's,
-with 1.2's LEF outline and pin order. The figures below come from the
-release run (run record, Sign-off of the routed layout, Release 1.6).
-After it, `.ci/run` on a clean clone of commit 8597eec with an empty HOME
-passed all 22 steps in 9 min 40 s.
+`make releases-check` after the lanes found the 1.1 to 1.6 final DEFs
+equal to their releases', and `--record` added the revision's rows to
+`runs/signoff.csv`. The revision's goal of at most 30 mW is met at
+26.67 mW. Its final DEF (MD5 dffe84d8...) is the same file as in the
+development build, and the seven released configurations' figures equal
+release 1.6's run. The figures below come from the release run (run
+record, Sign-off of the routed layout, Release 1.7). Before it, `.ci/run`
+on a clean clone of commit 12131a0 with an empty HOME passed all 30 steps
+in 8 min 30 s.
 
 Figures for the memories rest on their typical-only views, and the power
-and IR drop on the memories' Liberty power plus the 2 mW of the
+and IR drop on the memories' Liberty power plus the 2 and 3 mW of the
 requirements and on an assumed bump map, so all of these are estimates.
 
-| Target | Requirement | Derivative (1.6) | 1.125 GHz (1.2) |
+| Target | Requirement | Low-power revision (1.7) | 1.5 base (`rim_spare`) |
 |---|---|---|---|
-| Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV | setup +15.6 ps (func, SS) | +18.2 ps |
-| Hold | met at FF | +9.8 ps (func and shift, FF) | +8.8 ps |
-| AXI4-Lite clock, uncertainty | twice the `clk` period, synchronous; 27 ps and 8 ps | as 1.2: timed with `clk`, 47 ps and 28 ps between the clocks | same |
-| Port budgets | 450, 350, 400 and 800 ps | met; port registers within 11.1 ps of the mean arrival | within 11.2 ps |
-| Scan shift | 200 MHz | setup +3,560.8 ps (SS), hold +9.8 ps (FF) | +3,553.0 ps, +8.8 ps |
-| Scan | full scan, 16 chains within one flop | 4,964 flops with the 90 spare flops, 4 chains of 311 and 12 of 310; flush passes | 4,558 flops, 14 of 285 and 2 of 284 |
-| Clock gating | throughout | 76 clock gates; `clk` skew 19.8 ps at SS | 62; 21.5 ps |
+| Power, TT, on the workload | at most 30 mW (goal of this release) | 26.67 mW, 19.19 mW of it in the memories | 52.74 mW, 45.29 mW |
+| Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV | setup +12.3 ps (func, SS) | +15.4 ps |
+| Hold | met at FF | +10.0 ps (func and shift, FF) | +8.9 ps |
+| Memory gate enables | timed at the gate, slew within the memories' 227 ps | setup at least 455.8 ps at SS on the final layout; 76.0 to 76.8 ps at the memory clock pins | bin enables 16.3 to 52.1 ps; 89.9 to 140.3 ps |
+| AXI4-Lite clock, uncertainty | twice the `clk` period, synchronous; 27 ps and 8 ps | as 1.2: timed with `clk` | same |
+| Port budgets | 450, 350, 400 and 800 ps | met; port registers within 11.8 ps of the mean arrival | met |
+| Scan shift | 200 MHz | setup +3,524.0 ps (SS), hold +10.0 ps (FF); 16 chains, the flush passes | met |
+| Clock gating | throughout | 71 clock gates, 9 of them on the memory clock pins; `clk` skew 22.6 ps at SS | 62; 15.6 ps |
 | Outline | 3:2, die at most 18,613 um2 | 166.914 x 111.51 um (18,612.6 um2); ports, pins and pin order as 1.1 | same |
 | Keep-out, pin edges, layers | 25 x 25 um north-east; streams west, the rest south; M1-M7 signals, M8-M9 power | met | met |
-| Static IR drop | 3% per rail | VDD 2.90% at ramp bank 0, VSS 1.93% at bin bank 7 (estimate) | 2.62%, 2.38% |
-| Vt mix | SLVT at most 32%, RVT at least 30%, after routing | SLVT 11.4%, RVT 31.0%, LVT 57.6%, spares counted | 12.2%, 30.9%, 57.0% |
-| Power, TT | (not specified) | 76.46 mW, 68.32 mW of it in the memories | 52.60 mW, 45.29 mW |
-| TT leakage | before and after the Vt recovery | standard cells 84.8 uW before, 56.6 uW after (no activity); 1.747 mW with the memories in the workload | 55.2 uW after; 1.101 mW in the workload |
+| Static IR drop | 3% per rail | VDD 1.65%, VSS 1.63%, at two tap buffers near the core's centre (estimate) | 2.53%, 2.39% |
+| Vt mix | SLVT at most 32%, RVT at least 30%, after routing | SLVT 13.0%, RVT 31.0%, spares counted | met |
+| TT leakage | before and after the Vt recovery | standard cells 83.4 uW before, 57.1 uW after (no activity) | 89.3 uW, 54.3 uW |
 | Throughput | 35,072 beats in at most 35,136 cycles | 35,087 cycles (8 lanes) | same |
-| Size | about 50,000 cells (estimate) | 28,213 cells synthesized, 33,399 placed with 630 spares; 4,948.9 um2, 55.7% of the core; free rows 9,091 um2, 49.1% used; 209,427 um of wire | 26,810; 31,168; 4,619.8 um2, 56.8%; 181,514 um |
+| Size | about 50,000 cells (estimate) | 26,909 cells synthesized, 31,995 placed with 630 spares; 4,704.0 um2, 57.2% of the core; 183,546 um of wire | 31,966 placed; 4,706.8 um2 |
 | DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS passes | same |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | same |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make 1rw-views` passed on the release layout; 1.2's LEF outline and pin order | checked (`make views-check`) |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30 (28 with the half saturation runs), 19 of 20 | 100%, 100%; 29 of 30, 20 of 20 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make lp-views` passed in development; 1.2's LEF outline and pin order | checked |
 
-The leakage figures come from `make 1rw-leakage` and the Vt mix, chains
-and flush from the layout checks of `make 1rw-signoff`, on the same
-layout; the free rows from its floorplan (specification, Release 1.6).
+The leakage figures come from `make lp-leakage`, the memory gate enables
+and slews from `make lp-memory-clocks` and the Vt mix, chains and flush
+from the layout checks of `make lp-signoff`, on the same layout in
+development. The 1.5 column is the spare base's sign-off in the same
+release run, its leakage from its own run record (run record, The spare-cell
+base), and its memory enables and slews from the same memory clock report
+on its final layout.
 
 What is open:
 
-- The derivative's VDD drop, 2.90%, keeps 0.10 points to its limit, on an
-  assumed bump map and with each memory at its Liberty power plus the
-  requirements' 2 mW (5.3 mW a memory in the workload).
-- The sign-off's proof against the RTL is not a full proof: 586 of
-  15,786 compare points on the derivative rest on 64 random runs of
-  20,000 cycles (1,204 in the first release run, under more load). It
-  was the derivative's longest check, 2,531 s of its 43 minutes.
-- The correlation bank is built for 4 or 8 lanes only, as in 1.x, so the
-  schedules' argument for 5 to 7 lanes is not shown by a run.
-- One mutant survives that no port can show (verification plan, Release
-  1.6).
-- The DRC deck's markers in the rules that stock blocks break too rose
-  from 25,816 to 95,932, mostly at the vias of the denser M7 and M8
-  straps. The sign-off does not judge those rules.
-- Still listed from 1.5: the spare base's spare check bounds 95% and 99%
-  of the logic's distance from a group, and the 1.5 base keeps that bound;
-  the derivative holds every cell.
+- The sign-off's mutant draw keeps three survivors on the revision. Two
+  are the resets of the ramp's `stage_flag` and of the history's write
+  enable register, which no run from a start of zeros can show. The
+  third holds the odd ramp macro's next-cycle enable high, so its gate
+  opens in every cycle and its only data effect is a write of an unused
+  word. The project's bench catches it on the enable assertion, but the
+  sign-off's mutant runs simulate a netlist of the RTL without the
+  assertions (verification plan, Release 1.7).
+- The sign-off's proof against the RTL is not a full proof: about 590 of
+  14,587 compare points rest on random runs, as in 1.x.
+- The edge counts compare totals, so a gate a cycle late or early is shown
+  by the wrapper assertions only. No bench run shifts, so the memories
+  with `scan_en` high are not simulated.
+- The skew of `clk` rose from 15.6 to 22.6 ps at SS, which the sign-off
+  bounds only at the port registers. The tap rule's 30 ps floor no longer
+  binds, since every memory input keeps more than 280 ps.
 - Still open from earlier releases (release notes): the memories have
   typical timing views only; the repairs after the tree run without pin
   swaps; the block is about half the estimated size; the bench turns the
   RTL's assertions off for the first 8 cycles of the first reset; the
-  portrait derivative's IR drop leaves 0.08 points on VDD; the grade keeps
-  48.3 ps of skew; the 1.5 ECO's open items. Release 1.0 was not rebuilt.
+  1.6 derivative's VDD drop keeps 0.10 points; the portrait derivative's
+  0.08 points; the grade keeps 48.3 ps of skew. Release 1.0 was not
+  rebuilt.
 
-Earlier releases. The 1.5 spare base and metal-only ECO (`rim_spare`,
-`rim_eco2`), the 1.4 derivative (`rim_portrait`), the 1.3 grade
-(`rim_1200`) and the 1.2 ECO (`rim_eco1`) stay as released; their figures
-and open items are in the release notes and in the run record, Sign-off
-of the routed layout. Release 1.5 was signed off by `make signoff
-THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of commit 401877a,
-with SIGNOFF PASS for all six layouts in 2 h 57 min 38 s. `make signoff`
-at this release rebuilds and signs off those six beside the derivative,
-and compares the 1.1 to 1.5 final DEFs with their release runs'. The lock
-of the specification's limits holds limits that the release commits of
-1.0 to 1.5 lack, so `make signoff` at those commits fails its lock check
-(design review, G6 and P3). Release 1.0's layout was not rebuilt for this
-release.
+Earlier releases. The 1.6 derivative (`rim_1rw`), the 1.5 spare base and
+metal-only ECO (`rim_spare`, `rim_eco2`), the 1.4 derivative
+(`rim_portrait`), the 1.3 grade (`rim_1200`) and the 1.2 ECO (`rim_eco1`)
+stay as released; their figures and open items are in the release notes
+and in the run record, Sign-off of the routed layout. Release 1.6 was
+signed off by `make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean
+checkout of commit b9f88a9, with SIGNOFF PASS for all seven layouts in
+2 h 56 min 30 s. `make signoff` at this release rebuilds and signs off
+those seven beside the revision, and compares the 1.1 to 1.6 final DEFs
+with their release runs'. The lock of the specification's limits holds
+limits that the release commits of 1.0 to 1.6 lack, so `make signoff` at
+those commits fails its lock check (design review, G6 and P3). Release
+1.0's layout was not rebuilt for this release.
 
 RTL freeze: the RTL is frozen at commit 576cd62, with the outline above.
 From here an RTL change needs a reason from a report, a review or a failing
@@ -149,7 +151,9 @@ patched RTL. Release 1.5 changes it only by the patch in `eco/single/`, for the
 single-run mode that software asked for, and makes that change on the spare
 base in metal only. Release 1.6 changes no frozen file: the derivative's
 RTL is a patch of its own on the release 1.5 copy, for the other
-compiler's memories.
+compiler's memories. Release 1.7 changes no frozen file either: the
+revision's RTL is a patch of its own on the release 1.5 copy, for the
+memory clock power that the release 1.5 sign-off's power report showed.
 
 ## Build and test
 
@@ -173,8 +177,11 @@ design, bench, coverage and mutant checks on the copy with SINGLE, and the
 spare base's lock and design checks, placement and its floorplan, scan and
 spare check; for release 1.6 the derivative's lock, design, bench,
 coverage and mutant checks, its four-state reset check, its memory model's
-tests and the fault cases of these. The steps run in four lanes of fixed
-thread counts, each with its own log under `build/ci`, and the run ends
+tests and the fault cases of these; for release 1.7 the release 1.5 bench
+on the revision with the locked and the conservative memory models, the
+half saturation runs, the models' tests, the gate fault copies, the edge
+counts and the four-state reset check, each with its fault cases. The
+steps run in five lanes of fixed thread counts, each with its own log under `build/ci`, and the run ends
 with a table of every step's result and time. Other targets:
 
 | Target | Result |
@@ -183,7 +190,7 @@ with a table of every step's result and time. Other targets:
 | `make bench-ones` | every bench run on the RTL from all ones and from random starts |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `vt`, `final` | the layout stages under `build/flow/`, each rerun only when its inputs change |
-| `make signoff` | the 1.1 layout from synthesis to GDS; then the 1.2 GHz grade, the spare base, the metal-only ECO, the release 1.2 ECO, the portrait derivative and the derivative with single-port memories one after another, beside three lanes of sign-off runs (each layout's own checks and full sign-off) at `THREADS` each; then the 1.1 to 1.5 final DEFs against their releases'. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the 1.1 layout from synthesis to GDS; then the 1.2 GHz grade, the spare base, the metal-only ECO, the release 1.2 ECO, the portrait derivative, the derivative with single-port memories and the low-power revision one after another, beside two lanes of sign-off runs (each layout's own checks and full sign-off) at `THREADS` each; then the 1.1 to 1.6 final DEFs against their releases'. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `make signoff-lanes` lists the lanes and checks their plan |
 | `make grade-place`, `grade-cts`, `grade-final`, `grade-signoff` and the other `grade-` targets | the 1.2 GHz grade's stages and checks in `build/g1200` (variant `g1200`) |
 | `make grade-views` | the grade's hand-off views under `build/g1200/views/`, checked as `make views-check` does |
 | `make portrait-place`, `portrait-cts`, `portrait-final`, `portrait-signoff` and the other `portrait-` targets | the portrait derivative's stages and checks in `build/portrait` (variant `portrait`); `make portrait-floorplan-fault` and `portrait-floorplan-pin-fault` show its floorplan check and floorplan script failing on bad inputs |
@@ -195,9 +202,12 @@ with a table of every step's result and time. Other targets:
 | `make 1rw-bench`, `1rw-xcheck`, `1rw-model-test`; `1rw-bench-fault`, `1rw-xcheck-fault`, `1rw-model-fault` | the release 1.5 bench and the derivative bench on the derivative's RTL with its memory model, its four-state reset check and the model's own bench, each failing on its fault case |
 | `make 1rw-place`, `1rw-final`, `1rw-ir-place`, `1rw-leakage`, `1rw-signoff` and the other `1rw-` targets | the derivative's stages and checks in `build/1rw` (variant `1rw`); `make 1rw-floorplan-fault` and `1rw-spare-check-fault` show its floorplan script and spare check failing on bad inputs |
 | `make 1rw-views` | the hand-off views of the derivative with single-port memories under `build/1rw/views/`, checked as `make views-check` does, with the LEF's outline and pin order against 1.2's |
+| `make lp-bench`, `lp-bench-conservative`, `lp-bench-extra`, `lp-edges`, `lp-xcheck`, `lp-model-test`; `lp-gate-faults`, `lp-bench-extra-fault`, `lp-edges-fault`, `lp-xcheck-fault`, `lp-model-fault`, `lp-cases-fault` | the release 1.5 bench on the low-power revision's RTL with the locked and with the conservative memory models, its half saturation runs, the memory clocks' edge counts, its four-state reset check and the models' own benches, each failing on its fault cases |
+| `make lp-place`, `lp-cts`, `lp-final`, `lp-memory-clocks`, `lp-leakage`, `lp-signoff` and the other `lp-` targets | the revision's stages and checks in `build/lp` (variant `lp`); `make lp-memory-clocks-fault`, `lp-check-floorplan-fault` and `lp-spare-check-fault` show its memory clock report, floorplan check and spare check failing on bad inputs |
+| `make lp-views` | the low-power revision's hand-off views under `build/lp/views/`, checked as `make views-check` does, with the LEF's outline and pin order against 1.2's |
 | `make eco-src`, `eco-bench`, `eco-synth`, `eco-layout` | the patched copy under `build/eco/src`, its bench runs, its synthesis, and the ECO layout (variant `eco1`) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO layout, checked by `make views-check`; `make views-check-faults` shows each check failing on a bad copy |
-| `make picture-floorplan` | the 1.1 and 1.2 layout picture, `runs/rim_layout.png`; `make grade-picture-floorplan`, `portrait-picture-floorplan`, `spare-picture-floorplan` and `1rw-picture-floorplan` draw the grade's, the portrait derivative's, the spare base's and the derivative with single-port memories' (the picture above) into `runs/rim_1200_layout.png`, `runs/rim_portrait_layout.png`, `runs/rim_spare_layout.png` and `runs/rim_1rw_layout.png` |
+| `make picture-floorplan` | the 1.1 and 1.2 layout picture, `runs/rim_layout.png`; `make grade-picture-floorplan`, `portrait-picture-floorplan`, `spare-picture-floorplan` and `1rw-picture-floorplan` draw the grade's, the portrait derivative's, the spare base's and the derivative with single-port memories' into `runs/rim_1200_layout.png`, `runs/rim_portrait_layout.png`, `runs/rim_spare_layout.png` and `runs/rim_1rw_layout.png`; `make lp-picture-floorplan` the low-power revision's (the picture above), `runs/rim_lp_layout.png` |
 | `make repair-buffers` | the buffers that timing repair inserted in the final netlist, by class, and the chains traced against their record |
 | `make hold-gap` | every endpoint's hold as the repair estimates it against the extracted final layout |
 
