@@ -1392,7 +1392,33 @@ while the layout lane is busy, as in the first 33 min of the release 1.6
 run, in which every check passed. The revision's layout keeps that load
 for up to 45 min longer, until about 78 min, so the grade's sign-off now
 runs beside the layout lane for its whole length, where in release 1.6 it
-did for its first 29 min. The release 1.7 run measures the lanes again.
+did for its first 29 min.
+
+The release 1.7 run measured the lanes again (run record, Sign-off of the
+routed layout, Release 1.7). It took 2 h 27 min 1 s, with nothing else on
+the machine. Each layout was built in 2 to 8 min, so the layout lane,
+with the revision's layout last, ended 23 min after the lanes started and
+not at 78 as estimated. Every sign-off took less than in release 1.6,
+and the revision's 21 min, less than half the estimate:
+
+.. list-table:: Release 1.7 run, minutes from the start of the lanes
+   :header-rows: 1
+
+   * - Lane
+     - Runs, in order, with their end
+   * - Layouts
+     - the 1.2 GHz grade (2), the spare base (6), the metal-only ECO (10),
+       the 1.2 ECO (15), the portrait derivative (18), the derivative with
+       single-port memories (21), the low-power revision (23)
+   * - Sign-off one
+     - ``rim`` (18), ``rim_spare`` (58), ``rim_eco2`` (102),
+       ``rim_portrait`` (145)
+   * - Sign-off two
+     - ``rim_1200`` (40), ``rim_eco1`` (81), ``rim_1rw`` (121),
+       ``rim_lp`` (143)
+
+The two lanes ended 2 min apart, and every proof against the RTL passed,
+the grade's beside the layout lane. The lanes stay as they are.
 
 Release 1.6
 -----------
