@@ -70,6 +70,11 @@ What changed, and why:
   views.
 * CI gains a fifth lane for the revision's RTL checks.
 
+``make lp-views`` on the release run's layout, in the release build
+after the run, passed every check in 3 min 50 s. The SDC's slacks lie
+within 0.247 ps of sign-off's (0.001 ps in func), and the LEF's outline
+and pin order equal 1.2's.
+
 The table gives the revision's figures against the spare base's
 (``rim_spare``, release 1.5's layout), from the same release run unless
 its last column names another run.

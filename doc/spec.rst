@@ -1396,7 +1396,7 @@ did for its first 29 min.
 
 The release 1.7 run measured the lanes again (run record, Sign-off of the
 routed layout, Release 1.7). It took 2 h 27 min 1 s, with nothing else on
-the machine. Each layout was built in 2 to 8 min, so the layout lane,
+the machine. Each layout was built in 2 to 5 min, so the layout lane,
 with the revision's layout last, ended 23 min after the lanes started and
 not at 78 as estimated. Every sign-off took less than in release 1.6,
 and the revision's 21 min, less than half the estimate:

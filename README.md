@@ -92,7 +92,7 @@ requirements and on an assumed bump map, so all of these are estimates.
 | Size | about 50,000 cells (estimate) | 26,909 cells synthesized, 31,995 placed with 630 spares; 4,704.0 um2, 57.2% of the core; 183,546 um of wire | 31,966 placed; 4,706.8 um2 |
 | DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS passes | same |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30 (28 with the half saturation runs), 19 of 20 | 100%, 100%; 29 of 30, 20 of 20 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make lp-views` passed in development; 1.2's LEF outline and pin order | checked |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make lp-views` passed on the release layout in 3 min 50 s; 1.2's LEF outline and pin order | checked |
 
 The leakage figures come from `make lp-leakage`, the memory gate enables
 and slews from `make lp-memory-clocks` and the Vt mix, chains and flush
