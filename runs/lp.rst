@@ -569,11 +569,25 @@ b16ee87d..., portrait 67cf814d...), so the content stamps stop there and
 the final DEFs keep their release sums. The two ECOs do not run the tree
 stage. The releases check of the release run compares all final DEFs.
 
+The release run
+---------------
+
+``make signoff`` from a clean checkout of the release commit, 4fa2400,
+rebuilt the revision's layout in the layout lane in 2 min. Its final DEF
+is the same file as run 2's (MD5 dffe84d8...), and its sign-off passed
+all 29 checks in 21 min, with record not applicable, since ``--record``
+wrote the revision's 15 rows into ``runs/signoff.csv`` (run record,
+Sign-off of the routed layout, Release 1.7). Every figure equals run 2's
+development sign-off but the mutants': with the half saturation runs as
+an extra bench the draw caught 28 of 30 (93.3%), where the development
+sign-off, run before that bench existed, caught 27. ``make lp-views`` on
+the release layout passed every check in 3 min 50 s.
+
 What failed or went unchecked
 -----------------------------
 
-* The whole sign-off failed ``record`` only, which the release run's
-  ``--record`` fills.
+* The development sign-off failed ``record`` only, which the release
+  run's ``--record`` filled.
 * The skew of ``clk`` rose from 15.6 to 22.6 ps at SS. The sign-off
   bounds the port registers alone (within 11.8 ps of the mean, at most
   44.4 ps). The taps moved no register by more than 5.6 ps; the latest
