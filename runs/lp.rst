@@ -598,10 +598,13 @@ What failed or went unchecked
   picks the level.
 * Setup is 3.1 ps below the spare base's. Routed, nothing failed, so the
   scripted ECO stage on the routed database had nothing to fix.
-* The mutants check passed at 90% of all mutants and 95% of the control
-  mutants (1.5: 96.7% and 100%). Its four survivors lie in the ramp's and
-  the history's logic, among them the odd ramp macro's next-cycle enable
-  with the PRB take stuck at 1 and the reset of the history's write
-  enable register.
+* The development sign-off's mutants check passed at 90% of all mutants
+  and 95% of the control mutants (1.5: 96.7% and 100%), with four
+  survivors in the ramp's and the history's logic. The half saturation
+  runs (verification plan, Release 1.7) catch one of them, ``write_odd``
+  stuck at 0, and the release run's draw left three: the resets of the
+  ramp's ``stage_flag`` and of the history's write enable register, and
+  the odd ramp macro's next-cycle enable with the PRB take stuck at 1,
+  which only the RTL's enable assertion shows.
 * The memories' timing views are typical only, as in 1.x, so paths
   through them, their power and the drop are estimates.
