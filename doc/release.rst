@@ -25,7 +25,9 @@ development build's (run record, The low-power revision's layout), and
 the seven released configurations' figures equal those of the release 1.6
 run. ``.ci/run`` on a clean clone of commit 12131a0, whose later commits
 up to the release commit change only documents, passed all 30 steps in
-8 min 30 s.
+8 min 30 s, and after the release run on a clean clone of commit d8ab657,
+whose commits after the release commit change only documents and run
+records, in 9 min 26 s.
 
 What changed, and why:
 

@@ -67,7 +67,7 @@ development build, and the seven released configurations' figures equal
 release 1.6's run. The figures below come from the release run (run
 record, Sign-off of the routed layout, Release 1.7). Before it, `.ci/run`
 on a clean clone of commit 12131a0 with an empty HOME passed all 30 steps
-in 8 min 30 s.
+in 8 min 30 s, and after it on commit d8ab657 in 9 min 26 s.
 
 Figures for the memories rest on their typical-only views, and the power
 and IR drop on the memories' Liberty power plus the 2 and 3 mW of the
