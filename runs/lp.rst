@@ -150,7 +150,7 @@ register of ``clk`` by more than 5.6 ps (``4_1_cts.log``)::
 The stage ended at +4.2 ps setup and +8.0 ps hold (placement parasitics).
 Before anything else changed, ``make lp-memory-clocks`` read the tree of
 the revision and the spare base's tree
-(``/var/cache/rim-rel17/spare``, release 1.6 run) with propagated clocks,
+(the release 1.6 run's build of it) with propagated clocks,
 setup at SS and hold at FF, placement parasitics
 (``build/lp/clocks/memories_4_cts/summary.txt``):
 
