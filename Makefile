@@ -23,7 +23,7 @@ cases:
 BENCH_BUILD ?= build/bench
 BENCH_SEEDS ?= 1 2 3
 BENCH_PERIOD_NS := 0.8889
-VERILATOR_BENCH = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module rim_tb \
+VERILATOR_BENCH = verilator --binary --timing -j $(THREADS) -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --top-module rim_tb \
   -Irtl $(RTL_FILES) $(MODELS) $(BENCH_FILES) -o rim_tb
 
 $(BENCH_BUILD)/obj/rim_tb: $(RTL_FILES) $(MODELS) $(BENCH_FILES)
@@ -140,6 +140,7 @@ single-bench-fault: $(ECO_SRC)/patched
 	grep "ERROR CTRL read 4 cycles after the load of a report with SINGLE = 1" $(SINGLE_FAULT)/stop.log
 	grep "ERROR stream ready high after the block stopped at a report load with SINGLE = 1" $(SINGLE_FAULT)/framing.log
 include tools/eco2.mk
+include tools/reset.mk
 include tools/1rw.mk
 include tools/1rw_bench.mk
 include tools/1rw_layout.mk

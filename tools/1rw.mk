@@ -29,7 +29,7 @@ endef
 # The frozen files come from the top design description, because the bench below runs in a make
 # whose RTL_FILES are the copy's. The 1.x memory wrappers leave the copy, so that no file list can
 # pick them up.
-$(eval $(call rw1_stamp,src,$(RW1_BASE_RTL) tb/rim_tb.sv $(SINGLE_PATCHES) $(RW1_RTL_PATCH) $(RW1_NEW_RTL) \
+$(eval $(call rw1_stamp,src,$(RW1_BASE_RTL) tb/rim_tb.sv $(SINGLE_PATCHES) $(RESET_PATCHES) $(RW1_RTL_PATCH) $(RW1_NEW_RTL) \
   $(RW1_BENCH_PATCH) $(RW1_DESIGN)))
 
 1rw-src: $(RW1_SRC)/patched
@@ -38,7 +38,7 @@ $(RW1_SRC)/patched: $(RW1_BUILD)/stamps/src.sha
 	rm -rf $(RW1_SRC)
 	mkdir -p $(RW1_SRC)
 	cp --parents $(RW1_BASE_RTL) tb/rim_tb.sv $(RW1_SRC)/
-	for patch in $(SINGLE_PATCHES) $(RW1_RTL_PATCH); do \
+	for patch in $(SINGLE_PATCHES) $(RESET_PATCHES) $(RW1_RTL_PATCH); do \
 	  patch -d $(RW1_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	cp $(RW1_NEW_RTL) $(RW1_SRC)/rtl/

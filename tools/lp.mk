@@ -24,7 +24,7 @@ endef
 # PATCHED COPY
 # The frozen files come from the top design description, because the bench below runs in a make
 # whose RTL_FILES are the copy's. The revision's wrappers replace release 1.5's.
-$(eval $(call lp_stamp,src,$(LP_BASE_RTL) tb/rim_tb.sv $(SINGLE_PATCHES) $(LP_RTL_PATCH) $(LP_NEW_RTL) $(LP_DESIGN)))
+$(eval $(call lp_stamp,src,$(LP_BASE_RTL) tb/rim_tb.sv $(SINGLE_PATCHES) $(RESET_PATCHES) $(LP_RTL_PATCH) $(LP_NEW_RTL) $(LP_DESIGN)))
 
 lp-src: $(LP_SRC)/patched
 
@@ -32,7 +32,7 @@ $(LP_SRC)/patched: $(LP_BUILD)/stamps/src.sha
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	cp --parents $(LP_BASE_RTL) tb/rim_tb.sv $(LP_SRC)/
-	for patch in $(SINGLE_PATCHES) $(LP_RTL_PATCH); do \
+	for patch in $(SINGLE_PATCHES) $(RESET_PATCHES) $(LP_RTL_PATCH); do \
 	  patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	cp $(LP_NEW_RTL) $(LP_SRC)/rtl/

@@ -1,0 +1,8 @@
+# RELEASE 1.8: TRANSFERS ACROSS A RESET
+# The patches that every configuration built from the release 1.5 copy applies after the release 1.5
+# patches and before its own: the write readies rise only with both write valids, so the slave never
+# holds half a write across a reset; each domain's readies fall in the cycle before its reset starts;
+# the correlation bank stops elaboration for a LANES other than 4 and 8. The bench patch holds the
+# tests of the three, and the targets below show each test failing on the copy without the RTL patch.
+RESET_RTL_PATCH := eco/reset/rtl.patch
+RESET_PATCHES := $(RESET_RTL_PATCH)
