@@ -198,7 +198,9 @@ Reset
 pin register, the reset register of the core clock domain, two ``axil_clk``
 edges for the AXI4-Lite domain, and the clock-gate latches. There is one
 reset input and it resets both clock domains. Control registers reset and
-datapath registers and memories do not.
+datapath registers and memories do not. A reset may cut the writes of the
+records and PRB beats still in the accumulation pipelines, so those words
+keep the old or take the new value.
 
 ``rst_n`` passes a pin register and the core clock domain's reset register,
 so the core clock domain enters reset 2 ``clk`` cycles after ``rst_n``
@@ -237,7 +239,10 @@ long-prefix window, and ``s_smp_tlast`` is 1 on the last beat only.
 The block accepts one beat per cycle with ``LANES`` = 8, and one beat every
 ``8/LANES`` cycles otherwise. Within a run ``s_smp_tready`` stays high
 until the last beat of the run's last window has been accepted, so a source
-that never stalls sends a window in 35,072 consecutive cycles.
+that never stalls sends a window in 35,072 consecutive cycles. With
+``LANES`` = 4 a window takes 70,159 cycles from the acceptance of its first
+beat to the write of its last bin, within the throughput goal of
+35,136 x 8 / ``LANES`` = 70,272 cycles.
 
 PRB power stream
 ----------------
@@ -250,7 +255,8 @@ the symbol and ``s_prb_tlast`` is 1 on beat 136 only. Symbols 0 to 7 are
 counted and symbols 8 to 13 are accepted and dropped.
 
 ``s_prb_tready`` is high in at most one cycle of every two, so the stream
-carries at most one beat every two cycles.
+carries at most one beat every two cycles. Within a share it is high in
+every second cycle.
 
 Report stream
 -------------
@@ -286,7 +292,7 @@ overwritten.
      - a framing error was seen since the previous report
    * - 48:32
      - ``distance``
-     - delay x c / 30.72 MHz in metres
+     - delay x c / 30.72 MHz in metres, within 1 m
    * - 63:49
      - ``fit``
      - fitted delay in symbols, unsigned Q4.11
@@ -322,7 +328,9 @@ Runs
 A run is ``acc_slots`` sample windows and 8 x ``acc_slots`` counted PRB
 symbols. Writing CTRL.RUN = 1 while stopped starts the block. A run opens
 as soon as the block is started and no report is waiting on the report
-stream. At the opening, ACC_SLOTS, METRIC_THRESHOLD and POWER_THRESHOLD are
+stream. Both readies rise within 3 ``clk`` cycles of the opening: the
+command cycle of the start, or the cycle in which the waiting report is
+taken. At the opening, ACC_SLOTS, METRIC_THRESHOLD and POWER_THRESHOLD are
 latched for the whole run, and both streams begin to align:
 
 * The sample stream accepts and discards beats until a beat with
@@ -330,9 +338,9 @@ latched for the whole run, and both streams begin to align:
 * The PRB stream accepts and discards beats until it has taken a beat with
   ``s_prb_tlast`` = 1 (or, if the last beat that it took before the
   opening had ``s_prb_tlast`` = 1, it is aligned already). It then discards
-  whole symbols until one whose first beat has ``s_prb_tuser`` = 0, which
-  is the run's first counted symbol. After reset the stream counts as not
-  aligned.
+  whole symbols, each ended by its ``s_prb_tlast`` whatever its length,
+  until one whose first beat has ``s_prb_tuser`` = 0, which is the run's
+  first counted symbol. After reset the stream counts as not aligned.
 
 Each stream's ready falls after the last beat of its share of the run. When
 both shares are in and the accumulation pipelines are empty, the block
@@ -357,26 +365,34 @@ PRB symbol is out of frame when ``s_prb_tlast`` is 1 on a beat other than
 beat 136, or 0 on beat 136. Framing is checked only while a stream takes
 its share of a run, on dropped symbols 8 to 13 within the share too. A
 sample beat that carries both ``s_smp_tuser[0]`` and ``s_smp_tlast`` is
-out of frame wherever it falls, and is dropped. A beat at the first
-position of a later window of the run with ``s_smp_tuser[0]`` = 0 is taken
-as the first beat of a normal-prefix window. A PRB symbol index of 14 or 15
-is dropped like 8 to 13.
+out of frame wherever it falls, also while the stream waits for the first
+beat of its share, and is dropped. A beat at the first position of a later
+window of the run with ``s_smp_tuser[0]`` = 0 is taken as the first beat of
+a normal-prefix window. A PRB symbol index of 14 or 15 is dropped like 8 to
+13.
 
 A framing error sets STATUS.SMP_FRAME_ERR or STATUS.PRB_FRAME_ERR and
 restarts the run: everything accumulated in the run is dropped and both
-streams align again as at an opening. The configuration latched at the
-opening stays. A sample beat that is out of frame because it carries
-``s_smp_tuser[0]`` = 1 is taken as the first beat of the restarted run. The
-next report has ``protocol_error`` = 1.
+streams align again as at an opening. The other stream restarts with it:
+its beats taken in the same cycle as the beat out of frame, and later,
+belong to the restarted run. Errors of both streams in one cycle restart
+the run once. The configuration latched at the opening stays. A sample beat
+that is out of frame because it carries ``s_smp_tuser[0]`` = 1 is taken as
+the first beat of the restarted run. The next report has
+``protocol_error`` = 1.
 
 Stop
 ----
 
-Writing CTRL.RUN = 0 while running stops the block at once. Both readies
-fall, the run in progress is dropped and an evaluation in progress is
-abandoned. A report already on the report stream stays there until taken.
-The beats that the sources hold are taken after the next start, under the
-alignment rules above.
+Writing CTRL.RUN = 0 while running stops the block 2 ``clk`` cycles after
+the write's command cycle (see Stop at a report). Both readies fall and the
+run in progress is dropped. An evaluation in progress is abandoned if the
+command cycle comes 3 or more cycles before the load cycle; a stop with a
+later command cycle lets the report through (see Requests that meet). A
+report already on the report stream stays there until taken. The beats that
+the sources hold are taken after the next start, under the alignment rules
+above. A framing error in the last beat taken before a stop may or may not
+be flagged.
 
 Stop at a report
 ----------------
@@ -417,14 +433,20 @@ errors) and does not stop the block, because no report is loaded. A stop by
 CTRL.RUN = 0 and an abandoned evaluation load no report either, so SINGLE
 does not act on them. A reset clears SINGLE.
 
-A CTRL write acts in the core clock domain in one ``clk`` cycle, its command
-cycle, which comes after the write has been accepted and before its response
-is sent. In the command cycle RUN is compared with RUNNING, so RUN = 1 starts
-the block only if it is stopped in that cycle, and RUN = 0 stops it only if
-it runs. SINGLE holds the written value from the cycle after the command
-cycle. The value of SINGLE in the load cycle decides whether the block stops
-at that load. The cases in which a write or a reset meets the load are in
-Requests that meet.
+A CTRL write acts in the core clock domain in two steps, after the write
+has been accepted and before its response is sent. In its command cycle RUN
+is compared with RUNNING, so RUN = 1 starts the block only if it is stopped
+in that cycle and RUN = 0 stops it only if it runs; SINGLE is written at
+the end of that cycle. The start or stop acts one cycle after SINGLE:
+RUN, RUNNING and both readies change 2 ``clk`` cycles after the command
+cycle, and a CTRL read sampled in the cycle between shows the new SINGLE
+with the old RUN. The value of SINGLE in the load cycle decides whether the
+block stops at that load. With the command cycle 6 ``clk`` cycles before
+``s_axil_bvalid`` rises, a stop lets the report through when
+``s_axil_bvalid`` rises 4 or more cycles after the load cycle, and the
+SINGLE of a write decides the load when ``s_axil_bvalid`` rises at most 5
+cycles after it. The cases in which a write or a reset meets the load are
+in Requests that meet.
 
 Register map
 ------------
@@ -581,11 +603,18 @@ AXI4-Lite timing
 
 Each ready of the slave is high for one cycle and then low until the
 transfer it took has been seen, so the slave takes at most one address
-every two ``axil_clk`` cycles on each channel. With the master's ready held
-high, a register write takes 6 cycles from AWVALID to the end of the
-response, a CTRL or STATUS write 8 to 9, a register read 5, and a memory
-read while stopped about 9. A memory read while running answers SLVERR
-about one ``clk`` cycle after the request reaches the core clock domain.
+every two ``axil_clk`` cycles on each channel. Counted in ``axil_clk``
+cycles from the first cycle with AWVALID (ARVALID) to the cycle of the
+response handshake, both included, with AW and W offered together and the
+master's ready held high, a register write takes 5 or 6 cycles, a CTRL or
+STATUS write with ``s_axil_wstrb[0]`` set (a command) 7 or 8, a register
+read 4 or 5, and a memory read while stopped and idle 8 or 9. The lower
+figure holds when the request meets a cycle in which the slave's ready is
+high, since the readies alternate. A CTRL or STATUS write without strobe 0
+is answered as a register write. A register read returns the values of the
+``clk`` cycle 3 cycles before ``s_axil_rvalid`` rises. A memory read while
+running answers SLVERR about one ``clk`` cycle after the request reaches
+the core clock domain.
 
 Requests that meet
 ------------------
@@ -600,10 +629,11 @@ Requests that meet
        write changes returns the old or the new value.
    * - A write of 1 to a STATUS bit in the cycle in which its event sets it
      - The bit stays set. No event is lost.
-   * - CTRL.RUN = 0 in the cycle in which a report is loaded
-     - The report is sent. The block is stopped. From release 1.5 on the
-       outcome is the same with SINGLE = 1, and SINGLE takes the value
-       written with the stop.
+   * - CTRL.RUN = 0 with its command cycle in the load cycle or one of the 2
+       cycles before it
+     - The report is sent and counted. The block is stopped. From release
+       1.5 on the outcome is the same with SINGLE = 1, and SINGLE takes the
+       value written with the stop.
    * - From release 1.5 on, a CTRL write whose command cycle comes before
        the load cycle (see Stop at a report)
      - The SINGLE that it writes decides whether the block stops at the

@@ -192,7 +192,8 @@ near a symbol boundary therefore cannot move the delay by a symbol.
 
 Delay and distance. delay = w 1,096 + samples (14 bits) and
 distance = rhe(delay x 639,558, 16) metres (17 bits), where
-639,558 = round(2^16 c / 30.72 MHz) with c = 299,792,458 m/s.
+639,558 / 2^16 is c / 30.72 MHz (c = 299,792,458 m/s) within 1.2 ppm, so
+the distance is within 1 m of delay x c / 30.72 MHz.
 
 Detection. detected = 1 when T0 > 0, T0 >= POWER_THRESHOLD, and
 M_acc(peak) 2^8 >= METRIC_THRESHOLD E_acc(peak). The metric M_acc / E_acc
@@ -207,10 +208,13 @@ was seen since the previous report, and is cleared when the report is
 loaded.
 
 The report register resets to 0, so REPORT0 to REPORT3 read 0 before the
-first report. ``m_rpt_tlast`` equals ``m_rpt_tvalid``. A stop in the cycle
-of the report load cancels the load; a stop after it leaves the report on
-the stream. A saturation seen in the cycle of an opening or a restart
-belongs to the run before it.
+first report. ``m_rpt_tlast`` equals ``m_rpt_tvalid``. A stop whose
+command cycle comes 3 or more cycles before the load cycle abandons the
+evaluation and loads no report; a stop with a later command cycle leaves
+the report on the stream, counted (interface, Stop at a report and
+Requests that meet). A saturation seen in the cycle of an opening or a
+restart belongs to the run before it, and one of a record or PRB beat still
+in the pipelines then may set the flag of the run after it.
 
 Pipelines
 ---------

@@ -88,7 +88,7 @@ requirements and on an assumed bump map, so all of these are estimates.
 | Static IR drop | 3% per rail | VDD 1.65%, VSS 1.63%, at two tap buffers near the core's centre (estimate) | 2.53%, 2.39% |
 | Vt mix | SLVT at most 32%, RVT at least 30%, after routing | SLVT 13.0%, RVT 31.0%, spares counted | met |
 | TT leakage | before and after the Vt recovery | standard cells 83.4 uW before, 57.1 uW after (no activity) | 89.3 uW, 54.3 uW |
-| Throughput | 35,072 beats in at most 35,136 cycles | 35,087 cycles (8 lanes) | same |
+| Throughput | 35,072 beats in at most 35,136 cycles | 35,087 cycles (8 lanes); 70,159 at 4 lanes, at most 35,136 x 8 / 4 = 70,272 | same |
 | Size | about 50,000 cells (estimate) | 26,909 cells synthesized, 31,995 placed with 630 spares; 4,704.0 um2, 57.2% of the core; 183,546 um of wire | 31,966 placed; 4,706.8 um2 |
 | DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS passes | same |
 | Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30 (28 with the half saturation runs), 19 of 20 | 100%, 100%; 29 of 30, 20 of 20 |
