@@ -12,6 +12,11 @@ export POST_FLOORPLAN_TCL = flow/floorplan_1rw.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/lp_memory_gates.tcl
 export RIM_MEMORY_GATE_STRIP = 4
 
+# PORT BUFFERS
+# The repair after placement keeps each port's buffer (flow/port_buffers.tcl).
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/port_buffers.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/port_buffers_release.tcl
+
 # SPARE CELLS
 # As in the spare base: groups after global placement, ahead of the scan stitch, one per 250 um2 of
 # free rows, outside the memories' halos and pin channels, RVT, and the flops held once the tree is

@@ -16,7 +16,8 @@ LP_MAKE = $(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD
   FLOW_SIGNOFF=$(LP_SIGNOFF) FLOW_LIMITS=$(LP_LIMITS) \
   FLOORPLAN_SCRIPT=flow/floorplan_lp.py FLOORPLAN_ARGS="--footprint $(LP_FOOTPRINT)" \
   FLOORPLAN_INPUTS="$(LP_FOOTPRINT) flow/floorplan.py flow/floorplan_grade.py flow/floorplan_1rw.py flow/floorplan_1rw.tcl" \
-  PLACE_INPUTS="flow/lp_memory_gates.tcl flow/spare_global_place.tcl flow/spares.tcl flow/spare_cover.tcl" \
+  PLACE_INPUTS="flow/lp_memory_gates.tcl flow/spare_global_place.tcl flow/spares.tcl flow/spare_cover.tcl \
+    flow/port_buffers.tcl flow/port_buffers_release.tcl" \
   CTS_INPUTS="flow/spare_post_cts.tcl" CHECK_FLOORPLAN_ARGS="--signoff $(LP_SIGNOFF) --memory-gates" \
   RTL_FILES="$(LP_RTL_FILES)" CHECKS_BUILD=$(LP_BUILD)/checks
 
