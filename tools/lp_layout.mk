@@ -23,13 +23,20 @@ LP_MAKE = $(MAKE) --no-print-directory -f Makefile THREADS=$(THREADS) FLOW_BUILD
 
 .PHONY: lp-synth lp-floorplan lp-place lp-early lp-timing lp-picture lp-cts lp-grt lp-route lp-vt lp-final \
   lp-check-floorplan lp-check-layout lp-spare-check-fault lp-memory-clocks lp-memory-clocks-fault lp-leakage \
-  lp-picture-floorplan lp-quick lp-signoff
+  lp-picture-floorplan lp-quick lp-signoff lp-equivalence lp-equivalence-fault
 
 lp-synth: $(LP_SRC)/patched
 	$(LP_MAKE) synth
 	test "$$(grep -c '^ *ICGx4_ASAP7_75t_R ' $(LP_BUILD)/synth/rim.v)" = 9
 
 lp-floorplan lp-place lp-early lp-timing lp-picture lp-cts lp-grt lp-route lp-vt lp-final: lp-%: $(LP_SRC)/patched $(LP_FOOTPRINT)
+	$(LP_MAKE) $*
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The project's proof of the placed, stitched and repaired netlist against the revision's RTL, with
+# its synthesis stages as hints, and the same proof failing on a netlist with one gate's inputs
+# swapped.
+lp-equivalence lp-equivalence-fault: lp-%: $(LP_SRC)/patched $(LP_FOOTPRINT)
 	$(LP_MAKE) $*
 
 # SPARE CHECKS
