@@ -49,15 +49,16 @@ after() {
 }
 
 # PATCHED COPIES
-# The 1.2 copy, the copy with SINGLE and the low-power revision's copy are made once here, before
-# the lanes, because several lanes read them and two makes that rebuilt one copy at the same time
-# would overwrite each other.
-step sources make --no-print-directory eco-src single-src lp-src
+# The 1.2 copy, the copy with SINGLE, the low-power revision's copy with its bench patch and the 1.6
+# derivative's copy are made once here, before the lanes, because several lanes read them and two
+# makes that rebuilt one copy at the same time would overwrite each other.
+step sources make --no-print-directory eco-src single-src lp-src lp-bench-extra-src 1rw-src
 
 # LANE ONE: THE RTL, 4 THREADS
 # Then the 1.2 GHz grade's lock and design checks, its synthesis and placement in its own work tree
 # from the 1.125 GHz floorplan's footprint, the floorplan and scan check, the early sign-off and the
-# proof of its placed netlist, once that footprint is placed.
+# proof of its placed netlist, once that footprint is placed; then the low-power revision's half
+# saturation runs with their fault copies.
 lane_one() {
     step model python3 model/test_model.py
     step bench signoff run signoff/rim.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -70,12 +71,15 @@ lane_one() {
       make --no-print-directory grade-check-floorplan THREADS=4 && \
       make --no-print-directory grade-early THREADS=4 && \
       make --no-print-directory grade-equivalence THREADS=4"
+    step lp-saturation make --no-print-directory THREADS=4 lp-bench-extra lp-bench-extra-fault lp-cases-fault
 }
 
 # LANE TWO: THE 1.125 GHZ LAYOUT, 4 THREADS
 # Then the spare base's lock and design checks, its placement with the spare groups and its
 # floorplan, scan and spare check; then the metal-only ECO's lock, design, bench, coverage and
-# mutant checks on the copy with SINGLE.
+# mutant checks on the copy with SINGLE; then the low-power revision's placement in its own work
+# tree, its floorplan, scan, spare and memory gate check, the early sign-off and the proof of its
+# placed netlist (its lock and design checks run in lane five).
 lane_two() {
     step place make --no-print-directory THREADS=4 place
     step floorplan make --no-print-directory THREADS=4 check-floorplan
@@ -92,13 +96,19 @@ lane_two() {
     step single-bench bash -c "\
       make --no-print-directory single-src && \
       signoff run signoff/rim_eco2.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/eco2_bench"
+    step lp-layout bash -c "\
+      make --no-print-directory lp-place THREADS=4 && \
+      make --no-print-directory lp-check-floorplan THREADS=4 && \
+      make --no-print-directory lp-early THREADS=4 && \
+      make --no-print-directory lp-equivalence THREADS=4"
 }
 
 # LANE THREE: RELEASE 1.2 AND THE PORTRAIT DERIVATIVE, 3 THREADS
 # The ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy; then
 # the portrait derivative's lock and design checks, its synthesis and placement in its own work tree
 # on the 2:3 floorplan, the floorplan and scan check against its own targets, the early sign-off
-# and the proof of its placed netlist.
+# and the proof of its placed netlist; then the release 1.5 bench on the low-power revision with the
+# conservative memory models, and the edge counts of its workload with their fault.
 lane_three() {
     step eco-bench bash -c "\
       make --no-print-directory eco-src && \
@@ -109,12 +119,16 @@ lane_three() {
       make --no-print-directory portrait-check-floorplan THREADS=3 && \
       make --no-print-directory portrait-early THREADS=3 && \
       make --no-print-directory portrait-equivalence THREADS=3"
+    step lp-bench-models make --no-print-directory THREADS=3 lp-bench-conservative
+    step lp-edges make --no-print-directory THREADS=3 lp-edges lp-edges-fault
 }
 
 # LANE FOUR: THE DERIVATIVE WITH SINGLE-PORT MEMORIES, 4 THREADS
 # Its configuration's lock, design, bench, coverage and mutant checks on its own sources, the
 # four-state reset check and its fault, the memory model's tests and fault, and the bench patch
-# failing on a schedule with a read and a write in one cycle.
+# failing on a schedule with a read and a write in one cycle; then its placement in its own work
+# tree from the 1.125 GHz floorplan's footprint, the floorplan, scan and spare check against its own
+# targets, the early sign-off and the proof of its placed netlist.
 lane_four() {
     step 1rw-bench bash -c "\
       make --no-print-directory THREADS=4 1rw-src && \
@@ -123,20 +137,23 @@ lane_four() {
     step 1rw-xcheck-fault make --no-print-directory THREADS=4 1rw-xcheck-fault
     step 1rw-model make --no-print-directory THREADS=4 1rw-model-test 1rw-model-fault
     step 1rw-bench-fault make --no-print-directory THREADS=4 1rw-bench-fault
+    after place 1rw-layout && step 1rw-layout bash -c "\
+      make --no-print-directory 1rw-place THREADS=4 && \
+      make --no-print-directory 1rw-check-floorplan THREADS=4 && \
+      make --no-print-directory 1rw-early THREADS=4 && \
+      make --no-print-directory 1rw-equivalence THREADS=4"
 }
 
 # LANE FIVE: THE LOW-POWER REVISION'S RTL, 4 THREADS
-# The release 1.5 bench on the revision with the locked and with the conservative memory models,
-# the models' unit tests and fault, the gate fault copies, the edge counts of the workload and
-# their fault, the half saturation runs with their fault copies, and the four-state reset check
-# and its fault.
+# Its configuration's lock, design, bench, coverage and mutant checks with the half saturation runs,
+# the release 1.5 bench on the revision with the locked memory models, the models' unit tests and
+# fault, the gate fault copies, and the four-state reset check and its fault.
 lane_five() {
+    step lp-signoff-bench signoff run signoff/rim_lp.toml -j 4 --only lock,design,bench,coverage,mutants \
+        --out build/signoff/lp_bench
     step lp-bench make --no-print-directory THREADS=4 lp-bench
-    step lp-saturation make --no-print-directory THREADS=4 lp-bench-extra lp-bench-extra-fault lp-cases-fault
-    step lp-bench-models make --no-print-directory THREADS=4 lp-bench-conservative
     step lp-model make --no-print-directory THREADS=4 lp-model-test lp-model-fault
     step lp-gate-faults make --no-print-directory THREADS=4 lp-gate-faults
-    step lp-edges make --no-print-directory THREADS=4 lp-edges lp-edges-fault
     step lp-xcheck make --no-print-directory THREADS=4 lp-xcheck
     step lp-xcheck-fault make --no-print-directory THREADS=4 lp-xcheck-fault
 }
@@ -157,9 +174,12 @@ declare -A shown=(
     [eco-bench]="$signoff_lines"
     [single-bench]="$signoff_lines"
     [1rw-bench]="$signoff_lines"
+    [lp-signoff-bench]="$signoff_lines"
     [grade]="$layout_lines"
     [portrait]="$layout_lines"
     [spare]="$layout_lines"
+    [lp-layout]="$layout_lines"
+    [1rw-layout]="$layout_lines"
     [lp-bench]="^\\+test="
     [lp-bench-models]="^\\+test="
     [lp-saturation]="^\\+test=|saturated: expected"
@@ -168,7 +188,8 @@ declare -A shown=(
 )
 steps=(sources model bench starts case-files unknowns place floorplan early equivalence scan repair
     eco-bench grade portrait single-bench spare 1rw-bench 1rw-xcheck 1rw-xcheck-fault 1rw-model 1rw-bench-fault
-    lp-bench lp-saturation lp-bench-models lp-model lp-gate-faults lp-edges lp-xcheck lp-xcheck-fault)
+    1rw-layout lp-signoff-bench lp-layout lp-bench lp-saturation lp-bench-models lp-model lp-gate-faults lp-edges
+    lp-xcheck lp-xcheck-fault)
 
 passed=0
 failed=0
