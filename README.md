@@ -177,12 +177,20 @@ design, bench, coverage and mutant checks on the copy with SINGLE, and the
 spare base's lock and design checks, placement and its floorplan, scan and
 spare check; for release 1.6 the derivative's lock, design, bench,
 coverage and mutant checks, its four-state reset check, its memory model's
-tests and the fault cases of these; for release 1.7 the release 1.5 bench
-on the revision with the locked and the conservative memory models, the
-half saturation runs, the models' tests, the gate fault copies, the edge
-counts and the four-state reset check, each with its fault cases. The
-steps run in five lanes of fixed thread counts, each with its own log under `build/ci`, and the run ends
-with a table of every step's result and time. Other targets:
+tests and the fault cases of these, and its placement, the floorplan, scan
+and spare check, the early sign-off and the equivalence of the placed
+netlist; for release 1.7 the revision's lock, design, bench, coverage and
+mutant checks with the half saturation runs, its placement, the floorplan,
+scan, spare and memory gate check, the early sign-off and the equivalence
+of the placed netlist, and the release 1.5 bench on the revision with the
+locked and the conservative memory models, the half saturation runs, the
+models' tests, the gate fault copies, the edge counts and the four-state
+reset check, each with its fault cases. The steps run in five lanes of 4,
+4, 3, 4 and 4 threads, each step with its own log under `build/ci`, and the
+run ends with a table of every step's result and time. `.ci/run` on a
+clean clone of commit 672995c with an empty HOME passed all 33 steps in
+18 min 12 s, within the 20 minutes that CI aims at, with other layout runs
+on the machine (verification plan, Checks on every landing). Other targets:
 
 | Target | Result |
 |---|---|
@@ -203,7 +211,7 @@ with a table of every step's result and time. Other targets:
 | `make 1rw-place`, `1rw-final`, `1rw-ir-place`, `1rw-leakage`, `1rw-signoff` and the other `1rw-` targets | the derivative's stages and checks in `build/1rw` (variant `1rw`); `make 1rw-floorplan-fault` and `1rw-spare-check-fault` show its floorplan script and spare check failing on bad inputs |
 | `make 1rw-views` | the hand-off views of the derivative with single-port memories under `build/1rw/views/`, checked as `make views-check` does, with the LEF's outline and pin order against 1.2's |
 | `make lp-bench`, `lp-bench-conservative`, `lp-bench-extra`, `lp-edges`, `lp-xcheck`, `lp-model-test`; `lp-gate-faults`, `lp-bench-extra-fault`, `lp-edges-fault`, `lp-xcheck-fault`, `lp-model-fault`, `lp-cases-fault` | the release 1.5 bench on the low-power revision's RTL with the locked and with the conservative memory models, its half saturation runs, the memory clocks' edge counts, its four-state reset check and the models' own benches, each failing on its fault cases |
-| `make lp-place`, `lp-cts`, `lp-final`, `lp-memory-clocks`, `lp-leakage`, `lp-signoff` and the other `lp-` targets | the revision's stages and checks in `build/lp` (variant `lp`); `make lp-memory-clocks-fault`, `lp-check-floorplan-fault` and `lp-spare-check-fault` show its memory clock report, floorplan check and spare check failing on bad inputs |
+| `make lp-place`, `lp-cts`, `lp-final`, `lp-memory-clocks`, `lp-leakage`, `lp-signoff` and the other `lp-` targets | the revision's stages and checks in `build/lp` (variant `lp`); `make lp-memory-clocks-fault`, `lp-check-floorplan-fault`, `lp-spare-check-fault` and `lp-equivalence-fault` show its memory clock report, floorplan check, spare check and equivalence proof failing on bad inputs |
 | `make lp-views` | the low-power revision's hand-off views under `build/lp/views/`, checked as `make views-check` does, with the LEF's outline and pin order against 1.2's |
 | `make eco-src`, `eco-bench`, `eco-synth`, `eco-layout` | the patched copy under `build/eco/src`, its bench runs, its synthesis, and the ECO layout (variant `eco1`) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO layout, checked by `make views-check`; `make views-check-faults` shows each check failing on a bad copy |
