@@ -230,7 +230,7 @@ vt-mix: $(FLOW_RESULTS)/6_final.gds
 # SIGN-OFF
 # The lanes' plan is checked first, then the 1.1 layout is built from synthesis on. The other seven
 # layouts follow one after another, beside two lanes of sign-off runs at the same thread count each
-# (scripts/signoff_lanes.sh), and then the 1.1 to 1.6 final DEFs must still equal their releases'.
+# (scripts/signoff_lanes.sh), and then the 1.1 to 1.5 final DEFs must still equal their releases'.
 # A lane entry LAYOUT:TARGET waits for that layout. The low-power revision's targets come from its
 # own make include; until they exist the plan check stops make signoff. A release run gives
 # SIGNOFF_ARGS=--record, which renews each configuration's rows of runs/signoff.csv.

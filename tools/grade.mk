@@ -115,9 +115,11 @@ grade-signoff: grade-final
 
 # RELEASED LAYOUTS
 # The final DEFs of release 1.1, of the release 1.2 ECO, of the release 1.3 grade, of the release
-# 1.4 derivative, of the release 1.5 spare base and its metal-only ECO, and of the release 1.6
-# derivative, as their release runs wrote them (signoff/releases.sha256). make signoff compares
-# them once every layout is built, so a later build that wrote where they are read would show here.
+# 1.4 derivative and of the release 1.5 spare base and its metal-only ECO, as their release runs
+# wrote them (signoff/releases.sha256). make signoff compares them once every layout is built, so a
+# later build that wrote where they are read would show here. The 1.6 derivative and the 1.7
+# revision are laid out anew from release 1.8's reset repair, so their released DEFs are built only
+# at their release commits (b9f88a9 and 4fa2400).
 # The fault target changes one line of a copy of every DEF in the list and must see the comparison
 # fail on each.
 RELEASES_SUMS := signoff/releases.sha256
