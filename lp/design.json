@@ -57,7 +57,9 @@
       "+test=framing",
       "+test=reset +seed=1",
       "+test=stop",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_cut +seed=1",
+      "+test=reset_offer +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

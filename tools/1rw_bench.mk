@@ -58,16 +58,19 @@ $(RW1B_SRC)/patched: $(SINGLE_SRC)/patched $(RW1B_PATCH)
 	patch -d $(RW1B_SRC) -p1 --no-backup-if-mismatch --quiet < $(RW1B_PATCH)
 	touch $@
 
-# Every old and new run at the package's LANES, and the gap runs again at each value of
-# RW1B_LANES from a copy of the RTL with the package changed. Runs go THREADS at a time, and each
-# one's time is kept in the summary.
+# Every old and new run, and the runs of RW1B_MORE_RUNS, at the package's LANES, and the gap runs
+# again at each value of RW1B_LANES from a copy of the RTL with the package changed. Runs go THREADS
+# at a time, and each one's time is kept in the summary. RW1B_RUN_BENCH is the bench patch's copy,
+# or a copy with more patches under it.
 RW1B_RUN ?= $(RW1B_BUILD)/run
+RW1B_RUN_BENCH ?= $(RW1B_BENCH)
+RW1B_MORE_RUNS ?=
 RW1B_RTL_FILES ?= $(SINGLE_RTL_FILES)
 RW1B_MODELS ?= $(MODELS)
 RW1B_LANES ?= 4
 RW1B_PACKAGE = $(filter %/rim_pkg.sv rim_pkg.sv,$(RW1B_RTL_FILES))
 
-1rw-bench-runs: $(RW1B_SRC)/patched
+1rw-bench-runs: $(RW1B_SRC)/patched $(RW1B_RUN_BENCH)
 	test -n "$(RW1B_PACKAGE)"
 	rm -rf $(RW1B_RUN)
 	for build in package $(addprefix lanes,$(RW1B_LANES)); do \
@@ -80,10 +83,10 @@ RW1B_PACKAGE = $(filter %/rim_pkg.sv rim_pkg.sv,$(RW1B_RTL_FILES))
 	    files=$$(for file in $$files; do echo $(RW1B_RUN)/$$build/rtl/$$(basename $$file); done); \
 	  fi; \
 	  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module rim_tb $$files \
-	    $(RW1B_MODELS) $(RW1B_BENCH) -o rim_tb --Mdir $(RW1B_RUN)/$$build/obj > $(RW1B_RUN)/$$build/build.log 2>&1 \
+	    $(RW1B_MODELS) $(RW1B_RUN_BENCH) -o rim_tb --Mdir $(RW1B_RUN)/$$build/obj > $(RW1B_RUN)/$$build/build.log 2>&1 \
 	    || { tail -30 $(RW1B_RUN)/$$build/build.log; exit 1; }; \
 	done
-	{ for run in $(RW1B_OLD_RUNS) $(addprefix +test=,$(RW1B_NEW_RUNS)); do echo "package $$run"; done; \
+	{ for run in $(RW1B_OLD_RUNS) $(addprefix +test=,$(RW1B_NEW_RUNS)) $(RW1B_MORE_RUNS); do echo "package $$run"; done; \
 	  for lanes in $(RW1B_LANES); do for run in $(RW1B_GAP_RUNS); do echo "lanes$$lanes +test=$$run"; done; done; \
 	} > $(RW1B_RUN)/runs.txt
 	rm -f $(RW1B_RUN)/summary.txt
