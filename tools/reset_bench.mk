@@ -1,9 +1,6 @@
 # RELEASE 1.8: BENCH AND FAULTS OF THE RESET REPAIR
 # The bench patch's copy of the release 1.5 bench, the copies of the two configurations without the
 # RTL patch, on which the new runs must fail, and the elaboration at LANES = 6.
-RESET_BUILD := build/reset
-RESET_SRC := $(RESET_BUILD)/src
-RESET_BENCH := $(RESET_SRC)/tb/rim_tb.sv
 RESET_LP_MODELS := $(LP_GATE_MODEL) tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v \
   tb/models/fakeregfile_128x64.v
 RESET_1RW_MODELS := tb/models/ICGx1_ASAP7_75t_R.v derivative/1rw/models/fakeram7_128x64.v
@@ -12,7 +9,9 @@ RESET_1RW_MODELS := tb/models/ICGx1_ASAP7_75t_R.v derivative/1rw/models/fakeram7
 
 # BENCH
 # The release 1.5 bench, as single-src makes it, with the bench patch on top: the bench of a
-# configuration with the repair that has no bench patch of its own in the run.
+# configuration with the repair that has no bench patch of its own in the run. The bench file has
+# no rule of its own, so that a make that runs the bench with another RTL_FILES does not remake the
+# release 1.5 copy from them.
 reset-bench-src: $(RESET_SRC)/patched
 
 $(RESET_SRC)/patched: $(SINGLE_SRC)/patched $(RESET_BENCH_PATCH)
@@ -21,8 +20,6 @@ $(RESET_SRC)/patched: $(SINGLE_SRC)/patched $(RESET_BENCH_PATCH)
 	cp $(SINGLE_BENCH) $(RESET_SRC)/tb/
 	patch -d $(RESET_SRC) -p1 --no-backup-if-mismatch --quiet < $(RESET_BENCH_PATCH)
 	touch $@
-
-$(RESET_BENCH): $(RESET_SRC)/patched ;
 
 # COPIES WITHOUT THE RTL PATCH
 # Each configuration's source copy as tools/lp.mk and tools/1rw.mk make it, with the bench patch
