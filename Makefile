@@ -22,7 +22,7 @@ cases:
 # random starts (BENCH_SEEDS). The sign-off command's own bench check is bench-signoff.
 BENCH_BUILD ?= build/bench
 BENCH_SEEDS ?= 1 2 3
-BENCH_DESIGN ?= design.json
+BENCH_MORE_RUNS ?=
 BENCH_PERIOD_NS := 0.8889
 VERILATOR_BENCH = verilator --binary --timing -j $(THREADS) -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --top-module rim_tb \
   -Irtl $(RTL_FILES) $(MODELS) $(BENCH_FILES) -o rim_tb
@@ -37,12 +37,13 @@ $(BENCH_BUILD)/ones/rim_tb: $(RTL_FILES) $(MODELS) $(BENCH_FILES)
 	$(VERILATOR_BENCH) --x-initial unique --Mdir $(BENCH_BUILD)/ones > $(BENCH_BUILD)/build_ones.log 2>&1 \
 	  || { tail -30 $(BENCH_BUILD)/build_ones.log; exit 1; }
 
-# Every plusargs line of $(BENCH_DESIGN) from every start in $(3), THREADS runs at a time. A run
+# Every plusargs line of design.json, and each run of BENCH_MORE_RUNS (plusargs joined by commas),
+# from every start in $(3), THREADS runs at a time. A run
 # passes when the bench exits with 0 and its last line before the simulator's summary is
 # BENCH PASS.
 define bench_runs
-	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
-	  > $(2)/plusargs.txt
+	@{ python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'; \
+	  for run in $(BENCH_MORE_RUNS); do echo "$$run" | tr ',' ' '; done; } > $(2)/plusargs.txt
 	@rm -f $(2)/summary.txt
 	@while read -r plusargs; do \
 	  for start in $(3); do \

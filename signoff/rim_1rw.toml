@@ -173,9 +173,11 @@ reason = "the derivative is laid out anew inside the 1.125 GHz footprint with ot
 
 # DERIVATIVE BENCH
 # The derivative bench's five runs for the single-port memories' schedules, beside the twelve
-# released runs of the design description, for coverage and mutants. The sign-off takes at most
-# twelve runs in the design's own bench.
+# released runs of the design description, for coverage and mutants, and the two runs of the reset
+# repair's bench patch (verification plan, Release 1.8). The sign-off takes at most twelve runs in
+# the design's own bench.
 [[extra_bench]]
 top = "rim_tb"
 files = ["build/1rw/src/tb/rim_tb.sv"]
-plusargs = ["+test=beat_gaps", "+test=bank_ends", "+test=readback", "+test=mid_run", "+test=long_window"]
+plusargs = ["+test=beat_gaps", "+test=bank_ends", "+test=readback", "+test=mid_run", "+test=long_window",
+            "+test=reset_cut +seed=1", "+test=reset_offer +seed=1"]

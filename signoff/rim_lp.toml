@@ -170,11 +170,13 @@ start = "build/flow/results/asap7/rim/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the revision is laid out anew inside the 1.125 GHz footprint; only its ports, pins, pin order and outline are held to that layout"
 
-# HALF SATURATION RUNS
+# HALF SATURATION AND RESET RUNS
 # The revision's bench patch adds two runs in which only the odd or only the even ramp words
 # saturate, beside the twelve released runs of the design description, for coverage and mutants.
 # The mutant draw had left write_odd stuck at 0 as a survivor (verification plan, Release 1.7).
+# The reset repair's bench patch adds the two reset runs, which stand here because the design's own
+# bench takes at most twelve runs (verification plan, Release 1.8).
 [[extra_bench]]
 top = "rim_tb"
 files = ["build/lp/extra/src/tb/rim_tb.sv"]
-plusargs = ["+test=odd_saturation", "+test=even_saturation"]
+plusargs = ["+test=odd_saturation", "+test=even_saturation", "+test=reset_cut +seed=1", "+test=reset_offer +seed=1"]

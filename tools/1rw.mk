@@ -50,18 +50,17 @@ $(RW1_SRC)/patched: $(RW1_BUILD)/stamps/src.sha
 $(RW1_RTL_FILES) $(RW1_BENCH): $(RW1_SRC)/patched ;
 
 # BENCH
-# The release 1.5 bench with the reset repair's bench patch, with the runs of the derivative's
-# design description (the twelve of release 1.5 and the two reset runs) on the derivative's RTL and
-# memory model; then the copy's bench, which has the derivative's bench patch on top, with the
+# The release 1.5 bench with the reset repair's bench patch, with its twelve runs of release 1.5 and
+# the two reset runs on the derivative's RTL and memory model; then the copy's bench, which has the derivative's bench patch on top, with the
 # released, the derivative's and the reset runs, and its gap runs again with the package at 4 lanes
 # (tools/1rw_bench.mk).
 1rw-bench: $(RW1_SRC)/patched $(RESET_SRC)/patched
 	test -s $(RW1_MACRO_MODEL)
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(RW1_BUILD)/bench RTL_FILES="$(RW1_RTL_FILES)" \
-	  BENCH_FILES=$(RESET_BENCH) MODELS="$(RW1_MODELS)" BENCH_DESIGN=$(RW1_DESIGN)
+	  BENCH_FILES=$(RESET_BENCH) MODELS="$(RW1_MODELS)" BENCH_MORE_RUNS="$(RESET_BENCH_RUNS)"
 	$(MAKE) --no-print-directory 1rw-bench-runs RW1B_RUN=$(RW1_BUILD)/runs RW1B_RTL_FILES="$(RW1_RTL_FILES)" \
 	  RW1B_MODELS="$(RW1_MODELS)" RW1B_LANES=4 RW1B_RUN_BENCH=$(RW1_BENCH) \
-	  RW1B_MORE_RUNS="$(addsuffix $(RW1B_COMMA)+seed=1,$(addprefix +test=,$(RESET_RUNS)))"
+	  RW1B_MORE_RUNS="$(RESET_BENCH_RUNS)"
 
 # A copy in which the history reads the old record in the cycle that writes the new one, as 1.x's
 # two-port macro did. The write wins and the read is lost, so the workload's reports must differ.

@@ -58,7 +58,7 @@ $(RW1B_SRC)/patched: $(SINGLE_SRC)/patched $(RW1B_PATCH)
 	patch -d $(RW1B_SRC) -p1 --no-backup-if-mismatch --quiet < $(RW1B_PATCH)
 	touch $@
 
-# Every old and new run, and the runs of RW1B_MORE_RUNS, at the package's LANES, and the gap runs
+# Every old and new run, and the runs of RW1B_MORE_RUNS (plusargs joined by commas), at the package's LANES, and the gap runs
 # again at each value of RW1B_LANES from a copy of the RTL with the package changed. Runs go THREADS
 # at a time, and each one's time is kept in the summary. RW1B_RUN_BENCH is the bench patch's copy,
 # or a copy with more patches under it.

@@ -42,9 +42,8 @@ $(LP_SRC)/patched: $(LP_BUILD)/stamps/src.sha
 $(LP_RTL_FILES) $(LP_BENCH): $(LP_SRC)/patched ;
 
 # BENCH
-# The release 1.5 bench with the reset repair's bench patch, with the runs of the revision's design
-# description (the twelve of release 1.5 and the two reset runs) on the revision's RTL and the
-# locked memory models.
+# The release 1.5 bench with the reset repair's bench patch, with its twelve runs of release 1.5 and
+# the two reset runs on the revision's RTL and the locked memory models.
 lp-bench: $(LP_SRC)/patched
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(LP_BUILD)/bench RTL_FILES="$(LP_RTL_FILES)" \
-	  BENCH_FILES=$(LP_BENCH) MODELS="$(LP_MODELS)" BENCH_DESIGN=$(LP_DESIGN)
+	  BENCH_FILES=$(LP_BENCH) MODELS="$(LP_MODELS)" BENCH_MORE_RUNS="$(RESET_BENCH_RUNS)"

@@ -85,11 +85,11 @@ lp-model-fault:
 	grep -q "^FATAL: .*MODEL TEST FAIL" $(LPB_MODEL_FAULT)/wen_unknown/sim.log
 
 # BENCH WITH THE CONSERVATIVE MODELS
-# The bench of lp-bench, with the runs of the revision's design description on the revision's RTL
-# and the models above in place of the locked ones.
+# The bench and the runs of lp-bench on the revision's RTL, with the models above in place of the
+# locked ones.
 lp-bench-conservative: $(LP_SRC)/patched
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(LP_BUILD)/conservative RTL_FILES="$(LP_RTL_FILES)" \
-	  BENCH_FILES=$(LP_BENCH) MODELS="$(LPB_CONSERVATIVE_MODELS)" BENCH_DESIGN=$(LP_DESIGN)
+	  BENCH_FILES=$(LP_BENCH) MODELS="$(LPB_CONSERVATIVE_MODELS)" BENCH_MORE_RUNS="$(RESET_BENCH_RUNS)"
 
 # GATE FAULTS
 # Copies of the revision's RTL with one memory gate fault each, on the conservative models. With

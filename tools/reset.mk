@@ -9,6 +9,7 @@ RESET_BENCH_PATCH := eco/reset/bench.patch
 RESET_RTL_PATCH := eco/reset/rtl.patch
 RESET_PATCHES := $(RESET_BENCH_PATCH) $(RESET_RTL_PATCH)
 RESET_RUNS := reset_cut reset_offer
+RESET_BENCH_RUNS := +test=reset_cut,+seed=1 +test=reset_offer,+seed=1
 RESET_BUILD := build/reset
 RESET_SRC := $(RESET_BUILD)/src
 RESET_BENCH := $(RESET_SRC)/tb/rim_tb.sv

@@ -55,9 +55,7 @@
       "+test=framing",
       "+test=reset +seed=1",
       "+test=stop",
-      "+test=saturation",
-      "+test=reset_cut +seed=1",
-      "+test=reset_offer +seed=1"
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",
