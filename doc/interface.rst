@@ -123,7 +123,8 @@ the pin, with the exceptions named in the table.
      - in, out
      - 1
      - axil_clk
-     -
+     - from release 1.8, ``s_axil_awvalid`` is not registered: logic to
+       the write ready registers
    * - ``s_axil_wdata``, ``s_axil_wstrb``
      - in
      - 32, 4
@@ -133,7 +134,8 @@ the pin, with the exceptions named in the table.
      - in, out
      - 1
      - axil_clk
-     -
+     - from release 1.8, ``s_axil_wvalid`` is not registered: logic to
+       the write ready registers
    * - ``s_axil_bresp``, ``s_axil_bvalid``
      - out
      - 2, 1
@@ -207,7 +209,11 @@ so the core clock domain enters reset 2 ``clk`` cycles after ``rst_n``
 falls, and the AXI4-Lite domain at the next rising edge of ``axil_clk``
 after that. Every ready and valid output and ``irq`` are low from at most
 6 ``clk`` cycles after ``rst_n`` falls until 4 ``clk`` cycles after it
-rises. After that the AXI4-Lite slave accepts transfers and the block is
+rises. From release 1.8 on, each ready is low from the first cycle of its
+domain's reset: ``s_smp_tready`` and ``s_prb_tready`` from the first cycle
+of the core clock domain's reset, and the AXI4-Lite readies from the first
+cycle of the AXI4-Lite domain's reset, so no port takes a transfer while
+the logic behind it is in reset. After that the AXI4-Lite slave accepts transfers and the block is
 stopped, with every register at its reset value. A transfer offered in the
 first cycle after reset ends is accepted once the slave's ready rises.
 
@@ -218,7 +224,11 @@ must not wait for a response across a reset of the block. A write accepted
 before that point may or may not have reached its register, and the reset
 then clears the register either way. A reset that reaches the slave while a
 request is offered and not yet accepted leaves the request to be accepted
-after reset, as a new transfer.
+after reset, as a new transfer. From release 1.8 on, the slave takes both
+halves of a write in one cycle (AXI4-Lite timing), so a reset never ends a
+write between its AW and its W: a write whose halves have not both been
+taken when the reset reaches the slave is taken after the reset, as a new
+transfer, with its own address and data.
 
 The two streams realign after reset as after a start (see Runs).
 
@@ -616,6 +626,14 @@ is answered as a register write. A register read returns the values of the
 running answers SLVERR about one ``clk`` cycle after the request reaches
 the core clock domain.
 
+From release 1.8 on, ``s_axil_awready`` and ``s_axil_wready`` are low
+while the slave waits for a write. They rise together, for one cycle, in
+the cycle after the first cycle in which both AWVALID and WVALID are high
+and no write is in progress, so both halves of a write are taken in the
+same cycle, and a write offered on one channel waits for the other. A
+register write then takes 6 cycles and a command write 8, counted as
+above; the reads are unchanged.
+
 Requests that meet
 ------------------
 
@@ -727,3 +745,33 @@ unchanged (design specification, Release 1.7):
 The release 1.5 testbench, which checks these ports and registers, runs on
 the revision unchanged (verification plan, Release 1.7), and a driver
 written for release 1.5 needs no change.
+
+Release 1.8
+-----------
+
+Release 1.8 repairs two faults of the ports in reset on the revision
+``rim_lp`` and the derivative ``rim_1rw``, whose RTL comes from the
+release 1.5 copy (design specification, Release 1.8):
+
+* The AXI4-Lite slave takes both halves of a write in one cycle. Before,
+  it could take the AW of a write before a reset and its W after it, or
+  the reverse, and then paired the late half with the other half of the
+  next write, so that every later write landed one behind. AWREADY and
+  WREADY are now low while the slave waits for a write and rise together
+  once both valids are offered (AXI4-Lite timing); a register write takes
+  6 cycles and a command write 8 in every case, where before they took 5
+  or 6 and 7 or 8 by the phase of the idle readies. The reads, the
+  register map and every other latency are unchanged.
+* Every ready is low from the first cycle of its domain's reset (Reset).
+  Before, each ready could still be high in that cycle, and a beat or an
+  AXI4-Lite transfer taken then was dropped by the reset.
+* ``LANES`` other than 4 and 8 stop elaboration with an error.
+
+The layouts of releases 1.1 to 1.5 (``rim``, ``rim_eco1``, ``rim_1200``,
+``rim_portrait``, ``rim_spare``, ``rim_eco2``) keep both faults of the
+ports; their release notes list them. A driver written for release 1.5
+needs no change. AXI4 lets a slave wait for both valids before it raises
+either ready, and bars a master from waiting for AWREADY before it offers
+W or for WREADY before it offers AW, so the wait cannot stall a master
+that keeps the protocol; one that offers AW and W together sees one more
+cycle at most.

@@ -2253,3 +2253,72 @@ leakage as the largest shares, which the design does not control. The
 standard cells take 7.5 mW (7.4 mW in 1.5). No further saving was made in this
 release, so every figure of the report other than the memories' clock
 pins is release 1.5's within the spread of a new layout.
+
+Release 1.8
+-----------
+
+Release 1.8 repairs three faults of the RTL that every configuration built
+from the release 1.5 copy shares, in the revision to integrate
+(``rim_lp``) and in the derivative with single-port memories
+(``rim_1rw``), and lays both out anew. The layouts of releases 1.1 to 1.5
+stay as released and keep the two faults of the ports (release notes).
+
+The repair is a patch, ``eco/reset/rtl.patch``, which make applies to the
+release 1.5 copy after release 1.2's and release 1.5's patches and before
+the revision's or the derivative's own, in ``build/lp/src`` and
+``build/1rw/src``. ``eco/reset/bench.patch`` adds its tests to the
+release 1.5 bench in the same copies (verification plan, Release 1.8).
+
+Writes across a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's AXI4-Lite slave held the two halves of a write in registers
+of their own and took each half in any cycle in which its ready was high,
+and the readies alternated while the slave was idle. A reset between the
+two handshakes cleared the half that had been taken, while the master,
+which may not withdraw a valid, still owed the other. The slave took that
+half after the reset as half of a new write and paired it with the other
+half of the next write, so every later write landed one behind.
+
+From release 1.8 the slave takes both halves in one cycle.
+``s_axil_awready`` and ``s_axil_wready`` load the same next value:
+high for one cycle when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are
+high, no write is held and the AXI4-Lite domain's reset does not start at
+the next edge. One flag, ``write_full``, holds the taken write until its
+response has been taken. A reset therefore comes either before both
+handshakes, and the master offers both halves again after it as a new
+transfer, or after both, and the reset clears what the write wrote. The
+valids reach the ready registers through logic without pin registers; the
+paths are timed against the AXI4-Lite ports' 800 ps input budget. A write
+offered on one channel waits for the other, which AXI4 allows (interface,
+AXI4-Lite timing).
+
+The slave could instead keep through the reset which half the master
+still owes and drop that half when it comes. At power-up, however, the
+registers hold no meaning and a reset from an unknown start cannot tell a
+half that is owed from none, so such a register could drop the first write
+after power-up. Taking both halves together keeps no state across a
+reset.
+
+Readies in reset
+~~~~~~~~~~~~~~~~
+
+Every ready is a register that its domain's reset register clears, so in
+release 1.5 it still held, in the first cycle of the reset, the value
+computed before it. ``rim_reset`` now also gives ``rst_next``, the value
+that the core clock domain's reset register takes at the next edge of
+``clk`` (the inverted reset pin register). The sequencer clears the next
+value of ``s_smp_tready`` and ``s_prb_tready`` with it, and the AXI4-Lite
+slave clears the next value of its three readies with the core clock
+domain's reset register, which the AXI4-Lite domain's reset register takes
+at the next edge of ``axil_clk``. Each ready is then low in every cycle of
+its domain's reset, the first included.
+
+Lanes
+~~~~~
+
+The correlation bank builds its lane operands for 8 lanes or for 4. Any
+other ``LANES`` now reaches a generate branch that calls ``$fatal``, so
+elaboration stops with an error in Verilator and in read_slang. The bench
+build, which runs Verilator with ``-Wno-fatal``, makes that message an
+error too.
