@@ -107,8 +107,11 @@ lane_two() {
 # The ECO configuration's lock, design, bench, coverage and mutant checks on the patched copy; then
 # the portrait derivative's lock and design checks, its synthesis and placement in its own work tree
 # on the 2:3 floorplan, the floorplan and scan check against its own targets, the early sign-off
-# and the proof of its placed netlist; then the release 1.5 bench on the low-power revision with the
-# conservative memory models, and the edge counts of its workload with their fault.
+# and the proof of its placed netlist; then the release 1.5 bench with the reset repair's patch on
+# the low-power revision with the conservative memory models, the edge counts of its workload with
+# their fault, and the reset repair's checks: the elaboration at LANES = 6 stopping and at 4 and 8
+# passing on both configurations, and on the copies without the repair the elaboration at LANES = 6
+# passing and the reset runs failing.
 lane_three() {
     step eco-bench bash -c "\
       make --no-print-directory eco-src && \
@@ -121,6 +124,7 @@ lane_three() {
       make --no-print-directory portrait-equivalence THREADS=3"
     step lp-bench-models make --no-print-directory THREADS=3 lp-bench-conservative
     step lp-edges make --no-print-directory THREADS=3 lp-edges lp-edges-fault
+    step reset-faults make --no-print-directory THREADS=3 reset-lanes reset-lanes-fault reset-bench-fault
 }
 
 # LANE FOUR: THE DERIVATIVE WITH SINGLE-PORT MEMORIES, 4 THREADS
@@ -185,11 +189,12 @@ declare -A shown=(
     [lp-saturation]="^\\+test=|saturated: expected"
     [lp-gate-faults]="^the |Assertion failed|ERROR report 1|BENCH FAIL"
     [lp-edges]="^(memory |u_)|^ERROR"
+    [reset-faults]="^ERROR|^rim_corr|LANES"
 )
 steps=(sources model bench starts case-files unknowns place floorplan early equivalence scan repair
     eco-bench grade portrait single-bench spare 1rw-bench 1rw-xcheck 1rw-xcheck-fault 1rw-model 1rw-bench-fault
     1rw-layout lp-signoff-bench lp-layout lp-bench lp-saturation lp-bench-models lp-model lp-gate-faults lp-edges
-    lp-xcheck lp-xcheck-fault)
+    reset-faults lp-xcheck lp-xcheck-fault)
 
 passed=0
 failed=0
