@@ -35,6 +35,9 @@ export RIM_SPARE_REACH = 33.5
 # without the tap, and the memory's clock buffer stands at the tapped net.
 export RIM_TAP_REGISTER_SHIFT = 10
 export RIM_TAP_BUFFER_AT_NET = 1
+# Each memory clock buffer then stands where a VDD rail meets the grid's stripes
+# (flow/post_cts.tcl), off the rails beside the ramp memories that a stripe feeds from one end.
+export RIM_TAP_BUFFER_AT_VIA = 1
 
 # VT RECOVERY
 # As in the portrait derivative, a batch that adds a slew violation is taken back.

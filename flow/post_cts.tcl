@@ -232,6 +232,31 @@ if {[info exists ::env(RIM_TAP_REGISTER_SHIFT)]} {
 # wire on a register leaf and moved its registers by 37 ps.
 set buffer_at_net [info exists ::env(RIM_TAP_BUFFER_AT_NET)]
 
+# Where RIM_TAP_BUFFER_AT_VIA is set as well, the buffer then moves to the nearest point at which a
+# VDD follow-pin rail meets a via up to the grid's stripes, so that its current does not run along a
+# rail that a stripe feeds from one end only. In the derivative with single-port memories the rails
+# beside the ramp memories end at their halo, and three memory clock buffers and a leaf buffer at the
+# open end of one of them read 21.4 mV of static drop, above the 3% limit.
+set ::buffer_at_via [info exists ::env(RIM_TAP_BUFFER_AT_VIA)]
+set ::rail_vias {}
+if {$::buffer_at_via} {
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} continue
+      lappend ::rail_vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $::rail_vias] == 0} {
+    error "memory clock buffers: no via from the VDD rails to the grid"
+  }
+  puts "memory clock buffers: [llength $::rail_vias] points where a VDD rail meets the grid"
+}
+
 proc place_tap_buffer {buffer net site} {
   lassign $site x y
   set best ""
@@ -244,6 +269,18 @@ proc place_tap_buffer {buffer net site} {
     if {$distance < $best_distance} {
       set best [list $cell_x $cell_y]
       set best_distance $distance
+    }
+  }
+  if {$best ne "" && $::buffer_at_via} {
+    lassign $best cell_x cell_y
+    set via_distance 1e12
+    foreach point $::rail_vias {
+      lassign $point via_x via_y
+      set distance [expr {abs($via_x - $cell_x) + abs($via_y - $cell_y)}]
+      if {$distance < $via_distance} {
+        set via_distance $distance
+        set best [list [expr {$via_x - [[$buffer getMaster] getWidth] / 2}] $via_y]
+      }
     }
   }
   if {$best ne ""} {
