@@ -1019,3 +1019,68 @@ in the run record of the low-power revision's layout.
        accesses. The sign-off's mutant runs simulate a netlist of the RTL
        without its assertions, so its draw keeps the next-cycle enable held
        high as a survivor (verification plan, Release 1.7)
+
+Faults of the ports in reset (release 1.8)
+------------------------------------------
+
+These cases were found at the ports of the revision to integrate
+(``rim_lp``), of the 1.6 derivative (``rim_1rw``) and of ``rim_lp`` with
+``LANES`` = 4, against the requirements ("no port accepts a transfer while
+the logic behind it is in reset"; 4 to 8 lanes) and the interface's Reset
+and AXI4-Lite rules. Their numbers belong to this section. The repair is
+in the specification, Release 1.8; the runs are in the verification plan,
+Release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+     - State
+   * - R1
+     - A write cut by a reset between its AW and its W corrupts the next
+       write. The slave took the AW of a METRIC_THRESHOLD write alone,
+       the reset cleared it, and the W that the master still owed was
+       taken after the reset and paired with the AW of the next write:
+       POWER_THRESHOLD read the cut write's data and every later write
+       landed one behind. The mirror order wrote the next write's data
+       into METRIC_THRESHOLD.
+     - high
+     - The slave takes both halves of a write in one cycle: AWREADY and
+       WREADY rise together only once both valids are offered, so it
+       never holds half a write across a reset. Keeping the owed half
+       through the reset was not chosen, since a reset from an unknown
+       start cannot tell an owed half from none.
+     - the bench's ``reset_cut`` run (28 cuts, both orders) in ``make
+       lp-bench`` and ``make 1rw-bench``; ``make reset-bench-fault`` on
+       the copies without the repair
+     - fixed on ``rim_lp`` and ``rim_1rw``; open on the layouts of
+       releases 1.1 to 1.5
+   * - R2
+     - Every port takes a transfer in the first cycle of its domain's
+       reset. Each ready is a register that the domain's reset register
+       clears, so it still held the value computed before the reset: a
+       sample beat and a PRB beat were taken 2 ``clk`` cycles after
+       ``rst_n`` fell, and an AR, AW or W at the first ``axil_clk`` edge
+       of the AXI4-Lite domain's reset, and each was then dropped.
+     - medium
+     - Each ready's next value is cleared with the value that its
+       domain's reset register takes at the next edge.
+     - the bench's check of transfers in reset, in every run, and its
+       ``reset_offer`` run; ``make reset-bench-fault``
+     - fixed on ``rim_lp`` and ``rim_1rw``; open on the layouts of
+       releases 1.1 to 1.5
+   * - R3
+     - ``LANES`` of 5, 6 or 7 elaborates and lints with no message into a
+       block whose correlation lanes are undriven, paced at one beat a
+       cycle.
+     - low
+     - The correlation bank's generate has a branch for any other
+       ``LANES`` that calls ``$fatal``.
+     - ``make reset-lanes`` and ``make reset-lanes-fault``
+     - fixed on ``rim_lp`` and ``rim_1rw``; the frozen RTL of releases
+       1.1 to 1.5 has no check

@@ -1,6 +1,155 @@
 Hohoe-RIM releases
 ==================
 
+Release 1.8
+-----------
+
+Release 1.8 repairs three faults of the RTL that the configurations built
+from the release 1.5 copy share, and lays out anew the two that carry the
+repair: the revision to integrate (``rim_lp``) and the derivative with
+single-port memories (``rim_1rw``). The faults are in the design review,
+Faults of the ports in reset (release 1.8), and the repair in the
+specification, Release 1.8:
+
+* A write cut by a reset between its AW and its W landed in the next
+  write, and every later write one behind. The AXI4-Lite slave now takes
+  both halves of a write in one cycle: AWREADY and WREADY are low while it
+  waits for a write and rise together once both valids are offered. A
+  register write takes 6 cycles and a command write 8 in every case,
+  where release 1.5 took 5 or 6 and 7 or 8; the reads are unchanged
+  (interface, AXI4-Lite timing and Release 1.8).
+* Every port could take a transfer in the first cycle of its domain's
+  reset. Each ready is now low in every cycle of the reset (interface,
+  Reset).
+* ``LANES`` of 5 to 7 built silently into a block with undriven lanes;
+  elaboration now stops with an error for any ``LANES`` but 4 and 8.
+
+The repair is ``eco/reset/rtl.patch`` on the release 1.5 copy, with its
+tests in ``eco/reset/bench.patch``; the revision's and the derivative's
+own patches apply on top unchanged. No frozen file changes: the layouts of
+releases 1.1 to 1.5 (``rim``, ``rim_eco1``, ``rim_1200``,
+``rim_portrait``, ``rim_spare``, ``rim_eco2``) stay as released and keep
+the faults R1 and R2, and their frozen RTL has no ``LANES`` check. The
+1.6 and 1.7 layouts of ``rim_1rw`` and ``rim_lp`` are replaced by this
+release's; their released DEFs are built at their release commits,
+b9f88a9 and 4fa2400.
+
+Two layout changes came with the new layouts (run record, The reset
+repair's layouts): the revision's repair after placement holds each port's
+buffer (``flow/port_buffers.tcl``), since it had removed the only buffer
+of ``s_smp_tvalid``; and the derivative's tap stage puts each memory clock
+buffer where a VDD rail meets the grid (``RIM_TAP_BUFFER_AT_VIA`` in
+``flow/post_cts.tcl``), since three of them at the open end of a rail
+beside the ramp memories gave 3.06% of VDD drop.
+
+The release run was ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` from
+a clean clone of commit cf165af with an empty build folder (run record,
+Sign-off of the routed layout, Release 1.8). Six configurations passed,
+among them the revision. The grade failed its proof against the RTL
+under the run's load, the fallback of release 1.6's run, and the
+derivative failed its drop check; both were signed off again in the same
+build folder after the lanes, the derivative's layout rebuilt at commit
+37c751b with the tap stage's change.
+
+In the release run ``rim``, ``rim_spare``, ``rim_eco2``,
+``rim_portrait``, ``rim_eco1`` and ``rim_lp`` gave SIGNOFF PASS, and
+``make releases-check`` found the 1.1 to 1.5 final DEFs equal to their
+releases'. ``make 1rw-signoff`` at 37c751b and ``make grade-signoff``,
+both with ``SIGNOFF_ARGS=--record`` in the same build folder, then gave
+SIGNOFF PASS for ``rim_1rw`` and ``rim_1200``. The clone stood outside the
+project's parent folder, so the lock check stood as not applicable there;
+``signoff run --only lock`` of all eight configurations passed in the
+development checkout. The revision's final DEF in the release run is the
+development build's file, and the derivative's the development build's at
+37c751b.
+
+The table gives the revision's figures from the release run against its
+release 1.7 figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Revision, 1.8
+     - Revision, 1.7
+   * - Power at TT on the workload
+     - at most 30 mW
+     - 26.70 mW, 19.19 mW of it in the memories (estimate)
+     - 26.67 mW, 19.19 mW
+   * - Core clock
+     - 888.9 ps at SS, 5% OCV
+     - setup +20.3 ps (func, SS), +213.5 ps at FF
+     - +12.3 ps
+   * - Hold
+     - met at FF
+     - +8.9 ps (func and shift, FF), +23.3 ps at SS
+     - +10.0 ps
+   * - Memory gate enables and clock pins
+     - timed at the gate; slew within 227 ps
+     - setup at least 442.8 ps (SS), hold at least 98.3 ps (FF); slew 76.0 to 76.8 ps at SS
+     - 455.8 ps; 76.0 to 76.8 ps
+   * - ``clk`` skew at SS; port registers from the mean arrival
+     - port registers within 44.4 ps
+     - 16.6 ps; 8.4 ps
+     - 22.6 ps; 11.8 ps
+   * - Scan shift
+     - 200 MHz, 16 chains within one flop
+     - setup +3,544.5 ps (SS), hold +8.9 ps (FF); 4,655 flops in 16 chains of 290 and 291; the flush passes
+     - +3,524.0 ps
+   * - Static IR drop
+     - 3% per rail
+     - VDD 1.16% (8.1 mV), VSS 1.16% (8.1 mV) (estimates)
+     - 1.65%, 1.63%
+   * - Vt mix
+     - SLVT at most 32%, RVT at least 30%
+     - RVT 31.0%, SLVT 9.8%
+     - 31.0%, 13.0%
+   * - Throughput
+     - 35,072 beats in at most 35,136 cycles
+     - 35,087 cycles (8 lanes)
+     - the same
+   * - Size
+     - about 50,000 cells (estimate)
+     - 26,283 cells synthesized, 31,274 placed; 4,636.0 um2, 56.8% of the core; 185,602 um of wire
+     - 26,909; 31,995; 4,704.0 um2
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 markers judged; LVS passes
+     - the same
+   * - Coverage, mutants
+     - 90% of lines and branches; 85% of mutants, 70% in control logic
+     - 100%, 100%; 28 of 30 (27 by the design's own bench), 19 of 20
+     - the same
+
+The derivative with single-port memories (``rim_1rw``), from the same
+runs: setup +16.7 ps and hold +8.6 ps (1.6: +15.6 and +9.8 ps); VDD drop
+2.91% and VSS 1.92% (1.6: 2.90 and 1.93%); 76.45 mW; RVT 31.0%, SLVT
+10.8%; 27,941 cells synthesized, 33,101 placed, 4,931.6 um2, 55.6% of the
+core, 205,959 um of wire; ``clk`` skew 16.6 ps, port registers within
+7.7 ps; coverage 100% and 100%; mutants 29 of 30 and 20 of 20. Its VDD
+margin stays 0.09 points.
+
+What is open:
+
+* The layouts of releases 1.1 to 1.5 keep R1 and R2: their AXI4-Lite
+  slave can take half a write before a reset and pair the other half with
+  the next write, and each ready can be high in the first cycle of its
+  domain's reset. Their frozen RTL builds any ``LANES`` without an error.
+* The sign-off's bench check runs the design descriptions' twelve runs;
+  the two reset runs stand in each configuration's extra bench, so the
+  sign-off counts them for coverage and mutants, and the project's bench
+  targets and CI run them. The derivative's description is locked.
+* The check of transfers in reset covers the ports that take transfers;
+  the responses (B, R, the report stream) are not checked in the first
+  cycle of a reset. On the copies without the repair no AW or W was seen
+  taken in the first reset cycle by ``reset_offer``, only by
+  ``reset_cut``. The seeds of the reset runs change the data only.
+* The revision's three mutant survivors, its proof against the RTL (587
+  of 14,581 compare points on random runs), the edge counts' totals and
+  the estimates of power and drop are as in release 1.7. The open items
+  of releases 1.6 and earlier carry over, but for ``LANES`` 5 to 7.
+
 Release 1.7
 -----------
 

@@ -72,3 +72,10 @@ lp-2,detailed route,,,,,,0,4704.0,57.2,lp.rst
 lp-2,sign-off slack electrical in development,extracted,12.3,0,10.0,0,0,4704.0,57.2,lp.rst
 lp-2,sign-off in development (record failed: no rows yet; power 26.67 mW),extracted,12.3,0,10.0,0,0,4704.0,57.2,lp.rst
 release-1.7,make signoff at 4fa2400 (low-power revision; release run),extracted,12.3,0,10.0,0,0,4704.0,57.2,signoff.rst
+1rw-4,sign-off slack electrical in development (reset repair),extracted,18.4,0,8.3,,,,,reset.rst
+lp-3,sign-off slack electrical in development (reset repair; electrical failed: port_buffers s_smp_tvalid),extracted,15.4,0,8.8,,,,,reset.rst
+lp-4,sign-off slack electrical in development (port buffers held),extracted,20.3,0,8.9,,,,,reset.rst
+release-1.8,make signoff at cf165af (revision; release run),extracted,20.3,0,8.9,0,0,4636.0,56.8,signoff.rst
+release-1.8,make signoff at cf165af (derivative; ir failed: VDD 3.06%),extracted,18.4,0,8.3,0,0,4930.8,,signoff.rst
+1rw-5,sign-off slack electrical in development (tap buffers at rail vias),extracted,16.7,0,8.6,,,,,reset.rst
+release-1.8,make 1rw-signoff at 37c751b in the release build (derivative),extracted,16.7,0,8.6,0,0,4931.6,55.6,signoff.rst

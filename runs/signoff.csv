@@ -31,19 +31,19 @@ rim_1200,window_cycles_at_8_lanes,35087
 rim_1200,wire_length_um,185902
 rim_1rw,bench_lanes,8
 rim_1rw,bench_window_cycles,35087
-rim_1rw,cell_area_um2,4948.86
+rim_1rw,cell_area_um2,4931.58
 rim_1rw,core_area_um2,17428.5
 rim_1rw,die_area_um2,18612.6
 rim_1rw,excepted_endpoints,0
 rim_1rw,exceptions,2
-rim_1rw,hold_slack_ns,0.009802
+rim_1rw,hold_slack_ns,0.008608
 rim_1rw,period_ns,0.8889
-rim_1rw,power_mw,76.4646
-rim_1rw,setup_slack_ns,0.015595
-rim_1rw,synth_cells,28213
-rim_1rw,timed_endpoints,22084
+rim_1rw,power_mw,76.4536
+rim_1rw,setup_slack_ns,0.016737
+rim_1rw,synth_cells,27941
+rim_1rw,timed_endpoints,22072
 rim_1rw,window_cycles_at_8_lanes,35087
-rim_1rw,wire_length_um,209427
+rim_1rw,wire_length_um,205959
 rim_eco1,bench_lanes,8
 rim_eco1,bench_window_cycles,35087
 rim_eco1,cell_area_um2,4619.85
@@ -76,19 +76,19 @@ rim_eco2,window_cycles_at_8_lanes,35087
 rim_eco2,wire_length_um,182905
 rim_lp,bench_lanes,8
 rim_lp,bench_window_cycles,35087
-rim_lp,cell_area_um2,4704.02
+rim_lp,cell_area_um2,4635.99
 rim_lp,core_area_um2,17428.5
 rim_lp,die_area_um2,18612.6
 rim_lp,excepted_endpoints,0
 rim_lp,exceptions,2
-rim_lp,hold_slack_ns,0.010023
+rim_lp,hold_slack_ns,0.008861
 rim_lp,period_ns,0.8889
-rim_lp,power_mw,26.6662
-rim_lp,setup_slack_ns,0.012332
-rim_lp,synth_cells,26909
-rim_lp,timed_endpoints,20148
+rim_lp,power_mw,26.7005
+rim_lp,setup_slack_ns,0.020307
+rim_lp,synth_cells,26283
+rim_lp,timed_endpoints,20136
 rim_lp,window_cycles_at_8_lanes,35087
-rim_lp,wire_length_um,183546
+rim_lp,wire_length_um,185602
 rim_portrait,bench_lanes,8
 rim_portrait,bench_window_cycles,35087
 rim_portrait,cell_area_um2,4698.81

@@ -12,135 +12,126 @@ footprint, from release 1.4 also as a derivative in a 2:3 outline,
 from release 1.5 as a base with spare cells that takes a change in metal
 only, from release 1.6 as a derivative with thirteen single-port
 memories of another compiler in the same footprint, and from release 1.7
-as a low-power revision whose memory clocks are gated by their accesses.
+as a low-power revision whose memory clocks are gated by their accesses;
+release 1.8 repairs the ports in reset of the last two.
 
 ![Final layout of the low-power revision: standard cells coloured by unit, the spare cells in black, the eight memories, the keep-out and the pins](runs/rim_lp_layout.png)
 
-## Release 1.7
+## Release 1.8
 
-This is release 1.7 (Hohoe-RIM releases, Release 1.7). It adds `rim_lp`,
-a low-power revision of the 1.125 GHz macro of release 1.5. The 1.5
-sign-off read 52.74 mW at TT on the workload, 27.2 mW of it in the nine
-memory clock pins, which the Liberty views charge on every edge while the
-schedules access each memory in 5 to 12.5% of cycles. `rim_lp` is the
-revision to integrate, in 1.2's slot with the same LEF outline and pin
-order. Software sees no change (interface, Release 1.7).
+This is release 1.8 (Hohoe-RIM releases, Release 1.8). It repairs three
+faults of the RTL that the configurations built from the release 1.5 copy
+share, and lays out anew the two that carry the repair: `rim_lp`, the
+low-power revision of release 1.7 and the revision to integrate, in 1.2's
+slot with the same LEF outline and pin order, and `rim_1rw`, the 1.6
+derivative with single-port memories (design review, Faults of the ports
+in reset (release 1.8); specification, Release 1.8).
 
-- The revision's RTL is a patch of its own on the release 1.5 copy, with
-  new memory wrappers. Each memory clock pin has an x4 clock gate of the
-  kit inside its wrapper, sized from the kit's tables for the pin's 25 fF
-  (specification, Release 1.7). Every memory enable is registered beside
-  its gate from an enable that the unit computes a cycle ahead, so every
-  latency at the ports is release 1.5's. The release 1.5 bench passes on
-  it unchanged, with the locked memory models and with conservative
-  models of our own, and fault copies with a gate a cycle late, a cycle
-  early or held open fail it (verification plan, Release 1.7).
-- The layout keeps 1.1's die, core, keep-out, memory sites, pins and
-  grid. The gates and their enable registers stand beside the memories'
-  clock pins, fixed before the tree, and the tap stage taps each gate
-  with 1.x's memory-tap rule. Spare groups hold every logic cell within
-  its region's reach, and the sliver beside bin bank 3 is blocked. Its
-  run record is The low-power revision's layout.
-- `make signoff` builds and signs off eight configurations, in two
-  sign-off lanes beside a layout lane, and compares the 1.1 to 1.6 final
-  DEFs with their releases'.
+- A write cut by a reset between its AW and its W landed in the next
+  write. The AXI4-Lite slave now takes both halves of a write in one
+  cycle: the write readies are low while it waits and rise together once
+  both valids are offered, so a register write takes 6 cycles and a
+  command write 8 where release 1.5 took 5 or 6 and 7 or 8 (interface,
+  AXI4-Lite timing and Release 1.8).
+- Every port could take a transfer in the first cycle of its domain's
+  reset; each ready is now low in every cycle of the reset.
+- `LANES` of 5 to 7 built silently; elaboration now stops with an error
+  for any `LANES` but 4 and 8.
+
+The repair is `eco/reset/rtl.patch` on the release 1.5 copy, applied
+before each configuration's own patch, and `eco/reset/bench.patch` holds
+its tests: a write cut by a reset in both orders, a check in every run that
+no port takes a transfer while the logic behind it is in reset, resets
+while every source offers, and the elaboration at `LANES` = 6. Each fails
+on the copies without the repair (`make reset-bench-fault`,
+`reset-lanes-fault`; verification plan, Release 1.8). The revision's
+repair after placement now holds each port's buffer, and the derivative's
+tap stage puts each memory clock buffer where a VDD rail meets the grid
+(run record, The reset repair's layouts).
 
 `make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean checkout of
-commit 4fa2400 (the release commit) with an empty build folder rebuilt the
-eight layouts and signed them off in 2 h 27 min 1 s, with two sign-off
-lanes of six threads beside the layout lane:
+commit cf165af with an empty build folder gave SIGNOFF PASS for `rim`,
+`rim_spare`, `rim_eco2`, `rim_portrait`, `rim_eco1` and `rim_lp` in
+3 h 25 min 14 s, and `make releases-check` found the 1.1 to 1.5 final DEFs
+equal to their releases'. In that run the grade failed its proof against
+the RTL under the run's load and the derivative its VDD drop (3.06%);
+in the same build folder `make 1rw-signoff` at commit 37c751b (the
+derivative's tap stage moves its memory clock buffers off the open rail
+ends) and `make grade-signoff` then passed (run record, Sign-off of the
+routed layout, Release 1.8):
 
-    SIGNOFF PASS rim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_portrait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_1rw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rim_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_lp: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_1rw: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rim_1200: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-`make releases-check` after the lanes found the 1.1 to 1.6 final DEFs
-equal to their releases', and `--record` added the revision's rows to
-`runs/signoff.csv`. The revision's goal of at most 30 mW is met at
-26.67 mW. Its final DEF (MD5 dffe84d8...) is the same file as in the
-development build, and the seven released configurations' figures equal
-release 1.6's run. The figures below come from the release run (run
-record, Sign-off of the routed layout, Release 1.7). Before it, `.ci/run`
-on a clean clone of commit 12131a0 with an empty HOME passed all 30 steps
-in 8 min 30 s, and after it on commit d8ab657 in 9 min 26 s.
+The lock check stood as not applicable in that clone, which lay outside
+the project's parent folder; `signoff run --only lock` passed for all
+eight configurations in the development checkout.
 
-Figures for the memories rest on their typical-only views, and the power
-and IR drop on the memories' Liberty power plus the 2 and 3 mW of the
-requirements and on an assumed bump map, so all of these are estimates.
+The table gives the revision's figures from the release run. Figures for
+the memories rest on their typical-only views, and the power and IR drop
+on the memories' Liberty power plus the 2 and 3 mW of the requirements
+and on an assumed bump map, so all of these are estimates.
 
-| Target | Requirement | Low-power revision (1.7) | 1.5 base (`rim_spare`) |
+| Target | Requirement | Low-power revision (1.8) | Revision, 1.7 |
 |---|---|---|---|
-| Power, TT, on the workload | at most 30 mW (goal of this release) | 26.67 mW, 19.19 mW of it in the memories | 52.74 mW, 45.29 mW |
-| Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV | setup +12.3 ps (func, SS) | +15.4 ps |
-| Hold | met at FF | +10.0 ps (func and shift, FF) | +8.9 ps |
-| Memory gate enables | timed at the gate, slew within the memories' 227 ps | setup at least 455.8 ps at SS on the final layout; 76.0 to 76.8 ps at the memory clock pins | bin enables 16.3 to 52.1 ps; 89.9 to 140.3 ps |
+| Power, TT, on the workload | at most 30 mW | 26.70 mW, 19.19 mW of it in the memories | 26.67 mW |
+| Core clock | 888.9 ps at SS, 0.63 V, 100 C, 5% OCV | setup +20.3 ps (func, SS) | +12.3 ps |
+| Hold | met at FF | +8.9 ps (func and shift, FF) | +10.0 ps |
+| Memory gate enables | timed at the gate, slew within the memories' 227 ps | setup at least 442.8 ps at SS; 76.0 to 76.8 ps at the memory clock pins | 455.8 ps; 76.0 to 76.8 ps |
+| Ports in reset | no port accepts a transfer while the logic behind it is in reset | every ready low from the first cycle of its domain's reset; no write cut between its halves (`reset_cut`, `reset_offer`) | open |
 | AXI4-Lite clock, uncertainty | twice the `clk` period, synchronous; 27 ps and 8 ps | as 1.2: timed with `clk` | same |
-| Port budgets | 450, 350, 400 and 800 ps | met; port registers within 11.8 ps of the mean arrival | met |
-| Scan shift | 200 MHz | setup +3,524.0 ps (SS), hold +10.0 ps (FF); 16 chains, the flush passes | met |
-| Clock gating | throughout | 71 clock gates, 9 of them on the memory clock pins; `clk` skew 22.6 ps at SS | 62; 15.6 ps |
+| Port budgets | 450, 350, 400 and 800 ps | met; port registers within 8.4 ps of the mean arrival | 11.8 ps |
+| Scan shift | 200 MHz | setup +3,544.5 ps (SS), hold +8.9 ps (FF); 16 chains, the flush passes | met |
+| Clock gating | throughout | 71 clock gates, 9 of them on the memory clock pins; `clk` skew 16.6 ps at SS | 22.6 ps |
 | Outline | 3:2, die at most 18,613 um2 | 166.914 x 111.51 um (18,612.6 um2); ports, pins and pin order as 1.1 | same |
 | Keep-out, pin edges, layers | 25 x 25 um north-east; streams west, the rest south; M1-M7 signals, M8-M9 power | met | met |
-| Static IR drop | 3% per rail | VDD 1.65%, VSS 1.63%, at two tap buffers near the core's centre (estimate) | 2.53%, 2.39% |
-| Vt mix | SLVT at most 32%, RVT at least 30%, after routing | SLVT 13.0%, RVT 31.0%, spares counted | met |
-| TT leakage | before and after the Vt recovery | standard cells 83.4 uW before, 57.1 uW after (no activity) | 89.3 uW, 54.3 uW |
+| Static IR drop | 3% per rail | VDD 1.16%, VSS 1.16% (estimate) | 1.65%, 1.63% |
+| Vt mix | SLVT at most 32%, RVT at least 30%, after routing | SLVT 9.8%, RVT 31.0%, spares counted | 13.0%, 31.0% |
 | Throughput | 35,072 beats in at most 35,136 cycles | 35,087 cycles (8 lanes); 70,159 at 4 lanes, at most 35,136 x 8 / 4 = 70,272 | same |
-| Size | about 50,000 cells (estimate) | 26,909 cells synthesized, 31,995 placed with 630 spares; 4,704.0 um2, 57.2% of the core; 183,546 um of wire | 31,966 placed; 4,706.8 um2 |
+| Size | about 50,000 cells (estimate) | 26,283 cells synthesized, 31,274 placed with 630 spares; 4,636.0 um2, 56.8% of the core; 185,602 um of wire | 26,909; 31,995 |
 | DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS passes | same |
-| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100%, 100%; 27 of 30 (28 with the half saturation runs), 19 of 20 | 100%, 100%; 29 of 30, 20 of 20 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make lp-views` passed on the release layout in 3 min 50 s; 1.2's LEF outline and pin order | checked |
+| Coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 100%, 100%; 28 of 30 (27 by the design's own bench), 19 of 20 | same |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not rebuilt on this layout (`make lp-views`) | checked on 1.7's |
 
-The leakage figures come from `make lp-leakage`, the memory gate enables
-and slews from `make lp-memory-clocks` and the Vt mix, chains and flush
-from the layout checks of `make lp-signoff`, on the same layout in
-development. The 1.5 column is the spare base's sign-off in the same
-release run, its leakage from its own run record (run record, The spare-cell
-base), and its memory enables and slews from the same memory clock report
-on its final layout.
+The derivative `rim_1rw` from the same runs: setup +16.7 ps, hold
++8.6 ps, VDD drop 2.91% and VSS 1.92%, 76.45 mW, RVT 31.0% and SLVT
+10.8%, mutants 29 of 30 and 20 of 20 (release notes, Release 1.8).
 
 What is open:
 
-- The sign-off's mutant draw keeps three survivors on the revision. Two
-  are the resets of the ramp's `stage_flag` and of the history's write
-  enable register, which no run from a start of zeros can show. The
-  third holds the odd ramp macro's next-cycle enable high, so its gate
-  opens in every cycle and its only data effect is a write of an unused
-  word. The project's bench catches it on the enable assertion, but the
-  sign-off's mutant runs simulate a netlist of the RTL without the
-  assertions (verification plan, Release 1.7).
-- The sign-off's proof against the RTL is not a full proof: about 590 of
-  14,587 compare points rest on random runs, as in 1.x.
-- The edge counts compare totals, so a gate a cycle late or early is shown
-  by the wrapper assertions only. No bench run shifts, so the memories
-  with `scan_en` high are not simulated.
-- The skew of `clk` rose from 15.6 to 22.6 ps at SS, which the sign-off
-  bounds only at the port registers. The tap rule's 30 ps floor no longer
-  binds, since every memory input keeps more than 280 ps.
-- Still open from earlier releases (release notes): the memories have
-  typical timing views only; the repairs after the tree run without pin
-  swaps; the block is about half the estimated size; the bench turns the
-  RTL's assertions off for the first 8 cycles of the first reset; the
-  1.6 derivative's VDD drop keeps 0.10 points; the portrait derivative's
-  0.08 points; the grade keeps 48.3 ps of skew. Release 1.0 was not
-  rebuilt.
+- The layouts of releases 1.1 to 1.5 (`rim`, `rim_eco1`, `rim_1200`,
+  `rim_portrait`, `rim_spare`, `rim_eco2`) keep both faults of the ports:
+  their slave can take half a write before a reset and pair its other half
+  with the next write, and each ready can be high in the first cycle of its
+  domain's reset. Their frozen RTL builds any `LANES` without an error.
+- The sign-off's bench check runs the design descriptions' twelve runs
+  (the derivative's is locked); the two reset runs stand in each extra
+  bench, counted for coverage and mutants, and run in the bench targets
+  and CI. The check of transfers in reset does not cover the responses.
+- The revision's hand-off views were not rebuilt on this layout.
+- As in release 1.7: three mutant survivors on the revision (two resets
+  that no run from zeros shows, and the odd ramp macro's next-cycle
+  enable, caught only by the RTL assertion), the proof against the RTL is
+  not full (587 of 14,581 compare points on random runs), the edge counts
+  compare totals, no bench run shifts, and the power and drop are
+  estimates.
+- Still open from earlier releases (release notes): typical memory views
+  only, no pin swaps in the repairs, about half the estimated size,
+  assertions off in the first 8 cycles, the portrait's 0.08 points of VDD
+  margin, the grade's 48.3 ps of skew. Release 1.0 was not rebuilt.
 
-Earlier releases. The 1.6 derivative (`rim_1rw`), the 1.5 spare base and
-metal-only ECO (`rim_spare`, `rim_eco2`), the 1.4 derivative
-(`rim_portrait`), the 1.3 grade (`rim_1200`) and the 1.2 ECO (`rim_eco1`)
-stay as released; their figures and open items are in the release notes
-and in the run record, Sign-off of the routed layout. Release 1.6 was
-signed off by `make signoff THREADS=6 SIGNOFF_ARGS=--record` from a clean
-checkout of commit b9f88a9, with SIGNOFF PASS for all seven layouts in
-2 h 56 min 30 s. `make signoff` at this release rebuilds and signs off
-those seven beside the revision, and compares the 1.1 to 1.6 final DEFs
-with their release runs'. The lock of the specification's limits holds
-limits that the release commits of 1.0 to 1.6 lack, so `make signoff` at
-those commits fails its lock check (design review, G6 and P3). Release
-1.0's layout was not rebuilt for this release.
+Earlier releases. The 1.5 spare base and metal-only ECO (`rim_spare`,
+`rim_eco2`), the 1.4 derivative (`rim_portrait`), the 1.3 grade
+(`rim_1200`) and the 1.2 ECO (`rim_eco1`) stay as released; their figures
+and open items are in the release notes and in the run record, Sign-off
+of the routed layout. The 1.6 derivative and the 1.7 revision were
+released at commits b9f88a9 and 4fa2400; this release replaces their
+layouts. `make signoff` rebuilds and signs off all eight configurations
+and compares the 1.1 to 1.5 final DEFs with their release runs'. The lock
+of the specification's limits holds limits that the release commits of
+1.0 to 1.6 lack, so `make signoff` at those commits fails its lock check
+(design review, G6 and P3).
 
 RTL freeze: the RTL is frozen at commit 576cd62, with the outline above.
 From here an RTL change needs a reason from a report, a review or a failing
@@ -154,6 +145,10 @@ RTL is a patch of its own on the release 1.5 copy, for the other
 compiler's memories. Release 1.7 changes no frozen file either: the
 revision's RTL is a patch of its own on the release 1.5 copy, for the
 memory clock power that the release 1.5 sign-off's power report showed.
+Release 1.8 changes no frozen file: its repair is a patch on the release
+1.5 copy (`eco/reset/`), for the faults at the ports in reset that the
+design review lists, and both configurations built from that copy carry
+it.
 
 ## Build and test
 
@@ -182,15 +177,15 @@ and spare check, the early sign-off and the equivalence of the placed
 netlist; for release 1.7 the revision's lock, design, bench, coverage and
 mutant checks with the half saturation runs, its placement, the floorplan,
 scan, spare and memory gate check, the early sign-off and the equivalence
-of the placed netlist, and the release 1.5 bench on the revision with the
-locked and the conservative memory models, the half saturation runs, the
-models' tests, the gate fault copies, the edge counts and the four-state
-reset check, each with its fault cases. The steps run in five lanes of 4,
+of the placed netlist, and the release 1.5 bench with the reset repair's
+patch on the revision with the locked and the conservative memory models,
+the half saturation runs, the models' tests, the gate fault copies, the
+edge counts and the four-state reset check, each with its fault cases; for
+release 1.8 the reset runs on both repaired configurations, the
+elaboration at `LANES` = 6, and the reset runs and that elaboration on the
+copies without the repair. The steps run in five lanes of 4,
 4, 3, 4 and 4 threads, each step with its own log under `build/ci`, and the
-run ends with a table of every step's result and time. `.ci/run` on a
-clean clone of commit 672995c with an empty HOME passed all 33 steps in
-18 min 12 s, within the 20 minutes that CI aims at, with other layout runs
-on the machine (verification plan, Checks on every landing). Other targets:
+run ends with a table of every step's result and time. Other targets:
 
 | Target | Result |
 |---|---|
