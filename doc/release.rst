@@ -105,6 +105,11 @@ release 1.7 figures.
      - SLVT at most 32%, RVT at least 30%
      - RVT 31.0%, SLVT 9.8%
      - 31.0%, 13.0%
+   * - TT leakage without activity, before and after the Vt recovery
+     - reported
+     - standard cells 73.2 uW before, 48.4 uW after; with the memories
+       1.1044 and 1.0796 mW
+     - 83.4 uW, 57.1 uW; 1.1146 and 1.0883 mW
    * - Throughput
      - 35,072 beats in at most 35,136 cycles
      - 35,087 cycles (8 lanes)
@@ -127,8 +132,16 @@ runs: setup +16.7 ps and hold +8.6 ps (1.6: +15.6 and +9.8 ps); VDD drop
 2.91% and VSS 1.92% (1.6: 2.90 and 1.93%); 76.45 mW; RVT 31.0%, SLVT
 10.8%; 27,941 cells synthesized, 33,101 placed, 4,931.6 um2, 55.6% of the
 core, 205,959 um of wire; ``clk`` skew 16.6 ps, port registers within
-7.7 ps; coverage 100% and 100%; mutants 29 of 30 and 20 of 20. Its VDD
-margin stays 0.09 points.
+7.7 ps; coverage 100% and 100%; mutants 29 of 30 and 20 of 20; TT
+leakage without activity in the standard cells 83.6 uW before the Vt
+recovery and 54.9 uW after it, 1.7593 and 1.7306 mW with the memories
+(1.6: 84.8 and 56.6 uW). Its VDD margin stays 0.09 points.
+
+The leakage figures of both layouts come from ``make lp-leakage`` and
+``make 1rw-leakage`` on the signed-off databases in the release build:
+the router's database before the Vt recovery and the final database after
+it (run record, The reset repair's layouts, Leakage of the signed-off
+layouts).
 
 What is open:
 

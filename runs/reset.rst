@@ -95,3 +95,61 @@ then gave SIGNOFF PASS for ``rim_1rw``: VDD 2.9053% (20.3 mV, at ramp bank
 0's supply pin, as in release 1.6), VSS 1.9233%, setup +16.7 ps, hold
 +8.6 ps, 76.45 mW, mutants 29 of 30 and 20 of 20 (run record, Sign-off of
 the routed layout, Release 1.8).
+
+Leakage of the signed-off layouts
+---------------------------------
+
+After the release run, ``make -o lp-final lp-leakage`` and ``make -o
+1rw-final 1rw-leakage`` in the release build (its clone at commit
+37c751b) read the leakage at TT with no activity from the signed-off
+databases: the router's database (``5_3_fillcell``), before the Vt
+recovery, and the final database (``6_final``), after it. ``-o`` keeps
+make from rebuilding the layouts, so the targets read the files that the
+sign-off read; their final DEFs had the release run's MD5s, 39bfadea...
+and 29befe49.... Each target took 6 s. The leakage column of
+``report_power`` (``build/lp/power/`` and ``build/1rw/power/``), in mW:
+
+.. list-table:: Leakage at TT, no activity (mW)
+   :header-rows: 1
+
+   * - Layout, stage
+     - Sequential
+     - Combinational
+     - Clock
+     - Memories
+     - Total
+     - Standard cells
+   * - ``rim_lp``, routed (``5_3_fillcell``)
+     - 0.0157
+     - 0.0565
+     - 0.0010
+     - 1.0312
+     - 1.1044
+     - 0.0732
+   * - ``rim_lp``, final (``6_final``)
+     - 0.0157
+     - 0.0317
+     - 0.0010
+     - 1.0312
+     - 1.0796
+     - 0.0484
+   * - ``rim_1rw``, routed (``5_3_fillcell``)
+     - 0.0169
+     - 0.0657
+     - 0.0011
+     - 1.6757
+     - 1.7593
+     - 0.0836
+   * - ``rim_1rw``, final (``6_final``)
+     - 0.0169
+     - 0.0370
+     - 0.0011
+     - 1.6757
+     - 1.7306
+     - 0.0549
+
+The recovery changes only combinational cells' leakage: 56.5 to 31.7 uW
+in the revision and 65.7 to 37.0 uW in the derivative. The revision's
+standard cells leak 73.2 and 48.4 uW against release 1.7's 83.4 and
+57.1 uW, with 721 fewer placed cells and SLVT at 9.8% against 13.0%; the
+derivative's 83.6 and 54.9 uW against release 1.6's 84.8 and 56.6 uW.

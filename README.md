@@ -88,6 +88,7 @@ and on an assumed bump map, so all of these are estimates.
 | Keep-out, pin edges, layers | 25 x 25 um north-east; streams west, the rest south; M1-M7 signals, M8-M9 power | met | met |
 | Static IR drop | 3% per rail | VDD 1.16%, VSS 1.16% (estimate) | 1.65%, 1.63% |
 | Vt mix | SLVT at most 32%, RVT at least 30%, after routing | SLVT 9.8%, RVT 31.0%, spares counted | 13.0%, 31.0% |
+| TT leakage, no activity | reported before and after the Vt recovery | standard cells 73.2 uW before, 48.4 uW after; 1.1044 and 1.0796 mW with the memories (`make lp-leakage` on the release run's layout) | 83.4 uW, 57.1 uW |
 | Throughput | 35,072 beats in at most 35,136 cycles | 35,087 cycles (8 lanes); 70,159 at 4 lanes, at most 35,136 x 8 / 4 = 70,272 | same |
 | Size | about 50,000 cells (estimate) | 26,283 cells synthesized, 31,274 placed with 630 spares; 4,636.0 um2, 56.8% of the core; 185,602 um of wire | 26,909; 31,995 |
 | DRC, LVS | no error beyond a stock block's | 0 markers judged; LVS passes | same |
