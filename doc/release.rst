@@ -137,6 +137,14 @@ leakage without activity in the standard cells 83.6 uW before the Vt
 recovery and 54.9 uW after it, 1.7593 and 1.7306 mW with the memories
 (1.6: 84.8 and 56.6 uW). Its VDD margin stays 0.09 points.
 
+``make 1rw-views THREADS=4`` in the same build at 37c751b built the
+derivative's hand-off views from its signed-off final layout without
+rebuilding it, and every check passed in 7 min 57 s: the SDC's worst
+slacks lie within 0.137 ps of sign-off's, and the LEF's outline and pin
+order equal 1.2's (run record, Hand-off views and their checks, On the
+release 1.8 layout). The revision's views were not built on its 1.8
+layout.
+
 The leakage figures of both layouts come from ``make lp-leakage`` and
 ``make 1rw-leakage`` on the signed-off databases in the release build:
 the router's database before the Vt recovery and the final database after
@@ -158,6 +166,8 @@ What is open:
   cycle of a reset. On the copies without the repair no AW or W was seen
   taken in the first reset cycle by ``reset_offer``, only by
   ``reset_cut``. The seeds of the reset runs change the data only.
+* The revision's hand-off views (``make lp-views``) were last built and
+  checked on its release 1.7 layout, not on the 1.8 layout.
 * The revision's three mutant survivors, its proof against the RTL (587
   of 14,581 compare points on random runs), the edge counts' totals and
   the estimates of power and drop are as in release 1.7. The open items

@@ -398,8 +398,8 @@ Estimates and what was not checked
 - The shift comparison uses the run-time clock-gate views described above,
   not the kit's views as they are.
 
-On the release layout
-~~~~~~~~~~~~~~~~~~~~~
+On the release 1.6 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We ran ``make 1rw-views THREADS=4`` again at commit c8099f0, the release
 commit of 1.6, on the derivative's final layout built there from an empty
@@ -442,3 +442,44 @@ the development build's). Every check passed in 9 min 40 s:
   open over the keep-out, and 36 M8 straps. Its outline and the order of
   its pins along each edge equal the 1.2 LEF's, and the copies with two
   sample pins swapped and one site wider failed the comparison.
+
+On the release 1.8 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 replaced the derivative's layout. We ran ``make 1rw-views
+THREADS=4`` in the build folder of the release 1.8 run, from its clone at
+commit 37c751b, on the signed-off final layout (DEF MD5 29befe49..., the
+file that ``make 1rw-signoff`` signed off there). The commits after
+37c751b up to 7e49fa0 change documents and run records only, so the views'
+scripts are the same. The views read the final database and did not
+rebuild the layout. The 1.2 LEF that the comparison takes as reference was
+written in the same run from the ECO layout of that build. Every check
+passed in 7 min 57 s, with nothing else on the machine. The sign-off's
+slack run for the SDC comparison (``build/signoff/1rw-views-slack``)
+passed its 36 items in 215 s. The SDC comparison::
+
+  mode   corner check    views (ps)     sign-off  gap (ps)
+  func   slow  setup        16.736       16.737    -0.000
+  func   fast  hold          8.608        8.608    -0.000
+  shift  slow  setup      3558.581     3558.718    -0.137
+  shift  fast  hold          8.608        8.608    -0.000
+  sdc check: PASS
+
+- The GDS has 74,715 standard cells of 229 kinds and 616 pin labels, and
+  the 13 memories as black boxes for the memory vendor's GDS.
+- The LEF is 166.914 x 111.51 um with 332 pins on M4 on the west edge and
+  282 on M5 on the south edge, obstructions on M1 to M8 with M1 to M4
+  open over the keep-out, and 36 M8 straps. Its outline and the order of
+  its pins along each edge equal the 1.2 LEF's, and the copies with two
+  sample pins swapped and one site wider failed the comparison.
+- The Liberty models give the latest clock-to-output of ``clk`` as
+  186.7 ps at slow, 121.5 ps at typical and 84.2 ps at fast; 348 of 422
+  inputs have a setup check against ``clk`` and 71 against ``axil_clk``.
+- The netlist has 33,101 standard cells (LVT 58.2%, SLVT 10.8%, RVT
+  31.0%) and the layout's 37,751 nets of two or more pins.
+- Each SPEF file annotates those 37,751 nets, 31.180 pF in all.
+
+The notes of Estimates and what was not checked hold for these views, but
+the drop figures there are the 1.x macro's; the derivative's 1.8 layout
+reads 2.91% on VDD and 1.92% on VSS (run record, Sign-off of the routed
+layout, Release 1.8).

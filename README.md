@@ -97,7 +97,9 @@ and on an assumed bump map, so all of these are estimates.
 
 The derivative `rim_1rw` from the same runs: setup +16.7 ps, hold
 +8.6 ps, VDD drop 2.91% and VSS 1.92%, 76.45 mW, RVT 31.0% and SLVT
-10.8%, mutants 29 of 30 and 20 of 20 (release notes, Release 1.8).
+10.8%, mutants 29 of 30 and 20 of 20 (release notes, Release 1.8). Its
+hand-off views were built from this layout and passed every check
+(`make 1rw-views` at 37c751b in the release build).
 
 What is open:
 
