@@ -641,10 +641,13 @@ From release 1.6 the 1.125 GHz macro also comes as ``rim_1rw``, a
 derivative for SoCs whose memory compiler offers single-port macros only
 in this block's sizes. It holds thirteen ``fakeram7_128x64`` macros in
 place of 1.x's eight, and has release 1.5's function, ports, registers,
-run rules, clocks, port budgets and modes, cycle for cycle. Software sees
-no change (interface, Release 1.6). It takes the slot of release 1.2
-with the same LEF outline and pin order. What differs from the notes above
-is listed here.
+run rules, clocks, port budgets and modes, with the AXI4-Lite write timing
+and the readies in reset of the interface, Release 1.8: a register write
+takes 6 cycles and a command write 8, AWREADY and WREADY rise together,
+and every ready is low from the first cycle of its domain's reset. A
+driver written for release 1.5 needs no change. It takes the slot of
+release 1.2 with the same LEF outline and pin order. What differs from
+the notes above is listed here.
 
 Footprint and views
 ~~~~~~~~~~~~~~~~~~~
@@ -656,18 +659,20 @@ when a memory or its halo would stand in front of one of them. The
 derivative's sign-off configuration holds ports, pins, pin order and
 outline to the 1.1 final layout. The check starts from a copy of that DEF
 without its memories, whose views the configuration does not read. In the
-release run at commit b9f88a9 it found no change in ports, pins, pin
-order or outline (release notes, Release 1.6).
+sign-off of the release 1.8 layout (``make 1rw-signoff`` at commit
+37c751b) it found no change in ports, pins, pin order or outline (release
+notes, Release 1.8).
 
 ``make 1rw-views`` writes the hand-off views of the derivative into
 ``build/1rw/views/`` with its own constraints, and checks them as ``make
 views-check`` does. It also compares the LEF's outline and the order of
 its pins along each edge with the 1.2 LEF, and a copy with two sample
 pins swapped and a copy one site wider must each fail that comparison.
-On the release layout, built at commit c8099f0 and the same file as the
-release run's, every view and check passed in 9 min 40 s. The SDC's worst
-slacks lie within 0.070 ps of sign-off's, and the LEF's outline and pin
-order equal 1.2's (run record, Hand-off views and their checks). The
+On the signed-off release 1.8 layout, the one handed over, every view
+and check passed in 7 min 57 s (``make 1rw-views`` in the build folder of
+the release 1.8 run, at commit 37c751b). The SDC's worst slacks lie
+within 0.137 ps of sign-off's, and the LEF's outline and pin order equal
+1.2's (run record, Hand-off views and their checks). The
 notes in Hand-off views hold for these views, with these additions:
 
 * The GDS holds the thirteen memories as empty cells named
@@ -718,9 +723,10 @@ The requirements assume 2 mW for each single-port macro, so the thirteen
 memories are assumed at 26 mW, against 17 mW for 1.x's eight. The
 sign-off's power check adds that 2 mW to each memory's own power at the
 workload from its Liberty view, which is mostly the clock pin's internal
-energy. In the release run at commit b9f88a9 it counted 68.32 mW for the
-thirteen, 5.26 mW a memory on average, and the IR drop rests on those
-currents (run record, Sign-off of the routed layout, Release 1.6).
+energy. In the sign-off of the release 1.8 layout (``make 1rw-signoff``
+at commit 37c751b) it counted 68.35 mW for the thirteen, 5.26 mW a memory
+on average, and the IR drop rests on those currents (run record, Sign-off
+of the routed layout, Release 1.8).
 
 The M9 straps, the supply pins and the assumed bump map of Power above
 are unchanged, since the derivative takes 1.x's slot. The grid below M9
@@ -762,8 +768,8 @@ them.
 Scan
 ~~~~
 
-The derivative's 4,874 registers and 90 spare flops are scan flops on the
-16 chains, 4,964 flops in all: 4 chains hold 311 and 12 hold 310. Each
+The derivative's 4,871 registers and 90 spare flops are scan flops on the
+16 chains, 4,961 flops in all: 1 chain holds 311 and 15 hold 310. Each
 chain still passes its input unchanged. The test program needs the
 derivative's chain record, which ``make signoff`` writes to
 ``build/1rw/scan_chains.tsv``.
@@ -771,13 +777,15 @@ derivative's chain record, which ``make signoff`` writes to
 Figures
 ~~~~~~~
 
-The derivative's figures come from its sign-off and the project's clock
-report in the release run at commit b9f88a9 (run record, Sign-off of the
-routed layout, Release 1.6). The leakage without activity comes from
-``make 1rw-leakage`` on the same final layout in development (run record,
-The derivative with single-port memories). The figures of release 1.2
-come from ``rim_eco1`` in the same release run and equal those of the
-release 1.5 run.
+The derivative's figures are those of its release 1.8 layout. They come
+from its sign-off and the project's clock report, ``make 1rw-signoff
+THREADS=6 SIGNOFF_ARGS=--record`` at commit 37c751b in the build folder of
+the release 1.8 run (run record, Sign-off of the routed layout, Release
+1.8). The leakage without activity comes from ``make 1rw-leakage`` on the
+same final layout in that build (run record, The reset repair's layouts,
+Leakage of the signed-off layouts). The figures of release 1.2 come from
+``rim_eco1`` in the release 1.8 run at commit cf165af and equal those of
+the release 1.5 run.
 
 .. list-table::
    :header-rows: 1
@@ -787,64 +795,63 @@ release 1.5 run.
      - Derivative
    * - Setup slack, func, SS / FF
      - +18.2 / +245.7 ps
-     - +15.6 / +245.3 ps
+     - +16.7 / +249.7 ps
    * - Hold slack, func and shift, FF
      - +8.8 ps
-     - +9.8 ps
+     - +8.6 ps
    * - Setup slack, shift, SS
      - +3,553.0 ps
-     - +3,560.8 ps
+     - +3,558.7 ps
    * - Port budgets
      - met
-     - met; worst output setup slack +230.5 ps at SS (``s_smp_tready``),
-       worst output hold slack +43.0 ps at FF (``scan_out[10]``)
+     - met; worst output setup slack +241.1 ps at SS (``s_smp_tready``),
+       worst output hold slack +41.4 ps at FF (``scan_out[9]``)
    * - Port registers of ``clk`` from the mean arrival, SS
      - within 11.2 ps
-     - within 11.1 ps (limit 44.4 ps); ``axil_clk`` within 1.3 ps
+     - within 7.7 ps (limit 44.4 ps); ``axil_clk`` within 1.9 ps
    * - Skew of ``clk`` at SS
      - 21.5 ps
-     - 19.8 ps
+     - 16.6 ps
    * - Registers of ``clk`` behind the pin at SS, extracted
      - 186.7 to 207.3 ps (mean 195.9 ps)
-     - 204.4 to 224.7 ps (mean 212.3 ps)
+     - 203.2 to 219.5 ps (mean 210.9 ps)
    * - Registers of ``axil_clk`` behind the pin at SS, extracted
      - 184.6 to 188.8 ps (mean 186.3 ps)
-     - 210.2 to 215.1 ps (mean 212.0 ps)
+     - 212.2 to 217.3 ps (mean 215.0 ps)
    * - Clock slew at TT, worst
      - 27.1 ps
-     - 28.0 ps
+     - 27.2 ps
    * - Static IR drop, VDD / VSS
      - 2.62% / 2.38%
-     - 2.90% (20.3 mV) at ``u_ramp.u_bank[0]`` / 1.93% (13.5 mV) at
+     - 2.91% (20.3 mV) at ``u_ramp.u_bank[0]`` / 1.92% (13.5 mV) at
        ``u_bins.u_bank[7]``
    * - Power at TT, total (memories)
      - 52.60 mW (45.29 mW)
-     - 76.46 mW (68.32 mW)
+     - 76.45 mW (68.35 mW)
    * - Leakage at TT in the workload, total
      - 1.101 mW
      - 1.747 mW
    * - Leakage at TT without activity, after the Vt recovery, total
        (standard cells)
      - standard cells 55.2 uW
-     - 1.7323 mW (56.6 uW); the memories' views give 1.6757 mW
+     - 1.7306 mW (54.9 uW); the memories' views give 1.6757 mW
    * - Standard-cell area, utilization of the core
      - 4,619.8 um2, 56.8%
-     - 4,948.9 um2, 55.7%
+     - 4,931.6 um2, 55.6%
    * - Placed standard cells
      - 31,168
-     - 33,399, with 630 spare cells
+     - 33,101, with 630 spare cells
 
 * The memories' power is their Liberty figure plus the 2 mW of the
-  requirements, so power and IR drop are estimates. VDD keeps 0.10 points
-  to its 3% limit. The development sign-off, whose workload ran on a
-  stand-in of the memory model, read 2.83% at 74.92 mW. The IR drop also
-  rests on the assumed bump map of Power above, and the SoC's own drop
-  down to the M9 pins adds to it.
+  requirements, so power and IR drop are estimates. VDD keeps 0.09 points
+  to its 3% limit. The IR drop also rests on the assumed bump map of Power
+  above, and the SoC's own drop down to the M9 pins adds to it.
 * The memories have a typical timing view only, used at every corner
   with twice the cells' derate, so every memory path in these figures and
   in the timing models is an estimate, as in 1.2.
-* The clock pins stand where 1.x's do, and the registers lie about 16 ps
-  further behind them than in 1.2. The port budgets count from
+* The clock pins stand where 1.x's do, and the registers of ``clk`` lie
+  about 15 ps, those of ``axil_clk`` about 29 ps, further behind them than
+  in 1.2. The port budgets count from
   the mean arrival at the registers, as in 1.2, so an SoC that balances to
   the timing models' clock pins needs no further allowance.
 
@@ -854,9 +861,12 @@ Release 1.7: the low-power revision
 From release 1.7 the 1.125 GHz macro also comes as ``rim_lp``, a revision
 of release 1.5 whose memory clock pins are gated by their accesses. It has
 release 1.5's function, ports, registers, run rules, clocks, port budgets
-and modes, cycle for cycle, and software sees no change (interface,
-Release 1.7). It takes the slot of release 1.2 with the same LEF outline
-and pin order. What differs from the notes above is listed here.
+and modes, with the AXI4-Lite write timing and the readies in reset of the
+interface, Release 1.8: a register write takes 6 cycles and a command
+write 8, AWREADY and WREADY rise together, and every ready is low from the
+first cycle of its domain's reset. A driver written for release 1.5 needs
+no change. It takes the slot of release 1.2 with the same LEF outline and
+pin order. What differs from the notes above is listed here.
 
 Footprint and views
 ~~~~~~~~~~~~~~~~~~~
@@ -865,12 +875,16 @@ The die, the core, the keep-out, the memory sites, the pins and their
 order along each edge, the signal layers and the M8 and M9 straps are
 those of Physical above, so the bump map is unchanged. The revision's
 sign-off configuration holds ports, pins, pin order and outline to the
-1.1 final layout. ``make lp-views`` writes the hand-off views into
+1.1 final layout; in the release 1.8 run at commit cf165af it found no
+change in any of them. ``make lp-views`` writes the hand-off views into
 ``build/lp/views/`` and checks them as ``make views-check`` does, and it
-compares the LEF's outline and pin order with the 1.2 LEF. On the
-development layout both passed (run record of the low-power revision's
-layout). As in the spare base, the netlist and the GDS hold 45 groups of
-spare cells, and the insertion's record is ``build/lp/spares.tsv``.
+compares the LEF's outline and pin order with the 1.2 LEF. The views were
+last built and checked on the release 1.7 layout, built at commit
+4fa2400, where every check passed (release notes, Release 1.7). They have
+not been built or checked on the release 1.8 layout, which replaced it and
+is the layout handed over. As in the spare base, the netlist and the GDS
+hold 45 groups of spare cells, and the insertion's record is
+``build/lp/spares.tsv``.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -888,9 +902,12 @@ contents are lost, as in 1.x.
 Power
 ~~~~~
 
-The revision's sign-off in development read 26.67 mW at TT on the
-workload (release 1.5: 52.74 mW), 19.19 mW of it in the memories, of which
-17 mW is the requirements' assumed 2 and 3 mW per macro. The static drop
-on the same assumed bump map read 1.65% on VDD and 1.63% on VSS (release
-1.5: 2.53% and 2.39%), with each memory at its Liberty power plus its 2 or
-3 mW. These are estimates, as the memories' views are typical only.
+The revision's sign-off of its release 1.8 layout, in the release run at
+commit cf165af, read 26.70 mW at TT on the workload (release 1.5:
+52.74 mW), 19.19 mW of it in the memories, of which 17 mW is the
+requirements' assumed 2 and 3 mW per macro. The static drop on the same
+assumed bump map read 1.16% (8.1 mV) on VDD and 1.16% (8.1 mV) on VSS
+(release 1.5: 2.53% and 2.39%), with each memory at its Liberty power
+plus its 2 or 3 mW (run record, Sign-off of the routed layout, Release
+1.8). These are estimates, as the memories' views are typical only. The
+release notes, Release 1.8, give the revision's other figures.
